@@ -1,0 +1,55 @@
+# ----------------------------------------------------------------------------
+# config.mk  OpenROAD-flow-scripts settings for kildare_tlb
+# ----------------------------------------------------------------------------
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+REPO_DIR := $(abspath $(FLOW_DIR)/..)
+
+# ---------------------------------------------------------------- design
+export PLATFORM      = asap7
+export DESIGN_NAME   = kildare_tlb
+export VERILOG_FILES ?= $(REPO_DIR)/rtl/kildare_tlb_pkg.sv \
+                        $(filter-out %/kildare_tlb_pkg.sv,$(sort $(wildcard $(REPO_DIR)/rtl/*.sv)))
+export SDC_FILE      = $(FLOW_DIR)/constraints/kildare_tlb_func.sdc
+export NUM_CORES     = 8
+
+MACRO_MASTERS = fakeram7_256x34 fakeram7_256x32 fakeram7_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# ---------------------------------------------------------------- corners
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ---------------------------------------------------------------- synthesis
+export SYNTH_HDL_FRONTEND = slang
+export ASAP7_USE_VT       = LVT RVT SLVT
+export SYNTH_ARGS         = -noabc
+export ADDER_MAP_FILE     =
+export ABC_AREA           = 0
+
+# The platform's DONT_USE_CELLS is assigned, not appended, so DFFHQx4 (no scan
+# twin) is added on make's command line by the top-level Makefile.
+DONT_USE_EXTRA = DFFHQx4_ASAP7_75t_*
+
+# ---------------------------------------------------------------- floorplan
+-include $(WORK_HOME)/floorplan.mk
+
+export PLACE_SITE          = asap7sc7p5t
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 1.0
+export MAX_ROUTING_LAYER   = M7
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/scan_replace.tcl
+export IO_CONSTRAINTS      = $(FLOW_DIR)/scripts/place_pins.tcl
+export PIN_ORDER_FILE      = $(FLOW_DIR)/pins/kildare_tlb.pins
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
+export PDN_TCL             = $(FLOW_DIR)/scripts/pdn.tcl
+
+# ---------------------------------------------------------------- placement
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export SCAN_CHAIN_REPORT      = $(WORK_HOME)/scan_chains.txt
