@@ -1,0 +1,728 @@
+=========================
+Kildare-TLB specification
+=========================
+
+1 Design
+========
+
+Kildare-TLB is the two-level translation buffer of one GPU shader core. It sits
+between the core's load-store and texture address paths and the shared MMU,
+and it translates 48-bit virtual addresses into 40-bit physical addresses for
+4 KB, 64 KB and 2 MB pages in 16 contexts.
+
+Each of the two lookup ports keeps a last-page register for each of its 32
+warps, which names the L0 entry that mapped the warp's last page. Behind these
+sits a fully associative L0, searched by both ports in the same cycle. An L0
+miss probes the L1, which is split by page size into 14 SRAM macros read in
+parallel. An L1 miss enters a 16-entry miss queue that merges misses to one
+page and sends requests to the MMU. Fills write the L1 and the L0 and wake the
+waiting requests, which are replayed through their port. A register port on
+its own clock carries enables, counters and readback.
+
+What is seen at the pins, including every latency, ordering rule and register,
+is specified in the *Kildare-TLB interface*. This document describes how the
+block is built. The block is implemented flat as one level, ``kildare_tlb``,
+on ASAP7.
+
+The design parameters are given in the following table.
+
+=============== ================================ =============================================
+Parameter       Value                            Note
+=============== ================================ =============================================
+``L0_ENTRIES``  12 to 20, set after the first    Chosen so that the placed cell count comes
+                placement                        nearest the estimate of section 13.1
+Warps           32 per port
+Contexts        16
+Miss queue      16 entries
+=============== ================================ =============================================
+
+2 Block diagram
+===============
+
+The following figure shows the main units and the data flow.
+
+::
+
+   north edge
+   +---------------------------------------------------------------------+
+   | L1 macro band: 4 KB ways 0-3 (tag, data) | 64 KB ways 0-3, 2 MB 0-1 |
+   | P1 compare and parity in the channels                               |
+   +---------------------------------------------------------------------+
+          ^ P0: set, enables, write data             | P1: hit, parity, data
+          |                                          v
+   +-------------------+                     +------------------+
+   | P0 arbiter        |<-- reset walk       | P2 select        |--> response
+   |                   |<-- invalidation <---|----- mmu_inv_*   |    registers
+   |                   |<-- fill input <-----|----- mmu_fill_*  |
+   |                   |<-- readback         +------------------+
+   |                   |<-- miss buffers              |
+   +-------------------+                     +------------------+
+                                             | P3 resolve       |
+                                             |  L0 write -------+--> L0
+                                             |  miss queue (16) +--> mmu_req_*
+                                             |  wake -----------+--> parked tables
+                                             +------------------+
+
+   Port pipeline, one for lsu and one for tex, along the south edge:
+
+   *_req_* --> A (2) --> F ----------> L ---+--> response register --> *_rsp_*
+                  ^      |             |    |
+   parked table --+   last-page       L0    +--> miss buffer (2) --> P0 arbiter
+   (replays)          registers
+
+   cfg_* --> front end (cfg_clk) == synchronizers ==> registers, counters (clk)
+
+3 Port pipelines
+================
+
+3.1 Stages
+----------
+
+Each port has an input buffer (A), a stage that reads the last-page register
+(F) and a stage that searches the L0 (L), as the following table shows. The
+edges are those of a request transferred in cycle 0.
+
+===== ==== ===============================================================================
+Stage Edge Work in the cycle before the edge
+===== ==== ===============================================================================
+A     1    The request is registered at the south pins into the two-entry input buffer
+F     2    A woken replay, or else the head of the input buffer, is chosen. Its warp's
+           last-page register is compared (valid, ctx, VPN masked by the held size), and
+           the request is registered in the F register with the filter hit and L0 index
+L     3    A filter hit reads the named L0 entry. A filter miss searches all L0 entries.
+           An L0 hit or a fault replay forms the PA and fault code and writes the
+           response register at the pins. A miss is passed to the miss buffer, and the
+           warp's parked entry (va, ctx) is written
+===== ==== ===============================================================================
+
+``*_req_ready`` is a register, set at each edge when the input buffer will
+hold at most one request after that edge, and ANDed with the core reset.
+
+3.2 Holds and the response reservation
+--------------------------------------
+
+The response register of a port is written either by the L stage or by P2.
+When the L1 pipeline grants a port's lookup in cycle *c*, the result is due at
+edge *c* + 3, and the grant marks that edge in the port's three-bit reservation
+shift register. At a marked edge the L stage holds only if its content would
+write the response register (an L0 hit or a fault replay). The hold is decided
+by the mark alone, whether or not the L1 result turns out to be a hit.
+
+A miss in the L stage moves to the miss buffer at any edge, marked or not,
+provided the buffer has room after that edge's grant. A full buffer holds the
+L stage. A held L stage holds the F register, and the input buffer absorbs two
+held cycles before ready falls. With these rules one port alone keeps one probe
+entering the L1 in every cycle.
+
+3.3 Miss buffer, parked table and replays
+-----------------------------------------
+
+The miss buffer holds two lookups, each with its warp, ``va[47:0]``, ``ctx``
+and ``force_l1``, in arrival order. The parked table holds, for each warp, the
+``va`` and ``ctx`` of the request that missed and its state (idle, parked,
+marked for retry, or woken with a kind). The kinds are a replay with
+``force_l1``, a plain replay, and a fault replay with its code.
+
+A wake from P3 is registered in the parked table at the end of P3. In the next
+cycle the lowest-numbered woken warp is chosen and enters F ahead of the input
+buffer head, one per cycle. A replay with ``force_l1`` probes the L1 on an L0
+miss whatever ``l1_enable`` says. A fault replay does not search the L0 and
+writes its fault code with PA 0 in the L stage.
+
+3.4 Last-page registers
+-----------------------
+
+Each port holds 32 last-page registers of about 48 bits (valid, ctx, VPN,
+size and L0 index). The warp's register is written at the edge at which its
+lookup leaves L with an L0 hit, and it then names the entry that hit. With
+``filter_enable`` or ``l0_enable`` clear, no register is used or written.
+
+4 L0
+====
+
+4.1 Entries and search
+----------------------
+
+The L0 holds ``L0_ENTRIES`` entries in flops, each of 75 bits: valid, ctx,
+size, VPN, PPN, perm and the not-recently-used (NRU) bit. The VPN and PPN bits
+below the page size are stored as 0. An entry matches a lookup when it is
+valid, its ctx equals the lookup's and its VPN equals the lookup's VPN masked
+by the entry's size. The L0 has two search ports, one for each L stage, and
+one write port that searches too. When several entries match, the
+lowest-numbered one is used.
+
+4.2 Write, victim and pointer clearing
+--------------------------------------
+
+The L0 takes at most one write per cycle, from P3 (an L1 hit without parity
+error, or a written fill), and none while ``l0_enable`` is clear. The write
+first looks for an entry with the same ctx, size and masked VPN and overwrites
+it. Otherwise the victim is the lowest-numbered invalid entry, or else the
+lowest-numbered entry whose NRU bit is clear.
+
+An L0 hit and an L0 write set the entry's NRU bit. When setting the bits of a
+cycle would leave all bits set, all other bits are cleared, so a clear bit
+always remains. An invalidation clears the valid and NRU bits of the entries
+that it removes.
+
+In the cycle of a write, and of an invalidation's clear, every pointer to an
+affected entry is cleared: the 32 last-page registers of both ports, the
+filter hit held in each F register, and a last-page update landing at the same
+edge. A lookup in the L stage in that cycle reads the entry as it was before
+the edge.
+
+5 Memories
+==========
+
+5.1 Macros
+----------
+
+The L1 uses 14 ASAP7 fake-RAM macros, each behind a wrapper, as the following
+table shows. All are single-port, with a registered address, a chip enable, a
+write enable and no write mask.
+
+================ ======================= ===== ====== ========= ===========================
+Array            Macro                   Count Sets   Set index Tag
+================ ======================= ===== ====== ========= ===========================
+4 KB tags        ``fakeram7_256x34``     4     256    VPN[7:0]  VPN[35:8], 28 bits
+4 KB data        ``fakeram7_256x32``     4     256    VPN[7:0]
+64 KB ways       ``fakeram7_128x64``     4     128    VPN[10:4] VPN[35:11], 25 bits
+2 MB ways        ``fakeram7_128x64``     2     128    VPN[15:9] VPN[35:16], 20 bits
+================ ======================= ===== ====== ========= ===========================
+
+Behavioural models of the three macros are the project's own. Each registers
+its read address at the clock edge, as the macro does, so a read sees a write
+made to the same address at an earlier edge. The Liberty views of the macros
+exist for the typical corner only and are derated by 10% at every corner, so
+every figure that rests on them is an estimate.
+
+5.2 Word layouts
+----------------
+
+Every stored word has even parity, so the XOR of the whole word, parity bit
+and unused bits included, is 0. A zero word is therefore an invalid word with
+good parity. The layouts are given in the following table.
+
+============ ====== ====== ======= ======= ========== ======= =========
+Word         Unused Parity Valid   Ctx     Tag        Perm    PPN
+============ ====== ====== ======= ======= ========== ======= =========
+4 KB tag            33     32      31..28  27..0
+4 KB data           31                                30..28  27..0
+64 KB        63..58 57     56      55..52  51..27     26..24  23..0
+2 MB         63..48 47     46      45..42  41..22     21..19  18..0
+============ ====== ====== ======= ======= ========== ======= =========
+
+The PPN field holds PA[39:12], PA[39:16] and PA[39:21] for the three sizes,
+and a 4 KB data word goes with the tag word of the same way.
+
+5.3 Way choice
+--------------
+
+A lookup that misses records in its miss queue entry the valid bits of the ten
+ways that its probe read (4 + 4 + 2), since a macro cannot be read and written
+in one operation. A fill writes one way of its own size at the set that the
+fill's VPN selects. It takes the lowest way whose recorded valid bit is clear,
+or else the next way of a round-robin counter kept for that size.
+
+5.4 Arrays in flops
+-------------------
+
+The smaller arrays stay in flops, as the following table shows.
+
+================================= ================== ================
+Array                             Size               Clock gate group
+================================= ================== ================
+Last-page registers, per port     32 x 48 bits       One per warp
+Parked table, per port            32 x 57 bits       One per warp
+L0                                ``L0_ENTRIES`` x   One per entry
+                                  75 bits
+Miss queue                        16 x 133 bits      One per entry
+Registers and counters            about 660 bits     Counters, the rest
+================================= ================== ================
+
+6 L1 pipeline
+=============
+
+6.1 Stages
+----------
+
+One operation enters the L1 pipeline per cycle. The stages are given in the
+following table, for a lookup that enters the miss buffer at edge 3 and is
+granted in cycle 3.
+
+===== ==== ===============================================================================
+Stage Edge Work in the cycle before the edge
+===== ==== ===============================================================================
+P0    4    Arbitration. Set indices, enables and write data are driven to the macros,
+           which register them at the edge
+P1    5    Macro read. Beside each macro the channel logic compares valid, ctx and tag
+           and checks parity, and registers the hit, parity error and data of each way
+P2    6    Smallest page first, then lowest way. The PA and fault code are formed and
+           written into the port's response register on a hit or a parity error
+P3    7    Hit: L0 refill. Miss: merge, allocate or retry mark. Fill: L0 write, miss
+           queue update and wake-up
+===== ==== ===============================================================================
+
+With ``l1_enable`` clear, a lookup without ``force_l1`` still passes P0 to P3
+in order but is treated at P2 as a miss, and its parity is not checked.
+
+6.2 Operations
+--------------
+
+The operations that can enter P0 are listed in the following table, highest
+priority first. Lookups of the two ports alternate when both have one waiting.
+
+======== ==================== =================================================================
+Priority Operation            Work
+======== ==================== =================================================================
+1        Reset walk           Writes zero words at one set address in all 14 macros, for set
+                              addresses 0 to 255, after each core reset
+2        Invalidation step    A probe read, or a zero write to matching ways (section 7.4)
+3        Fill                 At P0, finds its own entry, decides whether it is written and
+                              writes one way. At P3, writes the L0 and updates the queue
+4        Readback             Reads one macro at one set. At P1 the word is placed in
+                              ``L1_DATA0`` and ``L1_DATA1``
+5        Lookup               Reads all 14 macros. P1 to P3 as in section 6.1
+======== ==================== =================================================================
+
+No lookup and no fill enters P0 while an invalidation is pending. A readback
+may enter in a cycle that the invalidation does not use. Because every
+operation passes the stages in order, each probe sees every write made before
+it, and each P3 sees the miss queue as every earlier operation left it.
+
+7 Misses, fills and invalidations
+=================================
+
+7.1 Miss queue
+--------------
+
+The miss queue holds 16 entries in flops, with the fields given in the
+following table.
+
+============ ===== ================================================================
+Field        Bits  Meaning
+============ ===== ================================================================
+valid        1     Entry in use
+sent         1     Taken by the MMU
+presented    1     In the MMU request register, which counts as sent for the freeing
+                   rule of section 7.3
+stale        1     Its fill will be written nowhere
+ctx          4     Context
+vpn          36    Requested 4 KB VPN, exact
+waiters      64    One bit for each port and warp
+recorded     10    Valid bits read by the probe that allocated the entry
+age          15    Allocation order, as a row of an age matrix
+============ ===== ================================================================
+
+A lookup that misses at P3 is compared with every valid entry on ctx and exact
+VPN, whatever the entry's state. On a match its bit is added to the waiters.
+Otherwise the lowest free entry is allocated. If none is free, the warp is
+marked for retry in its parked table, and the next entry to be freed wakes every
+request marked for retry as a plain replay.
+
+7.2 Miss requests
+-----------------
+
+In each cycle the oldest entry that is neither sent, presented nor held as the
+next request is chosen, and a next-request register takes it when empty. The
+request register presents its entry on ``mmu_req_*``. When it is empty, or when
+``mmu_req_ready`` is high while it presents an entry, it loads the next request
+and sets that entry's presented bit, and the next-request register takes the
+current choice. ``mmu_req_ready`` is the one input that is used before a
+register. It is the load enable of these two registers and sets the sent bit
+of the entry presented. Because the next request is chosen a cycle ahead, no
+entry is taken twice and the MMU can take one request per cycle.
+``mmu_req_port`` is formed from the waiters when the entry is loaded into the
+request register. An entry freed while it is held as the next request leaves
+that register.
+
+7.3 Fills
+---------
+
+A fill is taken into the fill input register, and ``mmu_fill_ready`` is a
+register set at each edge after which that input will be empty. In P0 the fill
+is compared with the sent entries on ctx and exact VPN to find its own entry,
+whose stale bit is read at that moment. It is written only if
+all of the following hold:
+
+- its own entry exists and is not stale,
+- its status is ok and its size is not 3,
+- no fill that is being written is ahead of it in P1 to P3 with the same ctx
+  and a page that holds its VPN.
+
+The last condition keeps a second fill of one large page from being written
+before the first one reaches P3. A written fill writes one way at P0, with
+the parity bit inverted if ``INJECT`` is armed, and at P3 writes the L0 and
+wakes its own entry's waiters with ``force_l1``. Every other entry of that ctx
+whose VPN lies in the filled page has its waiters woken the same way. Such an
+entry is freed if it is neither sent nor presented, and otherwise becomes stale
+with no waiters. A fill of a stale entry wakes its waiters as plain replays. A
+fill of a non-stale entry that is not written because of its status or size
+wakes the waiters as fault replays, with code 2 for status 1 and code 3
+otherwise. The wake-up follows the state of the own entry at P3, and in each
+case that entry is freed there. A fill that matches no sent entry passes the
+pipeline and changes nothing.
+
+7.4 Invalidations
+-----------------
+
+An invalidation runs in the steps given in the following table. The cycles are
+counted from the first cycle in which ``mmu_inv_valid`` is high, with nothing
+else in progress.
+
+====== ========================================================================================
+Cycle  Step
+====== ========================================================================================
+0      ``mmu_inv_valid`` is sampled at edge 1. From cycle 1 no lookup and no fill enters P0
+1..3   Operations in P1 to P3 drain
+4      L0 entries in scope and every pointer to them are cleared. Miss queue entries in scope
+       are marked stale (page scope compares VPN[35:9]), which also covers a fill held at
+       the input through its own entry. The first L1 step enters P0
+4..    Page scope: one probe read of the three sets, then one zero write to every matching
+       way two cycles later. Context scope: for set addresses 0 to 255, a probe read and,
+       two cycles later, a zero write to the ways of that ctx, in the order read s, read
+       s + 1, write s, write s + 1. All scope: zero writes at all 256 set addresses, as the
+       reset walk
+last   ``mmu_inv_ready`` is high in the cycle after the last write, and the counters count
+       the invalidation
+====== ========================================================================================
+
+A 4 KB way is cleared by writing zero into both its tag and its data word.
+The 128-set macros take part only for set addresses below 128. The steps do not
+check parity.
+
+8 Register port and clock-domain crossing
+=========================================
+
+The register file and counters are in the ``clk`` domain. The front end on
+``cfg_clk`` holds about 80 flops: a register of ``cfg_req``, the held command
+(``cfg_write``, ``cfg_addr``, ``cfg_wdata``), the request level passed to the
+core, a two-flop synchronizer of the core's acknowledge level, the ``cfg_ack``
+register and the ``cfg_rdata`` register. The core side holds a two-flop
+synchronizer of the request level, the acknowledge level and a read-data
+register. Neither read-data register has a reset, and the acknowledge
+synchronizer is not reset by ``cfg_rst_n``.
+
+An access runs as the following table shows.
+
+=========== ============================================================================
+Domain      Step
+=========== ============================================================================
+``cfg_clk`` ``cfg_req`` rises. The command is captured, and the request level rises
+            once the synchronized acknowledge is low
+``clk``     The synchronized request rises. The core performs the access, loads its
+            read-data register on a read, and raises the acknowledge level one cycle
+            later
+``cfg_clk`` The synchronized acknowledge rises. ``cfg_rdata`` is loaded from the core's
+            read-data register and ``cfg_ack`` is set
+``cfg_clk`` ``cfg_req`` falls, and the request level falls with it
+``clk``     The synchronized request falls, and the acknowledge level falls
+``cfg_clk`` The synchronized acknowledge falls, and ``cfg_ack`` is cleared
+=========== ============================================================================
+
+The command and read data cross as buses that are held stable while the
+synchronized level that qualifies them is high. Their paths are bounded in the
+constraints to one period of the destination clock. The core serves a request
+only on the rise of its synchronized level, so a request that falls before it
+is synchronized is never served. A register port reset lowers the request
+level, and the core drops its acknowledge. Because the acknowledge
+synchronizer keeps running through that reset and a new request waits until
+it shows the acknowledge low, an acknowledge left from an abandoned access is
+never taken for a new one. After a core reset the core serves again a request
+that is still high, which is why an access in progress may be performed twice.
+
+9 Clocks, resets and modes
+==========================
+
+9.1 Resets
+----------
+
+Each domain has a reset synchronizer of two flops that asserts asynchronously
+and releases on the second edge of its clock. All other flops reset
+synchronously, because the ASAP7 scan flops have no asynchronous reset. Every
+``ready`` and ``valid`` output and ``cfg_ack`` is the AND of its register and
+the synchronized reset of its domain, so it falls in the instant the reset is
+asserted. After a core reset the reset walk of section 6.2 runs and the ready
+outputs stay low until it ends.
+
+9.2 Modes
+---------
+
+The two modes are given in the following table.
+
+========= =============== ============= ============================================
+Mode      ``scan_enable`` ``test_mode`` Clocks
+========= =============== ============= ============================================
+``func``  0               0             Rated frequencies, asynchronous to each
+                                        other
+``shift`` 1               1             Both 100 MHz, timed as related clocks
+========= =============== ============= ============================================
+
+9.3 Scan and clock gating
+-------------------------
+
+Full scan uses eight chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched
+after placement in placement order and balanced to within one flop of each
+other. The ``cfg_clk`` flops form the head of chain 0, which then crosses to
+``clk`` flops through a lockup latch. No chain ends on the first stage of a
+synchronizer. In ``test_mode`` the reset synchronizers pass the reset pins
+straight through, and each crossing synchronizer passes its input to its
+output, so that both are controllable in test.
+
+Clock gates are ASAP7 ICG cells, instantiated through a wrapper, one for each
+register group with a common enable (section 5.4, and the L1 stage registers).
+The test enable of every gate is ``scan_enable``, so every clock runs in
+``shift``. Synchronizers and SRAMs are also instantiated through wrappers.
+
+10 Floorplan
+============
+
+10.1 Outline and macro band
+---------------------------
+
+The outline is a rectangle twice as wide as tall, sized for 53% starting
+utilization (cells at synthesis and macros over the core). Its size is derived
+in section 13.1 from the estimate. The first synthesis fixes it, and it is
+locked at RTL freeze.
+
+The macros form a band along the north edge, flush with it. Fake-RAM pins lie
+on the west edge of the macro on M4, so macros stand in pairs whose pin edges
+face a channel. Each channel must hold rows at least 14 um long inside the
+0.6 um row halos, since shorter rows receive no tap cells. The channels hold
+the P1 compare and parity logic, the hold buffers on the macro inputs and the
+spare cells. The placement from west to east is given in the following table.
+
+======== ===================================================================
+Position Contents
+======== ===================================================================
+West     4 KB ways 0 to 3, each a tag macro (mirrored), a channel and a data
+         macro (unmirrored). The data macro of one way abuts the tag macro of
+         the next
+East     Three columns of two 128x64 macros. The first (mirrored) holds 64 KB
+         ways 0 and 1 and faces the second (unmirrored, 64 KB ways 2 and 3)
+         across a channel. The third (unmirrored, 2 MB ways 0 and 1) is flush
+         with the east edge and faces its own channel
+======== ===================================================================
+
+The six channels share the width that the macros leave, as section 13.2
+derives.
+
+10.2 Logic
+----------
+
+P2 sits south of the band at its centre. The L0 and P3 sit between P2 and the
+port pipelines. The port pipelines, last-page registers and parked tables lie
+along the south edge under their interleaved pins, and the miss queue, fill
+and invalidation logic lie under the MMU pins at the east end. The register
+port front end sits by its pins on the west edge.
+
+10.3 Pins
+---------
+
+The south edge carries 381 signal pins, alternately on M5 and M7, spread
+evenly over the core's width with one pitch left at each end. From west to
+east they are:
+
+1. The lookup group, in the load-store unit's order, with each bit of ``lsu``
+   followed by the same bit of ``tex``: ``req_valid``, ``req_ready``,
+   ``req_va[0..47]``, ``req_warp[0..4]``, ``req_ctx[0..3]``, ``rsp_valid``,
+   ``rsp_pa[0..39]``, ``rsp_fault[0..2]``, ``rsp_warp[0..4]`` (216 pins).
+2. ``mmu_req_*`` (44 pins), ``mmu_fill_*`` (77 pins) and ``mmu_inv_*``
+   (44 pins), each in the order of the port table of the *Kildare-TLB
+   interface*, buses from bit 0.
+
+The west edge carries 97 pins, alternately on M4 and M6, spread from the foot
+of the macro band (less its 1.0 um row halo) down to the core's south edge.
+From north to south they are ``clk``, ``rst_n``, ``cfg_clk``, ``cfg_rst_n``,
+``cfg_req``, ``cfg_ack``, ``cfg_write``, ``cfg_addr[0..7]``,
+``cfg_wdata[0..31]``, ``cfg_rdata[0..31]``, ``scan_enable``, ``test_mode``,
+``scan_in[0..7]`` and ``scan_out[0..7]``. The pin order is written once in the
+flow's pin-order file and does not move afterward.
+
+11 Power grid
+=============
+
+The grid uses the standard-cell rails on M1 and M2 and straps 0.8 um wide on
+M8 (horizontal) and M9 (vertical). The M9 straps of each net repeat every
+8 um, so that straps of both nets cross even the narrowest macro (8.36 um),
+and the M8 straps every 10.8 um. Stacked vias two cuts wide join each M9 strap
+to every rail of its net that it crosses, and to the macros' M4 supply pins
+beneath it. Every M9 strap is brought out as a supply pin, and these pins are
+the feed points. No signal is routed above M7.
+
+12 Clock tree
+=============
+
+``clk`` enters on the west edge and drives about 12,150 flops through about
+170 clock gates, and the 14 macro clock pins. The tree is built by clock tree
+synthesis with ASAP7 clock buffers, and the macro clock pins are hung on the
+register tree afterwards, at the leaves beside their channels, so that the P0
+and P1 registers and the macros they face see the same latency. The port
+registers along the south edge are balanced so that each lies within 15 ps
+of their mean arrival, which is the skew that section 13.3 allows for. Clock slew is held to
+the sign-off limit. ``cfg_clk`` drives only the front end and has a small tree
+of its own near the west pins. The constraints are sourced again after clock
+tree synthesis, so that the port budgets count from the propagated clock.
+
+13 Budgets
+==========
+
+13.1 Cells and area
+-------------------
+
+The cell estimate by unit, as placed, is given in the following table. About
+41,000 of these cells exist at synthesis. The rest are hold buffers (two to
+five on each of the 782 macro inputs, and on scan paths), the clock tree and
+repair buffers.
+
+================================================== ====== ======
+Unit                                               Flops  Cells
+================================================== ====== ======
+Two port pipelines with last-page registers,       6,700  16,000
+parked tables and miss buffers
+L0 (16 entries, three search ports)                1,250  7,000
+L1 arbitration, way compare, select and return     1,000  6,000
+Miss queue, fill and invalidation                  2,100  8,000
+Registers, counters and register port              900    4,000
+Clock gates, synchronizers, hold, clock and        200    7,000
+repair buffers
+Total                                              12,150 48,000
+================================================== ====== ======
+
+The core area follows from the cell and macro areas, as the following table
+derives. The mean area of the cells other than flops is an assumption.
+
+=============================== ========= ============= ============
+Item                            Count     Each (um2)    Area (um2)
+=============================== ========= ============= ============
+Flops at synthesis (DFFHQNx1)   12,150    0.2916        3,543
+Other cells at synthesis        28,850    0.13          3,751
+``fakeram7_256x34``             4         8.93 x 42.0   1,500
+``fakeram7_256x32``             4         8.36 x 42.0   1,404
+``fakeram7_128x64``             6         16.72 x 21.6  2,167
+Cells and macros                                        12,365
+Core at 53%                                             23,330
+=============================== ========= ============= ============
+
+A core of 2*h* by *h* with 2*h*\ :sup:`2` = 23,330 um2 gives *h* = 108.0 um,
+which is 400 rows of 0.27 um, and a width of 216.0 um, which is 4,000 sites
+of 0.054 um. Scan replacement adds 0.0729 um2 for each flop (SDFHx1 against
+DFFHQNx1), or 886 um2, and the clock tree and repair add about 10% of the cell
+area, or 730 um2. The placed cells then fill 8,910 um2 of the 18,256 um2 left
+beside the macros, a density of 49%.
+
+13.2 Macro band and pins
+------------------------
+
+The macros take 4 x (8.93 + 8.36) + 3 x 16.72 = 119.32 um of the 216.0 um
+edge. The six channels share the remaining 96.68 um, which gives 16.09 um each
+on the site grid, against 14 + 2 x 0.6 = 15.2 um needed. Two 128x64 macros are
+2 x 21.6 = 43.2 um tall, so the band is 43.2 um deep. The die adds four rows
+(1.08 um) above and below the core and twice that at each side, which keeps it
+twice as wide as tall at 220.32 x 110.16 um.
+
+The 381 south pins at 216.0 / 382 give a pin every 0.565 um, and 1.131 um
+between pins on one layer, which is 23 M5 tracks (0.048 um) or 17 M7 tracks
+(0.064 um). The lookup group takes the west 122 um and the MMU group the east
+94 um. The 97 west pins share 108.0 - 43.2 - 1.0 = 63.8 um, a pin every
+0.651 um.
+
+13.3 Timing
+-----------
+
+The timing budgets of the interfaces follow from the period, the 30 ps setup
+uncertainty, the 5% derate and the flop figures of the LVT scan flop at SS
+(80 ps clock-to-output at 20 ps clock slew and 4 fF, 25 ps setup). The port
+budgets count from the mean clock arrival at the port registers, which lie
+within 15 ps of that mean (section 12). The available time is
+(period - external delay - uncertainty) / 1.05, from which the setup or the
+clock-to-output and the 15 ps are subtracted, as the following table shows.
+
+======================================= ========= ======== =========== =============
+Path                                    Period    External Available    Logic and wire
+======================================= ========= ======== =========== =============
+Register to register, ``clk``           1,066.7   0        987.3        882
+Request inputs to A                     1,066.7   430      577.8        538
+``*_req_ready`` output                  1,066.7   430      577.8        483
+Response outputs                        1,066.7   480      530.2        435
+MMU inputs (``mmu_req_ready`` included) 1,066.7   580      434.9        395
+MMU outputs                             1,066.7   580      434.9        340
+Register port inputs                    4,000     2,000    1,876.2      1,836
+Register port outputs                   4,000     2,000    1,876.2      1,781
+======================================= ========= ======== =========== =============
+
+All figures are in ps. The tightest input is ``mmu_req_ready``, which must
+reach the load enables of about 45 request register flops and one sent bit in
+395 ps. The tightest outputs are the MMU outputs, whose registers therefore sit
+at the east end under their pins.
+
+The SRAM read path (P1) starts at the macro clock pin. The access of 218 ps in
+the typical view becomes 240 ps with the 10% derate, which leaves
+(1,036.7 - 240) / 1.05 - 25 = 734 ps for the tag compare, the 34-bit parity
+tree and the wire to the channel register. The macro inputs (P0) need 50 ps of
+setup, 55 ps derated, which leaves (1,036.7 - 55) / 1.05 - 80 = 855 ps for
+arbitration, the wire to the band and up to five hold buffers. Both are
+estimates. P2 must select among ten ways, form the address and cross up to
+about 190 um from the farthest channel to the response registers at the south
+pins within 882 ps, and it is the stage to watch.
+
+13.4 Power and IR drop
+----------------------
+
+The macros draw 14 x 1.5 = 21 mW when each reads in every cycle. The logic is
+estimated at 15 to 25 mW, so the block draws at most about 46 mW, or 73 mA at
+0.63 V. Over the 216 x 43.2 um band the macros alone draw about 2.3 W/mm2.
+
+The static drop is judged at SS, where 3% of 0.63 V is 18.9 mV on each rail.
+The estimate below takes the M9 pins as fed along their length and uses the
+resistances of the platform's RC settings (M1 70 ohm/um and M2 46 ohm/um at
+the rail width, 81 ohm for a single-cut stack from M2 to M9 and 46 ohm from
+M4 to M9, halved for two cuts).
+
+=============================================== ========================= =========
+Term                                            Basis                     Drop (mV)
+=============================================== ========================= =========
+Rail between two M9 straps of its net           1.5 uA/um over 8 um at    0.3
+                                                28 ohm/um, i r L² / 8
+Via stack from M9 to a rail                     12 uA through 40 ohm      0.5
+Macro feed from the M9 straps                   2.4 mA through about 54   1.0
+                                                stacks of 23 ohm
+=============================================== ========================= =========
+
+The worst points of the logic area and of the macros thus lie near 1 mV, far
+inside 18.9 mV. These figures are estimates
+until the IR check runs on the built grid.
+
+14 Verification
+===============
+
+The testbench is written from the *Kildare-TLB interface* by an engineer other
+than the RTL's author and keeps its own page table as the MMU. Its workload run
+measures the throughput and latency of the interface's section 6, with a phase
+on each port alone, and gives the activity for power. The miss queue, fill,
+invalidation and L0 write rules are model-checked in Murphi before their RTL is
+written, as *Protocol model checking* describes, and each counterexample is a
+case in ``tests/cases``. The *Kildare-TLB design review* lists the faults found
+in the plan and the run that covers each.
+
+15 Late change
+==============
+
+After first sign-off, architecture will ask that a parity error in any L1 way
+count as a miss that clears the way and refetches, instead of fault code 4. It
+will be made as an ECO on the frozen database, with outline, pins and macro
+placement unchanged and at most 1% more cell area.
+
+After the change a lookup that reads a parity error is treated at P2 as a
+miss, and it merges or allocates at P3 as any miss does. Each way read with a
+parity error is cleared by a single zero write, issued by the invalidation
+sequencer as one L1 operation without the drain and L0 clear of an
+invalidation, since the L0 never holds a translation read with a parity
+error. The parity counters keep counting, and fault code 4 is no longer
+produced.
+
+The frozen design prepares for this in three ways. P1 registers each way's
+parity error beside its hit bit, so the change is a few gates at P2. The
+invalidation sequencer already clears single ways by one zero write, for page
+invalidations, so it needs one more request input. Spare cells are placed in
+the macro channels beside the P1 logic, where the new gates go.
