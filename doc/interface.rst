@@ -347,9 +347,8 @@ Register     Bits   Field            Meaning
                                      cancel. Reads 1 until that write has happened
 ============ ====== ================ ================================================
 
-When a 4 KB fill is injected, the parity bits of both its tag word and its data
-word are inverted. For 64 KB and 2 MB fills the parity bit of the one word is
-inverted. Fills that
+When a 4 KB fill is injected, the parity bit of its tag word is inverted. For
+64 KB and 2 MB fills the parity bit of the one word is inverted. Fills that
 write nothing (section 7.5) leave the injection armed.
 
 5.4 L0 readback
