@@ -22,11 +22,92 @@ module tlb_cfg_front
   input  logic [31:0] core_rdata
 );
 
-  assign cfg_ack = '0;
-  assign cfg_rdata = '0;
-  assign req_level = '0;
-  assign write_held = '0;
-  assign addr_held = '0;
-  assign wdata_held = '0;
+  // --------------------------------------------------------------------------
+  // Request pins
+  // --------------------------------------------------------------------------
+  logic request_pin;
+  logic capture;
+  logic field_clk;
+
+  always_ff @(posedge cfg_clk) begin
+    if (!reset_n)
+      request_pin <= 1'b0;
+    else
+      request_pin <= cfg_req;
+  end
+
+  assign capture = cfg_req & ~request_pin;
+
+  // Held fields, loaded once as a request rises
+  tlb_clock_gate u_field_gate (
+    .clk         (cfg_clk),
+    .enable      (capture),
+    .scan_enable (scan_enable),
+    .gated_clk   (field_clk)
+  );
+
+  always_ff @(posedge field_clk) begin
+    write_held <= cfg_write;
+    addr_held  <= cfg_addr;
+    wdata_held <= cfg_wdata;
+  end
+
+  // --------------------------------------------------------------------------
+  // Acknowledge crossing
+  // --------------------------------------------------------------------------
+  logic ack_sync;
+
+  // The synchronizer stays out of the cfg reset, so that right after a reset
+  // it still shows an acknowledge that the core has not dropped yet.
+  tlb_sync u_ack_sync (
+    .clk       (cfg_clk),
+    .reset_n   (1'b1),
+    .test_mode (test_mode),
+    .async_in  (ack_level),
+    .sync_out  (ack_sync)
+  );
+
+  // --------------------------------------------------------------------------
+  // Four-phase handshake
+  // --------------------------------------------------------------------------
+  // A request is passed on only once the previous acknowledge is seen low,
+  // and cfg_ack falls only after the request has fallen. Without these rules
+  // an acknowledge left from before a reset could answer the next request:
+  // the core serves again a request still high as its reset ends, and after
+  // a cfg reset the core can still be acknowledging the abandoned access.
+  always_ff @(posedge cfg_clk) begin
+    if (!reset_n)
+      req_level <= 1'b0;
+    else
+      req_level <= request_pin & (req_level | ~ack_sync);
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (!reset_n)
+      cfg_ack <= 1'b0;
+    else if (req_level)
+      cfg_ack <= cfg_ack | ack_sync;
+    else
+      cfg_ack <= cfg_ack & ack_sync;
+  end
+
+  // --------------------------------------------------------------------------
+  // Read data
+  // --------------------------------------------------------------------------
+  logic ack_rise;
+  logic rdata_clk;
+
+  assign ack_rise = req_level & ack_sync & ~cfg_ack;
+
+  tlb_clock_gate u_rdata_gate (
+    .clk         (cfg_clk),
+    .enable      (ack_rise),
+    .scan_enable (scan_enable),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    cfg_rdata <= core_rdata;
+  end
 
 endmodule
