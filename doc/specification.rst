@@ -103,7 +103,7 @@ hold at most one request after that edge, and ANDed with the core reset.
 
 The response register of a port is written either by the L stage or by P2.
 When the L1 pipeline grants a port's lookup in cycle *c*, the result is due at
-edge *c* + 3, and the grant marks that edge in the port's three-bit reservation
+edge *c* + 3, and the grant marks that edge in the port's two-bit reservation
 shift register. At a marked edge the L stage holds only if its content would
 write the response register (an L0 hit or a fault replay). The hold is decided
 by the mark alone, whether or not the L1 result turns out to be a hit.
@@ -168,8 +168,10 @@ that it removes.
 In the cycle of a write, and of an invalidation's clear, every pointer to an
 affected entry is cleared: the 32 last-page registers of both ports, the
 filter hit held in each F register, and a last-page update landing at the same
-edge. A lookup in the L stage in that cycle reads the entry as it was before
-the edge.
+edge. The landing update is dropped one cycle after the edge, which keeps the
+encoded search index off the clear path. This is safe because its warp has
+just been answered and cannot look up again before the drop. A lookup in the
+L stage in that cycle reads the entry as it was before the edge.
 
 5 Memories
 ==========

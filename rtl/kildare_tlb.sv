@@ -137,6 +137,11 @@ module kildare_tlb
   logic                     wake_fault_valid;
   logic [FAULT_W-1:0]       wake_fault;
 
+  logic                     stale_mark_valid;
+  logic [1:0]               stale_mark_scope;
+  logic [CTX_W-1:0]         stale_mark_ctx;
+  logic [VPN_W-1:0]         stale_mark_vpn;
+
   logic [1:0]               event_lookup;
   logic [1:0]               event_filter_hit;
   logic [1:0]               event_l0_hit;
@@ -188,6 +193,7 @@ module kildare_tlb
     .wake_force_l1       (wake_force_l1),
     .wake_fault_valid    (wake_fault_valid),
     .wake_fault          (wake_fault),
+    .fault_replay_clear  (stale_mark_valid),
     .event_lookup        (event_lookup[0]),
     .event_filter_hit    (event_filter_hit[0]),
     .event_l0_hit        (event_l0_hit[0])
@@ -240,6 +246,7 @@ module kildare_tlb
     .wake_force_l1       (wake_force_l1),
     .wake_fault_valid    (wake_fault_valid),
     .wake_fault          (wake_fault),
+    .fault_replay_clear  (stale_mark_valid),
     .event_lookup        (event_lookup[1]),
     .event_filter_hit    (event_filter_hit[1]),
     .event_l0_hit        (event_l0_hit[1])
@@ -316,11 +323,6 @@ module kildare_tlb
   logic [MQ_IDX_W-1:0]   query_index;
   logic                  query_stale;
   logic [WAYS-1:0]       query_valid_bits;
-
-  logic                  stale_mark_valid;
-  logic [1:0]            stale_mark_scope;
-  logic [CTX_W-1:0]      stale_mark_ctx;
-  logic [VPN_W-1:0]      stale_mark_vpn;
 
   logic                  fill_valid;
   logic [VPN_W-1:0]      fill_vpn;

@@ -42,18 +42,219 @@ module tlb_l0
   output logic                     readback_nru
 );
 
-  assign search_hit = '0;
-  assign search_index = '0;
-  assign search_ppn = '0;
-  assign search_size = '0;
-  assign search_perm = '0;
-  assign clear = '0;
-  assign readback_valid = '0;
-  assign readback_ctx = '0;
-  assign readback_vpn = '0;
-  assign readback_size = '0;
-  assign readback_ppn = '0;
-  assign readback_perm = '0;
-  assign readback_nru = '0;
+  // --------------------------------------------------------------------------
+  // Functions
+  // --------------------------------------------------------------------------
+  // Lowest set bit as a one-hot vector, from a log-depth prefix OR.
+  function automatic logic [L0_ENTRIES-1:0] lowest(input logic [L0_ENTRIES-1:0] bits);
+    logic [L0_ENTRIES-1:0] below;
+    below = bits << 1;
+    for (int step = 1; step < L0_ENTRIES; step = step * 2)
+      below = below | (below << step);
+    return bits & ~below;
+  endfunction
+
+  function automatic logic [L0_IDX_W-1:0] encode(input logic [L0_ENTRIES-1:0] onehot);
+    logic [L0_IDX_W-1:0] index;
+    index = '0;
+    for (int e = 0; e < L0_ENTRIES; e++)
+      index = index | (onehot[e] ? L0_IDX_W'(e) : '0);
+    return index;
+  endfunction
+
+  function automatic logic [L0_ENTRIES-1:0] decode(input logic [L0_IDX_W-1:0] index);
+    return L0_ENTRIES'(1) << index;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Entries
+  // --------------------------------------------------------------------------
+  logic [L0_ENTRIES-1:0]             entry_valid;
+  logic [L0_ENTRIES-1:0]             entry_nru;
+  logic [L0_ENTRIES-1:0][CTX_W-1:0]  entry_ctx;
+  logic [L0_ENTRIES-1:0][VPN_W-1:0]  entry_vpn;
+  logic [L0_ENTRIES-1:0][1:0]        entry_size;
+  logic [L0_ENTRIES-1:0][PPN_W-1:0]  entry_ppn;
+  logic [L0_ENTRIES-1:0][PERM_W-1:0] entry_perm;
+  logic [L0_ENTRIES-1:0][VPN_W-1:0]  entry_mask;
+
+  logic [L0_ENTRIES-1:0]             write_select;
+  logic [L0_ENTRIES-1:0]             inv_clear;
+
+  // The gate opens only for a write, so the fields load without an enable.
+  for (genvar e = 0; e < L0_ENTRIES; e++) begin : g_entry
+    logic              entry_clk;
+    logic [CTX_W-1:0]  ctx_q;
+    logic [VPN_W-1:0]  vpn_q;
+    logic [1:0]        size_q;
+    logic [PPN_W-1:0]  ppn_q;
+    logic [PERM_W-1:0] perm_q;
+
+    tlb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_select[e]),
+      .scan_enable (scan_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      ctx_q  <= write_ctx;
+      vpn_q  <= write_vpn & page_mask(write_size);
+      size_q <= write_size;
+      ppn_q  <= write_ppn & page_mask(write_size)[PPN_W-1:0];
+      perm_q <= write_perm;
+    end
+
+    assign entry_ctx[e]  = ctx_q;
+    assign entry_vpn[e]  = vpn_q;
+    assign entry_size[e] = size_q;
+    assign entry_ppn[e]  = ppn_q;
+    assign entry_perm[e] = perm_q;
+    assign entry_mask[e] = page_mask(size_q);
+  end
+
+  // --------------------------------------------------------------------------
+  // Search ports
+  // --------------------------------------------------------------------------
+  logic [1:0][L0_ENTRIES-1:0] search_match;
+  logic [1:0][L0_ENTRIES-1:0] search_first;
+  logic [1:0][L0_ENTRIES-1:0] search_select;
+  logic [1:0][L0_ENTRIES-1:0] search_used;
+
+  // A filter hit names its entry without a compare. The entry is valid and
+  // unchanged, because a write or clear of an entry drops every pointer to
+  // it before a lookup can use one.
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int e = 0; e < L0_ENTRIES; e++) begin
+        search_match[p][e] = entry_valid[e]
+                          && entry_ctx[e] == search_ctx[p]
+                          && ((search_vpn[p] ^ entry_vpn[e]) & entry_mask[e]) == '0;
+      end
+      search_first[p]  = lowest(search_match[p]);
+      search_select[p] = search_filter_hit[p] ? decode(search_filter_index[p]) : search_first[p];
+      search_hit[p]    = search_valid[p] && (search_filter_hit[p] || (|search_match[p]));
+      search_index[p]  = search_filter_hit[p] ? search_filter_index[p] : encode(search_first[p]);
+      search_used[p]   = search_valid[p] ? search_select[p] : '0;
+    end
+  end
+
+  // Result mux
+  // Bits of search_ppn below the page carry the searched VPN, merged per
+  // entry ahead of the select, so the port forms the address without
+  // waiting for the size.
+  logic [1:0][L0_ENTRIES-1:0][PPN_W-1:0] entry_frame;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int e = 0; e < L0_ENTRIES; e++) begin
+        entry_frame[p][e] = entry_ppn[e] | (search_vpn[p][PPN_W-1:0] & ~entry_mask[e][PPN_W-1:0]);
+      end
+    end
+  end
+
+  always_comb begin
+    search_ppn  = '0;
+    search_size = '0;
+    search_perm = '0;
+    for (int p = 0; p < 2; p++) begin
+      for (int e = 0; e < L0_ENTRIES; e++) begin
+        search_ppn[p]  = search_ppn[p]  | (search_select[p][e] ? entry_frame[p][e] : '0);
+        search_size[p] = search_size[p] | (search_select[p][e] ? entry_size[e] : '0);
+        search_perm[p] = search_perm[p] | (search_select[p][e] ? entry_perm[e] : '0);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Write and invalidation compare
+  // --------------------------------------------------------------------------
+  // Writes and invalidations share one compare. The issue stage drains P3
+  // before it clears the L0, so the two never arrive in the same cycle.
+  logic [CTX_W-1:0]      key_ctx;
+  logic [VPN_W-1:0]      key_vpn;
+  logic [L0_ENTRIES-1:0] key_ctx_match;
+  logic [L0_ENTRIES-1:0] key_covers;
+  logic [L0_ENTRIES-1:0] write_same;
+  logic [L0_ENTRIES-1:0] victim;
+
+  assign key_ctx = inv_valid ? inv_ctx : write_ctx;
+  assign key_vpn = inv_valid ? inv_vpn : write_vpn;
+
+  write_apart_from_clear : assert property (@(posedge clk) disable iff (!reset_n) !(write_valid && inv_valid));
+
+  always_comb begin
+    for (int e = 0; e < L0_ENTRIES; e++) begin
+      key_ctx_match[e] = entry_valid[e] && entry_ctx[e] == key_ctx;
+      key_covers[e]    = ((key_vpn ^ entry_vpn[e]) & entry_mask[e]) == '0;
+      write_same[e]    = key_ctx_match[e] && key_covers[e] && entry_size[e] == write_size;
+    end
+  end
+
+  // Victim: same page, else lowest invalid, else lowest not recently used
+  assign victim       = (&entry_valid) ? lowest(~entry_nru) : lowest(~entry_valid);
+  assign write_select = !write_valid ? '0 : (|write_same) ? write_same : victim;
+
+  // Scope 3 is reserved and taken as all
+  always_comb begin
+    for (int e = 0; e < L0_ENTRIES; e++) begin
+      if (!inv_valid)
+        inv_clear[e] = 1'b0;
+      else if (inv_scope[1])
+        inv_clear[e] = entry_valid[e];
+      else if (inv_scope[0])
+        inv_clear[e] = key_ctx_match[e];
+      else
+        inv_clear[e] = key_ctx_match[e] && key_covers[e];
+    end
+  end
+
+  assign clear = write_select | inv_clear;
+
+  // --------------------------------------------------------------------------
+  // Valid and not-recently-used bits
+  // --------------------------------------------------------------------------
+  // A written entry counts as used, so that the replay woken by its fill
+  // finds it before the next write can choose it again.
+  logic [L0_ENTRIES-1:0] nru_used;
+  logic [L0_ENTRIES-1:0] nru_set;
+
+  assign nru_used = search_used[0] | search_used[1] | write_select;
+  assign nru_set  = entry_nru | nru_used;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      entry_valid <= '0;
+      entry_nru   <= '0;
+    end else begin
+      entry_valid <= (entry_valid | write_select) & ~inv_clear;
+      entry_nru   <= ((&nru_set) ? nru_used : nru_set) & ~inv_clear;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Readback
+  // --------------------------------------------------------------------------
+  // An invalid entry, or an index past the last entry, reads as zero.
+  always_comb begin
+    readback_valid = 1'b0;
+    readback_ctx   = '0;
+    readback_vpn   = '0;
+    readback_size  = '0;
+    readback_ppn   = '0;
+    readback_perm  = '0;
+    readback_nru   = 1'b0;
+    for (int e = 0; e < L0_ENTRIES; e++) begin
+      if (readback_index == 5'(e) && entry_valid[e]) begin
+        readback_valid = 1'b1;
+        readback_ctx   = entry_ctx[e];
+        readback_vpn   = entry_vpn[e];
+        readback_size  = entry_size[e];
+        readback_ppn   = entry_ppn[e];
+        readback_perm  = entry_perm[e];
+        readback_nru   = entry_nru[e];
+      end
+    end
+  end
 
 endmodule

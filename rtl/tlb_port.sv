@@ -52,28 +52,561 @@ module tlb_port
   input  logic                  wake_force_l1,
   input  logic                  wake_fault_valid,
   input  logic [FAULT_W-1:0]    wake_fault,
+  input  logic                  fault_replay_clear,
   output logic                  event_lookup,
   output logic                  event_filter_hit,
   output logic                  event_l0_hit
 );
 
-  assign req_ready = '0;
-  assign rsp_valid = '0;
-  assign rsp_pa = '0;
-  assign rsp_fault = '0;
-  assign rsp_warp = '0;
-  assign search_valid = '0;
-  assign search_vpn = '0;
-  assign search_ctx = '0;
-  assign search_filter_hit = '0;
-  assign search_filter_index = '0;
-  assign miss_valid = '0;
-  assign miss_va = '0;
-  assign miss_ctx = '0;
-  assign miss_warp = '0;
-  assign miss_lookup_l1 = '0;
-  assign event_lookup = '0;
-  assign event_filter_hit = '0;
-  assign event_l0_hit = '0;
+  // --------------------------------------------------------------------------
+  // Functions
+  // --------------------------------------------------------------------------
+  // Lowest set bit as a one-hot vector, from a log-depth prefix OR.
+  function automatic logic [WARPS-1:0] lowest(input logic [WARPS-1:0] bits);
+    logic [WARPS-1:0] below;
+    below = bits << 1;
+    for (int step = 1; step < WARPS; step = step * 2)
+      below = below | (below << step);
+    return bits & ~below;
+  endfunction
+
+  function automatic logic [WARP_W-1:0] encode(input logic [WARPS-1:0] onehot);
+    logic [WARP_W-1:0] warp;
+    warp = '0;
+    for (int w = 0; w < WARPS; w++)
+      warp = warp | (onehot[w] ? WARP_W'(w) : '0);
+    return warp;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Stage signals
+  // --------------------------------------------------------------------------
+  logic                     ready_q;
+  logic                     accept;
+  logic                     in_pop;
+
+  logic                     f_valid;
+  logic                     f_filter_hit;
+  logic [WARP_W-1:0]        f_warp;
+  logic [VA_W-1:0]          f_va;
+  logic [CTX_W-1:0]         f_ctx;
+  logic                     f_force_l1;
+  logic [FAULT_W-1:0]       f_fault;
+  logic [L0_IDX_W-1:0]      f_filter_index;
+  logic                     f_advance;
+  logic                     f_take;
+
+  logic                     l_fault;
+  logic                     l_answer;
+  logic                     l_miss;
+  logic                     l_hit_move;
+  logic                     l_move;
+  logic                     reserved;
+
+  logic [1:0]               miss_slot_valid;
+  logic                     miss_space;
+  logic                     miss_push;
+
+  // --------------------------------------------------------------------------
+  // A: input buffer
+  // --------------------------------------------------------------------------
+  logic [1:0]               in_valid;
+  logic [1:0]               in_valid_next;
+  logic                     in_write;
+  logic                     in_read;
+  logic [1:0][VA_W-1:0]     in_va;
+  logic [1:0][WARP_W-1:0]   in_warp;
+  logic [1:0][CTX_W-1:0]    in_ctx;
+
+  logic                     head_valid;
+  logic [VA_W-1:0]          head_va;
+  logic [WARP_W-1:0]        head_warp;
+  logic [CTX_W-1:0]         head_ctx;
+
+  assign accept    = req_valid && ready_q;
+  assign req_ready = ready_q;
+
+  // Pins load straight into the slot named by the write pointer
+  for (genvar s = 0; s < 2; s++) begin : g_input
+    logic              slot_clk;
+    logic [VA_W-1:0]   va_q;
+    logic [WARP_W-1:0] warp_q;
+    logic [CTX_W-1:0]  ctx_q;
+
+    tlb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (accept && in_write == 1'(s)),
+      .scan_enable (scan_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      va_q   <= req_va;
+      warp_q <= req_warp;
+      ctx_q  <= req_ctx;
+    end
+
+    assign in_va[s]   = va_q;
+    assign in_warp[s] = warp_q;
+    assign in_ctx[s]  = ctx_q;
+  end
+
+  assign head_valid = in_valid[in_read];
+  assign head_va    = in_va[in_read];
+  assign head_warp  = in_warp[in_read];
+  assign head_ctx   = in_ctx[in_read];
+
+  always_comb begin
+    in_valid_next = in_valid;
+    if (in_pop)
+      in_valid_next[in_read] = 1'b0;
+    if (accept)
+      in_valid_next[in_write] = 1'b1;
+  end
+
+  // Ready stays up while one slot is free after this edge
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      in_valid <= '0;
+      in_write <= 1'b0;
+      in_read  <= 1'b0;
+      ready_q  <= 1'b0;
+    end else begin
+      in_valid <= in_valid_next;
+      in_write <= in_write ^ accept;
+      in_read  <= in_read ^ in_pop;
+      ready_q  <= open && !(&in_valid_next);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Per-warp filters and parked requests
+  // --------------------------------------------------------------------------
+  logic [WARPS-1:0]                filter_valid;
+  logic [WARPS-1:0][VPN_W-1:0]     filter_vpn;
+  logic [WARPS-1:0][CTX_W-1:0]     filter_ctx;
+  logic [WARPS-1:0][1:0]           filter_size;
+  logic [WARPS-1:0][L0_IDX_W-1:0]  filter_index;
+  logic [WARPS-1:0]                filter_load;
+  logic [WARPS-1:0]                landed_drop;
+
+  logic [WARPS-1:0]                woken;
+  logic [WARPS-1:0]                retry;
+  logic [WARPS-1:0][VA_W-1:0]      park_va;
+  logic [WARPS-1:0][CTX_W-1:0]     park_ctx;
+  logic [WARPS-1:0]                park_force_l1;
+  logic [WARPS-1:0][FAULT_W-1:0]   park_fault;
+  logic [WARPS-1:0]                park_load;
+
+  logic [WARPS-1:0]                f_warp_select;
+  logic [WARPS-1:0]                retry_set;
+  logic [WARPS-1:0]                retry_fire;
+  logic [WARPS-1:0]                woken_arrive;
+  logic [WARPS-1:0]                replay_take;
+
+  assign f_warp_select = WARPS'(1) << f_warp;
+  assign filter_load   = (l_hit_move && !f_filter_hit && filter_enable) ? f_warp_select : '0;
+  assign park_load     = miss_push ? f_warp_select : '0;
+
+  assign retry_set  = retry_valid ? (WARPS'(1) << retry_warp) : '0;
+  assign retry_fire = retry_wake ? retry : '0;
+
+  assign woken_arrive = wake_mask | retry_fire;
+
+  // The filter and the parked request of a warp load at different times, so
+  // each has its own gate and loads without a hold mux. The filter keeps
+  // the whole VPN and is masked by its page size at the compare, which
+  // keeps the late L0 size off its data inputs.
+  for (genvar w = 0; w < WARPS; w++) begin : g_warp
+    logic                filter_clk;
+    logic                park_clk;
+    logic [VPN_W-1:0]    filter_vpn_q;
+    logic [CTX_W-1:0]    filter_ctx_q;
+    logic [1:0]          filter_size_q;
+    logic [L0_IDX_W-1:0] filter_index_q;
+    logic [VA_W-1:0]     park_va_q;
+    logic [CTX_W-1:0]    park_ctx_q;
+
+    tlb_clock_gate u_filter_gate (
+      .clk         (clk),
+      .enable      (filter_load[w]),
+      .scan_enable (scan_enable),
+      .gated_clk   (filter_clk)
+    );
+
+    tlb_clock_gate u_park_gate (
+      .clk         (clk),
+      .enable      (park_load[w]),
+      .scan_enable (scan_enable),
+      .gated_clk   (park_clk)
+    );
+
+    always_ff @(posedge filter_clk) begin
+      filter_vpn_q   <= f_va[VA_W-1:12];
+      filter_ctx_q   <= f_ctx;
+      filter_size_q  <= search_size;
+      filter_index_q <= search_index;
+    end
+
+    always_ff @(posedge park_clk) begin
+      park_va_q  <= f_va;
+      park_ctx_q <= f_ctx;
+    end
+
+    assign filter_vpn[w]   = filter_vpn_q;
+    assign filter_ctx[w]   = filter_ctx_q;
+    assign filter_size[w]  = filter_size_q;
+    assign filter_index[w] = filter_index_q;
+    assign park_va[w]      = park_va_q;
+    assign park_ctx[w]     = park_ctx_q;
+  end
+
+  // Wake kind, read only while the warp is woken
+  // An invalidation turns every fault still waiting to be replayed into a
+  // plain replay, so that no fault read before it is answered after it.
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < WARPS; w++) begin
+      if (wake_mask[w]) begin
+        park_force_l1[w] <= wake_force_l1;
+        park_fault[w]    <= wake_fault_valid ? wake_fault : FAULT_NONE;
+      end else if (retry_fire[w]) begin
+        park_force_l1[w] <= 1'b0;
+        park_fault[w]    <= FAULT_NONE;
+      end else if (fault_replay_clear) begin
+        park_fault[w]    <= FAULT_NONE;
+      end
+    end
+  end
+
+  // Landing pointer check
+  // A pointer that lands at the edge where the L0 rewrites or clears its
+  // entry is dropped one cycle later, which keeps the encoded search index
+  // off the clear path. Its warp has just been answered, so it cannot
+  // look up again before the drop.
+  logic                  landed;
+  logic                  landed_clk;
+  logic [WARP_W-1:0]     landed_warp;
+  logic [L0_IDX_W-1:0]   landed_index;
+  logic [L0_ENTRIES-1:0] landed_clear;
+
+  tlb_clock_gate u_landed_gate (
+    .clk         (clk),
+    .enable      (|filter_load),
+    .scan_enable (scan_enable),
+    .gated_clk   (landed_clk)
+  );
+
+  always_ff @(posedge landed_clk) begin
+    landed_warp  <= f_warp;
+    landed_index <= search_index;
+    landed_clear <= l0_clear;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      landed <= 1'b0;
+    else
+      landed <= |filter_load;
+  end
+
+  assign landed_drop = (landed && landed_clear[landed_index]) ? (WARPS'(1) << landed_warp) : '0;
+
+  // Valid, woken and retry bits
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      filter_valid <= '0;
+      woken        <= '0;
+      retry        <= '0;
+    end else begin
+      for (int w = 0; w < WARPS; w++) begin
+        if (filter_load[w])
+          filter_valid[w] <= 1'b1;
+        else if (l0_clear[filter_index[w]] || landed_drop[w])
+          filter_valid[w] <= 1'b0;
+      end
+      woken <= (woken & ~replay_take) | woken_arrive;
+      retry <= (retry & ~retry_fire) | retry_set;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // F: source select and filter compare
+  // --------------------------------------------------------------------------
+  // A woken warp goes ahead of the input buffer, lowest warp number first.
+  logic                    replay_pending;
+  logic [WARPS-1:0]        replay_pick;
+  logic [WARPS-1:0]        source_select;
+  logic                    source_valid;
+  logic [WARP_W-1:0]       source_warp;
+  logic [VA_W-1:0]         source_va;
+  logic [CTX_W-1:0]        source_ctx;
+  logic                    source_force_l1;
+  logic [FAULT_W-1:0]      source_fault;
+  logic [VA_W-1:0]         pick_va;
+  logic [CTX_W-1:0]        pick_ctx;
+  logic                    pick_force_l1;
+  logic [FAULT_W-1:0]      pick_fault;
+
+  logic                    read_valid;
+  logic [VPN_W-1:0]        read_vpn;
+  logic [CTX_W-1:0]        read_ctx;
+  logic [1:0]              read_size;
+  logic [L0_IDX_W-1:0]     read_index;
+  logic                    source_filter_hit;
+  logic                    f_filter_hit_next;
+
+  assign source_valid   = replay_pending || head_valid;
+  assign source_select  = replay_pending ? replay_pick : (WARPS'(1) << head_warp);
+
+  assign f_advance   = !f_valid || l_move;
+  assign f_take      = f_advance && source_valid;
+  assign in_pop      = f_advance && !replay_pending && head_valid;
+  assign replay_take = f_advance ? replay_pick : '0;
+
+  // The pick is registered, made a cycle ahead for both outcomes of this
+  // cycle, so that the priority encoder stays off the F compare path.
+  logic [WARPS-1:0] pick_if_held;
+  logic [WARPS-1:0] pick_if_taken;
+
+  assign pick_if_held  = lowest(woken | woken_arrive);
+  assign pick_if_taken = lowest((woken & ~replay_pick) | woken_arrive);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      replay_pick    <= '0;
+      replay_pending <= 1'b0;
+    end else if (f_advance) begin
+      replay_pick    <= pick_if_taken;
+      replay_pending <= |pick_if_taken;
+    end else begin
+      replay_pick    <= pick_if_held;
+      replay_pending <= |pick_if_held;
+    end
+  end
+
+  // Parked request and filter of the chosen warp
+  always_comb begin
+    pick_va       = '0;
+    pick_ctx      = '0;
+    pick_force_l1 = 1'b0;
+    pick_fault    = '0;
+    read_valid    = 1'b0;
+    read_vpn      = '0;
+    read_ctx      = '0;
+    read_size     = '0;
+    read_index    = '0;
+    for (int w = 0; w < WARPS; w++) begin
+      pick_va       = pick_va       | (replay_pick[w] ? park_va[w]       : '0);
+      pick_ctx      = pick_ctx      | (replay_pick[w] ? park_ctx[w]      : '0);
+      pick_force_l1 = pick_force_l1 | (replay_pick[w] && park_force_l1[w]);
+      pick_fault    = pick_fault    | (replay_pick[w] ? park_fault[w]    : '0);
+      read_valid    = read_valid    | (source_select[w] && filter_valid[w]);
+      read_vpn      = read_vpn      | (source_select[w] ? filter_vpn[w]   : '0);
+      read_ctx      = read_ctx      | (source_select[w] ? filter_ctx[w]   : '0);
+      read_size     = read_size     | (source_select[w] ? filter_size[w]  : '0);
+      read_index    = read_index    | (source_select[w] ? filter_index[w] : '0);
+    end
+  end
+
+  assign source_warp     = replay_pending ? encode(replay_pick) : head_warp;
+  assign source_va       = replay_pending ? pick_va : head_va;
+  assign source_ctx      = replay_pending ? pick_ctx : head_ctx;
+  assign source_force_l1 = replay_pending && pick_force_l1;
+  assign source_fault    = replay_pending ? pick_fault : FAULT_NONE;
+
+  assign source_filter_hit = filter_enable
+                          && l0_enable
+                          && read_valid
+                          && read_ctx == source_ctx
+                          && ((source_va[VA_W-1:12] ^ read_vpn) & page_mask(read_size)) == '0;
+
+  // An L0 write or clear at this edge drops the pointer, entering or held
+  assign f_filter_hit_next = f_take ? (source_filter_hit && !l0_clear[read_index])
+                                    : (f_filter_hit && !l0_clear[f_filter_index]);
+
+  // F register
+  logic f_clk;
+
+  tlb_clock_gate u_f_gate (
+    .clk         (clk),
+    .enable      (f_take),
+    .scan_enable (scan_enable),
+    .gated_clk   (f_clk)
+  );
+
+  always_ff @(posedge f_clk) begin
+    f_warp         <= source_warp;
+    f_va           <= source_va;
+    f_ctx          <= source_ctx;
+    f_force_l1     <= source_force_l1;
+    f_fault        <= source_fault;
+    f_filter_index <= read_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      f_valid      <= 1'b0;
+      f_filter_hit <= 1'b0;
+    end else begin
+      f_filter_hit <= f_filter_hit_next;
+      if (f_advance)
+        f_valid <= source_valid;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // L: L0 search, answer or miss
+  // --------------------------------------------------------------------------
+  assign l_fault = f_fault != FAULT_NONE;
+
+  assign search_valid        = f_valid && !l_fault && l0_enable;
+  assign search_vpn          = f_va[VA_W-1:12];
+  assign search_ctx          = f_ctx;
+  assign search_filter_hit   = f_filter_hit;
+  assign search_filter_index = f_filter_index;
+
+  // At a reserved edge only an answer waits. A miss still leaves for the
+  // miss buffer, so that one port alone keeps one L1 probe per cycle. The
+  // L0 hit arrives last and is the final select of every move term.
+  assign miss_space = !miss_slot_valid[1] || miss_grant;
+  assign l_answer   = f_valid && (l_fault || search_hit);
+  assign l_miss     = f_valid && !l_fault && !search_hit;
+  assign l_hit_move = search_hit && !reserved;
+  assign l_move     = f_valid && ((l_fault || search_hit) ? !reserved : miss_space);
+  assign miss_push  = l_miss && miss_space;
+
+  // Reservation of the L1 answer edge, three edges after the grant
+  logic [1:0] reserve_q;
+
+  assign reserved = reserve_q[1];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      reserve_q <= '0;
+    else
+      reserve_q <= {reserve_q[0], miss_grant};
+  end
+
+  l1_answer_reserved : assert property (@(posedge clk) disable iff (!reset_n) !l1_rsp_valid || reserved);
+
+  // --------------------------------------------------------------------------
+  // Response register
+  // --------------------------------------------------------------------------
+  logic                rsp_write;
+  logic                rsp_clk;
+  logic [PA_W-1:0]     l_pa;
+  logic [FAULT_W-1:0]  l_code;
+
+  assign rsp_write = l1_rsp_valid || (l_answer && !reserved);
+  assign l_pa      = l_fault ? '0 : {search_ppn, f_va[11:0]};
+  assign l_code    = l_fault ? f_fault : perm_fault(search_perm);
+
+  tlb_clock_gate u_rsp_gate (
+    .clk         (clk),
+    .enable      (rsp_write),
+    .scan_enable (scan_enable),
+    .gated_clk   (rsp_clk)
+  );
+
+  always_ff @(posedge rsp_clk) begin
+    rsp_pa    <= l1_rsp_valid ? l1_rsp_pa : l_pa;
+    rsp_fault <= l1_rsp_valid ? l1_rsp_fault : l_code;
+    rsp_warp  <= l1_rsp_valid ? l1_rsp_warp : f_warp;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      rsp_valid <= 1'b0;
+    else
+      rsp_valid <= rsp_write;
+  end
+
+  // --------------------------------------------------------------------------
+  // Miss buffer
+  // --------------------------------------------------------------------------
+  // Slot 0 is the head that the L1 issue stage sees, and slot 1 moves up on
+  // a grant.
+  logic [1:0]              miss_slot_load;
+  logic [1:0][VA_W-1:0]    miss_slot_va;
+  logic [1:0][CTX_W-1:0]   miss_slot_ctx;
+  logic [1:0][WARP_W-1:0]  miss_slot_warp;
+  logic [1:0]              miss_slot_l1;
+  logic                    miss_shift;
+
+  assign miss_shift = miss_grant && miss_slot_valid[1];
+
+  assign miss_slot_load[0] = miss_shift || (miss_push && (!miss_slot_valid[0] || miss_grant));
+  assign miss_slot_load[1] = miss_push && (miss_slot_valid[1] || (miss_slot_valid[0] && !miss_grant));
+
+  for (genvar s = 0; s < 2; s++) begin : g_miss
+    logic              slot_clk;
+    logic [VA_W-1:0]   va_q;
+    logic [CTX_W-1:0]  ctx_q;
+    logic [WARP_W-1:0] warp_q;
+    logic              l1_q;
+
+    tlb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (miss_slot_load[s]),
+      .scan_enable (scan_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    if (s == 0) begin : g_head
+      always_ff @(posedge slot_clk) begin
+        va_q   <= miss_shift ? miss_slot_va[1]   : f_va;
+        ctx_q  <= miss_shift ? miss_slot_ctx[1]  : f_ctx;
+        warp_q <= miss_shift ? miss_slot_warp[1] : f_warp;
+        l1_q   <= miss_shift ? miss_slot_l1[1]   : (l1_enable || f_force_l1);
+      end
+    end else begin : g_tail
+      always_ff @(posedge slot_clk) begin
+        va_q   <= f_va;
+        ctx_q  <= f_ctx;
+        warp_q <= f_warp;
+        l1_q   <= l1_enable || f_force_l1;
+      end
+    end
+
+    assign miss_slot_va[s]   = va_q;
+    assign miss_slot_ctx[s]  = ctx_q;
+    assign miss_slot_warp[s] = warp_q;
+    assign miss_slot_l1[s]   = l1_q;
+  end
+
+  logic [1:0] miss_slot_valid_next;
+
+  assign miss_slot_valid_next[0] = miss_slot_valid[1] || miss_push || (miss_slot_valid[0] && !miss_grant);
+  assign miss_slot_valid_next[1] = miss_slot_valid[1] ? (!miss_grant || miss_push)
+                                                      : (miss_slot_valid[0] && !miss_grant && miss_push);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      miss_slot_valid <= '0;
+    else
+      miss_slot_valid <= miss_slot_valid_next;
+  end
+
+  assign miss_valid     = miss_slot_valid[0];
+  assign miss_va        = miss_slot_va[0];
+  assign miss_ctx       = miss_slot_ctx[0];
+  assign miss_warp      = miss_slot_warp[0];
+  assign miss_lookup_l1 = miss_slot_l1[0];
+
+  // --------------------------------------------------------------------------
+  // Events
+  // --------------------------------------------------------------------------
+  // Registered, so that the counters see no path from the pins or the L0.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      event_lookup     <= 1'b0;
+      event_filter_hit <= 1'b0;
+      event_l0_hit     <= 1'b0;
+    end else begin
+      event_lookup     <= accept;
+      event_filter_hit <= l_hit_move && f_filter_hit;
+      event_l0_hit     <= l_hit_move;
+    end
+  end
 
 endmodule
