@@ -606,7 +606,10 @@ input. For page scope an entry is in scope when its context matches and its VPN 
 ``mmu_inv_vpn`` in bits 35..9, the bits of the largest page. A stale entry is
 still sent if it was not, and its fill is written nowhere. The block keeps
 taking one fill during the invalidation and holds it until the invalidation is
-complete.
+complete. A request that was woken with a fault code before
+the step that marks entries stale, and has not been answered by then, looks up
+again instead, so that no fault read before the invalidation is answered after
+it completes.
 
 7.7 L0 replacement
 ------------------

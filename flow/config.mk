@@ -38,7 +38,7 @@ DONT_USE_EXTRA = DFFHQx4_ASAP7_75t_*
 -include $(WORK_HOME)/floorplan.mk
 
 export PLACE_SITE          = asap7sc7p5t
-export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_X   = 0.6
 export MACRO_ROWS_HALO_Y   = 1.0
 export MAX_ROUTING_LAYER   = M7
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/scan_replace.tcl
@@ -46,10 +46,11 @@ export IO_CONSTRAINTS      = $(FLOW_DIR)/scripts/place_pins.tcl
 export PIN_ORDER_FILE      = $(FLOW_DIR)/pins/kildare_tlb.pins
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
 export PDN_TCL             = $(FLOW_DIR)/scripts/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/scripts/pdn_mesh.tcl
 
 # ---------------------------------------------------------------- placement
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/scan_stitch.tcl
-export SCAN_CHAIN_REPORT      = $(WORK_HOME)/scan_chains.txt
+export SCAN_CHAIN_REPORT      = $(REPORTS_DIR)/scan_chains.txt
