@@ -30,9 +30,9 @@ export SYNTH_ARGS         = -noabc
 export ADDER_MAP_FILE     =
 export ABC_AREA           = 0
 
-# The platform's DONT_USE_CELLS is assigned, not appended, so DFFHQx4 (no scan
-# twin) is added on make's command line by the top-level Makefile.
-DONT_USE_EXTRA = DFFHQx4_ASAP7_75t_*
+# The platform assigns DONT_USE_CELLS rather than appending to it, so the
+# top-level Makefile passes the whole list, DFFHQx4 (no scan twin) included,
+# on make's command line.
 
 # ---------------------------------------------------------------- floorplan
 -include $(WORK_HOME)/floorplan.mk

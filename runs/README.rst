@@ -1,0 +1,22 @@
+Kildare-TLB runs
+================
+
+1 Runs
+------
+
+Each run of the flow that decided something is listed below, with its record.
+Figures are at the slow corner (SS, 0.63 V, 100 C) with the functional
+constraints, 5% derates and 30 ps setup uncertainty, and rest on the
+typical-only fakeram views, so they are estimates. Area is the standard-cell
+area and cells the standard-cell count, both without taps. Hold and DRC are
+not measured before the clock tree and routing, and the overflow is the global
+placer's estimate.
+
+========== ============================= ========= ======= ====== ====== ======== ===== ========= ======== ===============================
+Run        RTL                           Stage     WNS ps  TNS ps Hold   Overflow DRC   Area um2  Cells    Record
+========== ============================= ========= ======= ====== ====== ======== ===== ========= ======== ===============================
+place-1    edits before 01d3c06          placement +56.4   0.0    n/a    n/a      n/a   4,974     26,527   placement_trial.rst, 3.2
+place-2    1f55575                       placement +64.4   0.0    n/a    0.41     n/a   4,930     26,048   placement_trial.rst
+place-3    1f55575 and the miss queue,   placement +20.4   0.0    n/a    10.3     n/a   8,339     45,372   placement_trial.rst
+           fill and resolve, uncommitted
+========== ============================= ========= ======= ====== ====== ======== ===== ========= ======== ===============================
