@@ -544,10 +544,12 @@ flow's pin-order file and does not move afterward.
 11 Power grid
 =============
 
-The grid uses the standard-cell rails on M1 and M2 and straps 0.8 um wide on
-M8 (horizontal) and M9 (vertical). The M9 straps of each net repeat every
-8 um, so that straps of both nets cross even the narrowest macro (8.36 um),
-and the M8 straps every 10.8 um. Stacked vias two cuts wide join each M9 strap
+The grid uses the standard-cell rails on M1 and M2 and straps on M8
+(horizontal, 0.24 um) and M9 (vertical, 0.48 um). The M9 straps of each net
+repeat every 8 um, so that straps of both nets cross even the narrowest macro
+(8.36 um), and the M8 straps every 10.8 um. pdngen places no rail via stack
+through or beside an M8 strap, so the M8 straps are drawn after it, each over
+a rail of its own net, and joined to that net's M9 straps by VIA89 cuts. Stacked vias two cuts wide join each M9 strap
 to every rail of its net that it crosses, and to the macros' M4 supply pins
 beneath it. Every M9 strap is brought out as a supply pin, and these pins are
 the feed points. No signal is routed above M7.
