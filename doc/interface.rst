@@ -510,7 +510,7 @@ waits for it to end.
 ======== =========================
 Scope    Cycles, at most
 ======== =========================
-page     8
+page     10
 context  520
 all      264
 ======== =========================

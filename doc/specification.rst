@@ -376,11 +376,12 @@ else in progress.
 Cycle  Step
 ====== ========================================================================================
 0      ``mmu_inv_valid`` is sampled at edge 1. From cycle 1 no lookup and no fill enters P0
-1..3   Operations in P1 to P3 drain
-4      L0 entries in scope and every pointer to them are cleared. Miss queue entries in scope
+1..4   Operations in P1 to P3 drain. The drain is seen one cycle after P3 is empty, which
+       keeps the stage valid bits off the sequencer's next-state logic
+5      L0 entries in scope and every pointer to them are cleared. Miss queue entries in scope
        are marked stale (page scope compares VPN[35:9]), which also covers a fill held at
-       the input through its own entry. The first L1 step enters P0
-4..    Page scope: one probe read of the three sets, then one zero write to every matching
+       the input through its own entry
+6..    Page scope: one probe read of the three sets, then one zero write to every matching
        way two cycles later. Context scope: for set addresses 0 to 255, a probe read and,
        two cycles later, a zero write to the ways of that ctx, in the order read s, read
        s + 1, write s, write s + 1. All scope: zero writes at all 256 set addresses, as the
