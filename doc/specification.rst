@@ -29,8 +29,8 @@ The design parameters are given in the following table.
 =============== ================================ =============================================
 Parameter       Value                            Note
 =============== ================================ =============================================
-``L0_ENTRIES``  12 to 20, set after the first    Chosen so that the placed cell count comes
-                placement                        nearest the estimate of section 13.1
+``L0_ENTRIES``  20 (12 to 20 accepted)          Chosen so that the placed cell count comes
+                                                 nearest the estimate of section 13.1
 Warps           32 per port
 Contexts        16
 Miss queue      16 entries
@@ -574,6 +574,16 @@ tree synthesis, so that the port budgets count from the propagated clock.
 
 13.1 Cells and area
 -------------------
+
+``L0_ENTRIES`` was set after the first placement of the whole design. Each
+entry costs about 320 cells at synthesis (44,589 cells at 16 entries and
+45,854 at 20, from the trial synthesis runs recorded in the runs table), and
+placement before the clock tree adds few cells, so even 20 entries stay below
+the 48,000 of the estimate. The largest accepted value, 20, is therefore the
+one nearest it. The reference model gives an L0 hit rate of 0.948 on the
+mixed workload at 20 entries, against 0.878 at 16. The units came out larger
+than their estimates below at synthesis, mostly the port pipelines, so the
+hold buffers, clock tree and repair will take the final count above 48,000.
 
 The cell estimate by unit, as placed, is given in the following table. About
 41,000 of these cells exist at synthesis. The rest are hold buffers (two to

@@ -4,7 +4,7 @@
 module kildare_tlb
   import kildare_tlb_pkg::*;
 #(
-  parameter int L0_ENTRIES = 16
+  parameter int L0_ENTRIES = 20
 ) (
   input  logic        clk,
   input  logic        rst_n,
