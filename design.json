@@ -49,6 +49,7 @@
   "bench": {
     "top": "kildare_tlb_tb",
     "files": [
+      "tb/kildare_tlb_tb_pkg.sv",
       "tb/kildare_tlb_tb.sv"
     ],
     "inc": [
