@@ -79,9 +79,22 @@ check_floorplan_bad:
 model:
 	model/run_models.sh
 
+# The function checks run beside the flow; each signoff run has its own out
+# folder, since a run empties it.
+CI_CHECKS := lock,design,bench,mutants
+
 test:
-	@echo "test: no CI steps are defined yet" >&2
-	@false
+	@mkdir -p build/ci
+	rm -f build/ci/function.rc
+	( signoff run signoff/kildare_tlb.toml --only $(CI_CHECKS) --out build/ci/function; \
+	  echo $$? > build/ci/function.rc ) > build/ci/function.log 2>&1 &
+	$(MAKE) place
+	$(MAKE) check_floorplan
+	$(MAKE) check_floorplan_bad
+	signoff run signoff/kildare_tlb.toml --early $(RESULTS)/3_place.odb --out build/ci/early
+	@while [ ! -f build/ci/function.rc ]; do sleep 10; done
+	cat build/ci/function.log
+	test "$$(cat build/ci/function.rc)" = 0
 
 clean:
 	rm -rf $(WORK)

@@ -409,6 +409,17 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 verdict [expr {$stitched == $scan_flops}] "$stitched of $scan_flops scan flops in the chains"
 
+# ---------------------------------------------------------------- legality and supplies
+# check_placement and check_power_grid raise an error on an illegal cell or
+# macro and on a supply net in pieces; each is caught and counted here.
+# check_power_grid returns 1 when every shape and supply pin of the net is
+# joined.
+verdict [expr {![catch {check_placement -verbose}]}] "legal placement of cells and macros"
+foreach supply {VDD VSS} {
+  set failed [catch {check_power_grid -net $supply} joined]
+  verdict [expr {!$failed && $joined eq "1"}] "$supply grid in one piece, every supply pin reached"
+}
+
 # ---------------------------------------------------------------- verdict
 if {$misses} {
   puts "check_floorplan: $misses misses"
