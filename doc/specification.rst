@@ -378,9 +378,11 @@ Cycle  Step
 0      ``mmu_inv_valid`` is sampled at edge 1. From cycle 1 no lookup and no fill enters P0
 1..4   Operations in P1 to P3 drain. The drain is seen one cycle after P3 is empty, which
        keeps the stage valid bits off the sequencer's next-state logic
-5      L0 entries in scope and every pointer to them are cleared. Miss queue entries in scope
-       are marked stale (page scope compares VPN[35:9]), which also covers a fill held at
-       the input through its own entry
+5      The L0 entries in scope are found. Miss queue entries in scope are marked stale
+       (page scope compares VPN[35:9]), which also covers a fill held at the input through
+       its own entry
+6      The L0 entries found are cleared, and every pointer to them. The compare and the
+       clearing take a cycle each, to keep them out of one timing path
 6..    Page scope: one probe read of the three sets, then one zero write to every matching
        way two cycles later. Context scope: for set addresses 0 to 255, a probe read and,
        two cycles later, a zero write to the ways of that ctx, in the order read s, read
@@ -445,7 +447,12 @@ and releases on the second edge of its clock. All other flops reset
 synchronously, because the ASAP7 scan flops have no asynchronous reset. Every
 ``ready`` and ``valid`` output and ``cfg_ack`` is the AND of its register and
 the synchronized reset of its domain, so it falls in the instant the reset is
-asserted. After a core reset the reset walk of section 6.2 runs and the ready
+asserted. The lookup-port outputs and the MMU outputs take the core reset from
+two further synchronizers of their own, placed by their pins, because the
+core reset itself drives every flop of the domain through a large buffer tree.
+A copy may release one edge after the core reset, while the ready and valid
+registers still hold their reset values, so the outputs are unchanged by it.
+After a core reset the reset walk of section 6.2 runs and the ready
 outputs stay low until it ends.
 
 9.2 Modes

@@ -196,18 +196,34 @@ module tlb_l0
   assign write_select = !write_valid ? '0 : (|write_same) ? write_same : victim;
 
   // Scope 3 is reserved and taken as all
+  logic [L0_ENTRIES-1:0] inv_match;
+
   always_comb begin
     for (int e = 0; e < L0_ENTRIES; e++) begin
       if (!inv_valid)
-        inv_clear[e] = 1'b0;
+        inv_match[e] = 1'b0;
       else if (inv_scope[1])
-        inv_clear[e] = entry_valid[e];
+        inv_match[e] = entry_valid[e];
       else if (inv_scope[0])
-        inv_clear[e] = key_ctx_match[e];
+        inv_match[e] = key_ctx_match[e];
       else
-        inv_clear[e] = key_ctx_match[e] && key_covers[e];
+        inv_match[e] = key_ctx_match[e] && key_covers[e];
     end
   end
+
+  // The entries that an invalidation names are cleared one cycle after its
+  // compare, so that the compare and the clearing of every filter pointer
+  // do not share one cycle. Nothing writes the L0 in between, because the
+  // L1 pipeline is drained and closed, and a lookup that hits an entry in
+  // that cycle is answered before the invalidation completes.
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      inv_clear <= '0;
+    else
+      inv_clear <= inv_match;
+  end
+
+  write_apart_from_inv_clear : assert property (@(posedge clk) disable iff (!reset_n) !(write_valid && |inv_clear));
 
   assign clear = write_select | inv_clear;
 
