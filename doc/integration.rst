@@ -53,7 +53,16 @@ MMU's discard input for this core.
 
 The MMU must also make each walk begun after it raises ``mmu_inv_valid`` see
 the page-table change that the invalidation announces, and it must not hold
-back an invalidation until a fill has been taken.
+back an invalidation until a fill has been taken. It walks a request no
+earlier than it takes it. Software changes the page table before the
+invalidation is sent. Under these rules the block may mark its outstanding
+misses stale at any point between taking the invalidation and clearing the
+L0, and the protocol models check both ends of that window.
+
+An invalidation that the MMU holds on ``mmu_inv_valid`` across a core reset is
+taken again after the reset. Requests in flight at a core reset are dropped
+and never answered, so the load-store and texture units must not wait for
+them.
 
 4 Pins
 ======

@@ -517,7 +517,10 @@ all      264
 
 After ``rst_n`` is released, the block clears its L1 in a walk over the sets,
 and ``*_req_ready`` and ``mmu_fill_ready`` rise at most 264 cycles after the
-release. ``STATUS.walk_done`` shows the end of the walk. Register accesses are
+release. Counting the first rising edge of ``clk`` after the release as edge 1,
+these three outputs are first high in cycle 259 exactly, which is two edges of
+the reset synchronizer, 256 edges of the walk and one of the ready registers.
+``STATUS.walk_done`` shows the end of the walk. Register accesses are
 served during the walk.
 
 7 Ordering and collisions

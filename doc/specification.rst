@@ -29,7 +29,7 @@ The design parameters are given in the following table.
 =============== ================================ =============================================
 Parameter       Value                            Note
 =============== ================================ =============================================
-``L0_ENTRIES``  20 (12 to 20 accepted)          Chosen so that the placed cell count comes
+``L0_ENTRIES``  20 (12 to 20 accepted)           Chosen so that the placed cell count comes
                                                  nearest the estimate of section 13.1
 Warps           32 per port
 Contexts        16
@@ -162,7 +162,8 @@ lowest-numbered entry whose NRU bit is clear.
 
 An L0 hit and an L0 write set the entry's NRU bit. When setting the bits of a
 cycle would leave all bits set, all other bits are cleared, so a clear bit
-always remains. An invalidation clears the valid and NRU bits of the entries
+always remains. This holds for ``L0_ENTRIES`` of 4 or more, since at most
+three entries (two L-stage hits and one write) are used in one cycle. An invalidation clears the valid and NRU bits of the entries
 that it removes.
 
 In the cycle of a write, and of an invalidation's clear, every pointer to an
@@ -336,7 +337,10 @@ of the entry presented. Because the next request is chosen a cycle ahead, no
 entry is taken twice and the MMU can take one request per cycle.
 ``mmu_req_port`` is formed from the waiters when the entry is loaded into the
 request register. An entry freed while it is held as the next request leaves
-that register.
+that register. An entry freed at P3 at the edge at which it would move into the
+request register is not presented, and the request register stays empty for
+that cycle. An entry chosen in the cycle in which it is freed is not loaded
+either. Otherwise the MMU would take a request for a freed entry.
 
 7.3 Fills
 ---------
@@ -353,7 +357,9 @@ all of the following hold:
   and a page that holds its VPN.
 
 The last condition keeps a second fill of one large page from being written
-before the first one reaches P3. A written fill writes one way at P0, with
+before the first one reaches P3. It avoids a second L1 way holding the same
+page. It is not needed for translation safety, since both fills carry the
+same translation. A written fill writes one way at P0, with
 the parity bit inverted if ``INJECT`` is armed, and at P3 writes the L0 and
 wakes its own entry's waiters with ``force_l1``. Every other entry of that ctx
 whose VPN lies in the filled page has its waiters woken the same way. Such an

@@ -687,6 +687,143 @@ module kildare_tlb_tb;
   endfunction
 
   // ==========================================================================
+  // Miss queue model of the order test
+  // ==========================================================================
+  // While aq_on, the entries are followed by the queue's own rules: a new miss
+  // takes the lowest free entry, a fill frees its own entry and the unsent
+  // entries of its page. Each request presented must be the oldest entry not
+  // yet presented, with exactly its waiting ports, and each presentation
+  // records which entries stood beside it in the oldest-first choice.
+  localparam int MQ_ENTRIES = 16;
+
+  logic        aq_on        = 1'b0;
+  logic        aq_valid     [MQ_ENTRIES];
+  logic        aq_presented [MQ_ENTRIES];
+  logic        aq_stale     [MQ_ENTRIES];
+  logic [3:0]  aq_ctx       [MQ_ENTRIES];
+  logic [35:0] aq_vpn       [MQ_ENTRIES];
+  logic [1:0]  aq_ports     [MQ_ENTRIES];
+  int          aq_order     [MQ_ENTRIES];
+  int          aq_known     [MQ_ENTRIES];
+  logic        aq_met       [MQ_ENTRIES][MQ_ENTRIES];
+  int          aq_serial    = 0;
+  int          aq_last_load = 0;
+
+  function automatic void aq_clear();
+    for (int e = 0; e < MQ_ENTRIES; e++) begin
+      aq_valid[e]     = 1'b0;
+      aq_presented[e] = 1'b0;
+      aq_stale[e]     = 1'b0;
+      aq_ports[e]     = 2'b00;
+      for (int f = 0; f < MQ_ENTRIES; f++)
+        aq_met[e][f] = 1'b0;
+    end
+    aq_last_load = cycle;
+  endfunction
+
+  function automatic int aq_find(logic [3:0] ctx, logic [35:0] vpn);
+    for (int e = 0; e < MQ_ENTRIES; e++)
+      if (aq_valid[e] && aq_ctx[e] == ctx && aq_vpn[e] == vpn)
+        return e;
+    return -1;
+  endfunction
+
+  function automatic int aq_free_count();
+    int n;
+    n = 0;
+    for (int e = 0; e < MQ_ENTRIES; e++)
+      n += int'(!aq_valid[e]);
+    return n;
+  endfunction
+
+  // A miss taken now, which reaches P3 and its entry by t_known
+  function automatic int aq_miss(int p, logic [3:0] ctx, logic [35:0] vpn, int t_known);
+    int e;
+    e = aq_find(ctx, vpn);
+    if (e >= 0) begin
+      if (!aq_presented[e])
+        aq_ports[e][p] = 1'b1;
+      return e;
+    end
+    for (e = 0; e < MQ_ENTRIES; e++)
+      if (!aq_valid[e])
+        break;
+    if (e == MQ_ENTRIES) begin
+      fail($sformatf("order test: miss ctx %0d vpn %h finds the queue full", ctx, vpn));
+      return -1;
+    end
+    aq_valid[e]     = 1'b1;
+    aq_presented[e] = 1'b0;
+    aq_stale[e]     = 1'b0;
+    aq_ctx[e]       = ctx;
+    aq_vpn[e]       = vpn;
+    aq_ports[e]     = 2'b00;
+    aq_ports[e][p]  = 1'b1;
+    aq_order[e]     = aq_serial++;
+    aq_known[e]     = t_known;
+    return e;
+  endfunction
+
+  function automatic void aq_fill(logic [3:0] ctx, logic [35:0] vpn, logic good, logic [1:0] size);
+    int own;
+    own = -1;
+    for (int e = 0; e < MQ_ENTRIES; e++)
+      if (aq_valid[e] && aq_presented[e] && aq_ctx[e] == ctx && aq_vpn[e] == vpn)
+        own = e;
+    if (own < 0)
+      return;
+    if (good && !aq_stale[own])
+      for (int e = 0; e < MQ_ENTRIES; e++)
+        if (e != own && aq_valid[e] && aq_ctx[e] == ctx && same_page(aq_vpn[e], vpn, size)) begin
+          if (aq_presented[e])
+            aq_stale[e] = 1'b1;
+          else
+            aq_valid[e] = 1'b0;
+        end
+    aq_valid[own] = 1'b0;
+  endfunction
+
+  function automatic void aq_present(logic [3:0] ctx, logic [35:0] vpn, logic [1:0] ports);
+    int e;
+    int oldest;
+    e      = -1;
+    oldest = -1;
+    for (int k = 0; k < MQ_ENTRIES; k++)
+      if (aq_valid[k] && !aq_presented[k]) begin
+        if (aq_ctx[k] == ctx && aq_vpn[k] == vpn)
+          e = k;
+        if (oldest < 0 || aq_order[k] < aq_order[oldest])
+          oldest = k;
+      end
+    if (e < 0) begin
+      fail($sformatf("order test: miss request ctx %0d vpn %h for no waiting entry", ctx, vpn));
+      return;
+    end
+    if (e != oldest)
+      fail($sformatf("order test: miss request for vpn %h (entry %0d), the oldest waiting is vpn %h (entry %0d)",
+                     vpn, e, aq_vpn[oldest], oldest));
+    if (ports != aq_ports[e])
+      fail($sformatf("order test: miss request for vpn %h names ports %b, waiting ports are %b",
+                     vpn, ports, aq_ports[e]));
+
+    // it was chosen when the request before it was loaded
+    for (int k = 0; k < MQ_ENTRIES; k++)
+      if (k != e && aq_valid[k] && !aq_presented[k] && aq_known[k] <= aq_last_load && aq_known[e] <= aq_last_load)
+        aq_met[e][k] = 1'b1;
+    aq_presented[e] = 1'b1;
+    aq_last_load    = cycle;
+  endfunction
+
+  function automatic int aq_pairs_met();
+    int n;
+    n = 0;
+    for (int e = 0; e < MQ_ENTRIES; e++)
+      for (int f = 0; f < MQ_ENTRIES; f++)
+        n += int'(aq_met[e][f]);
+    return n;
+  endfunction
+
+  // ==========================================================================
   // MMU model
   // ==========================================================================
   localparam int MMU_AUTO = 0;
@@ -808,6 +945,8 @@ module kildare_tlb_tb;
     if (mmu_req_valid) begin
       if (!mq_prev_valid || mq_prev_taken) begin
         last_mreq_load = cycle;
+        if (aq_on)
+          aq_present(mmu_req_ctx, mmu_req_vpn, mmu_req_port);
         if (mmu_req_port == 2'b00)
           fail($sformatf("miss request ctx %0d vpn %h names no waiting port", mmu_req_ctx, mmu_req_vpn));
         for (int p = 0; p < PORTS; p++)
@@ -902,6 +1041,7 @@ module kildare_tlb_tb;
   int   iv_gap      = 0;
   int   iv_gap_max  = 1;
   logic iv_timed    = 1'b0;
+  int   iv_t_ref    = 0;
 
   initial iv_current = '{default: '0};
 
@@ -913,14 +1053,15 @@ module kildare_tlb_tb;
         iv_current.t_done = cycle;
         inv_log.push_back(iv_current);
         if (trace)
-          $display("trace %0d: invalidation scope %0d ctx %0d vpn %h done in %0d cycles", cycle,
-                   iv_current.scope, iv_current.ctx, iv_current.vpn, cycle - 1 - iv_current.t_start);
+          $display("trace %0d: invalidation scope %0d ctx %0d vpn %h done in %0d cycles, %0d timed", cycle,
+                   iv_current.scope, iv_current.ctx, iv_current.vpn, cycle - 1 - iv_current.t_start,
+                   iv_timed ? cycle - 1 - iv_t_ref : -1);
         iv_active = 1'b0;
         inv_done++;
         iv_gap = eng_range(0, iv_gap_max);
-        if (iv_timed && cycle - 1 - iv_current.t_start > inv_bound(iv_current.scope))
+        if (iv_timed && cycle - 1 - iv_t_ref > inv_bound(iv_current.scope))
           fail($sformatf("invalidation scope %0d took %0d cycles, bound %0d", iv_current.scope,
-                         cycle - 1 - iv_current.t_start, inv_bound(iv_current.scope)));
+                         cycle - 1 - iv_t_ref, inv_bound(iv_current.scope)));
       end
     end
     if (iv_active)
@@ -941,6 +1082,7 @@ module kildare_tlb_tb;
       iv_current.t_start = cycle;
       iv_active          = 1'b1;
       iv_timed           = rst_n && !wait_ready;
+      iv_t_ref           = cycle;
       t_disturb          = cycle;
     end
   endfunction
@@ -956,14 +1098,14 @@ module kildare_tlb_tb;
   // ==========================================================================
   // Core reset tracking
   // ==========================================================================
-  localparam int WALK_SETS = 256;
+  localparam int WALK_SETS   = 256;
+  localparam int READY_CYCLE = 259;
 
   logic core_in_reset = 1'b0;
   int   post_release  = 0;
   int   t_ready_first = 0;
   logic wait_ready    = 1'b1;
   int   core_resets   = 0;
-  logic fill_ready_seen = 1'b0;
   realtime core_release_time = 0.0;
 
   function automatic string core_outputs_high();
@@ -976,6 +1118,15 @@ module kildare_tlb_tb;
     if (mmu_req_valid !== 1'b0)  names = {names, " mmu_req_valid"};
     if (mmu_fill_ready !== 1'b0) names = {names, " mmu_fill_ready"};
     if (mmu_inv_ready !== 1'b0)  names = {names, " mmu_inv_ready"};
+    return names;
+  endfunction
+
+  function automatic string ready_outputs(logic level);
+    string names;
+    names = "";
+    if (req_ready[0] !== level)   names = {names, " lsu_req_ready"};
+    if (req_ready[1] !== level)   names = {names, " tex_req_ready"};
+    if (mmu_fill_ready !== level) names = {names, " mmu_fill_ready"};
     return names;
   endfunction
 
@@ -999,6 +1150,8 @@ module kildare_tlb_tb;
     core_resets++;
   endfunction
 
+  // The first edge after the release of rst_n is edge 1, and an edge shows the
+  // outputs of the cycle that it ends, so post_release k samples cycle k - 1.
   function automatic void reset_side();
     string high;
     if (!rst_n) begin
@@ -1007,29 +1160,31 @@ module kildare_tlb_tb;
       core_in_reset = 1'b1;
       post_release  = 0;
       wait_ready    = 1'b1;
-      fill_ready_seen = 1'b0;
       t_disturb     = cycle;
     end else if (core_in_reset) begin
       post_release++;
-      if (post_release >= WALK_SETS)
+      if (post_release > WALK_SETS)
         core_in_reset = 1'b0;
     end else if (wait_ready) begin
       post_release++;
-      if (mmu_fill_ready === 1'b1)
-        fill_ready_seen = 1'b1;
-      if (req_ready[0] === 1'b1 && req_ready[1] === 1'b1) begin
+      if (post_release <= READY_CYCLE) begin
+        high = ready_outputs(1'b0);
+        if (high != "")
+          fail($sformatf("high in cycle %0d after the core reset was released, before cycle %0d:%s",
+                         post_release - 1, READY_CYCLE, high));
+      end else begin
+        high = ready_outputs(1'b1);
+        if (high != "")
+          fail($sformatf("not high in cycle %0d after the core reset was released:%s", READY_CYCLE, high));
         wait_ready    = 1'b0;
         t_ready_first = cycle;
-      end else if (post_release > 266) begin
-        fail($sformatf("request ports not ready %0d cycles after the core reset was released", post_release));
-        wait_ready = 1'b0;
-      end
-    end else if (!fill_ready_seen) begin
-      if (mmu_fill_ready === 1'b1 || fl_out_valid)
-        fill_ready_seen = 1'b1;
-      else if (post_release++ > 266) begin
-        fail("mmu_fill_ready not high 266 cycles after the core reset was released");
-        fill_ready_seen = 1'b1;
+
+        // An invalidation held over the reset is timed from cycle 258, the
+        // first after the walk.
+        if (iv_active && !iv_timed) begin
+          iv_timed = 1'b1;
+          iv_t_ref = (iv_current.t_start > cycle - 2) ? iv_current.t_start : cycle - 2;
+        end
       end
     end
     if (core_in_reset && checks_on) begin
@@ -1173,6 +1328,14 @@ module kildare_tlb_tb;
     scenario_files.push_back("tests/cases/replay_meets_request.scn");
     scenario_files.push_back("tests/cases/register_meets_traffic.scn");
     scenario_files.push_back("tests/cases/large_page_stale.scn");
+    scenario_files.push_back("tests/cases/model_leftover_large_page_fill.scn");
+    scenario_files.push_back("tests/cases/model_invalidation_vs_miss.scn");
+    scenario_files.push_back("tests/cases/model_stale_fault_fill.scn");
+    scenario_files.push_back("tests/cases/model_enables_off.scn");
+    scenario_files.push_back("tests/cases/model_merge_fill_in_flight.scn");
+    scenario_files.push_back("tests/cases/model_l0_entry_reuse.scn");
+    scenario_files.push_back("tests/cases/model_invalidation_drain.scn");
+    scenario_files.push_back("tests/cases/model_port_races.scn");
   end
 
   // ==========================================================================
