@@ -1001,6 +1001,199 @@
     endtask
 
     // ==========================================================================
+    // Oldest-first order between every pair of miss queue entries
+    // ==========================================================================
+    // Each round queues 16 misses with the MMU held and then lets it take
+    // them all. A round frees the entries of the previous one by fills in its
+    // own order, and each new miss takes the entry just freed, so the plan
+    // below is the age order. The first two misses of a round go straight to
+    // the request registers, and only later ones are chosen against others.
+    // Over the four planned rounds every entry is third or later and ahead of
+    // every other entry once, so each pair is compared in both orders.
+    static function automatic int age_plan(int round, int k);
+      case (round)
+        0:       return k;
+        1:       return 15 - k;
+        2:       return (k + 4) % 16;
+        3:       return 15 - (k + 12) % 16;
+        default: return k;
+      endcase
+    endfunction
+
+    static function automatic logic [35:0] age_fresh_vpn(logic in_2m);
+      aq_serial++;
+      if (in_2m)
+        return (page_va(SIZE_2M, 32'h300 + 32'(aq_serial)) >> 12) | 36'(seq_range(0, 31) * 16);
+      return 36'h9_0000 + 36'(aq_serial) * 36'h13;
+    endfunction
+
+    // A request on the first idle warp, from port first, then the other port
+    static task automatic age_request(int first, logic [35:0] vpn, output int entry);
+      int p;
+      int w;
+      entry = -1;
+      for (int k = 0; k < 2 * WARPS; k++) begin
+        p = (first + k / WARPS) % PORTS;
+        w = k % WARPS;
+        if (!fl_busy[p][w])
+          break;
+      end
+      if (fl_busy[p][w]) begin
+        fail("order test: no idle warp");
+        return;
+      end
+      request(p, w, 4'd3, {vpn, 12'(seq_rand())});
+      entry = aq_miss(p, 4'd3, vpn, cycle + 14);
+      wait_cycles(14);
+    endtask
+
+    static task automatic age_fill(int entry);
+      page_t page;
+      page = pt_now(aq_ctx[entry], aq_vpn[entry]);
+      mmu_send_fill(aq_ctx[entry], aq_vpn[entry]);
+      aq_fill(aq_ctx[entry], aq_vpn[entry], page.kind == KIND_OK, page.size);
+      wait_cycles(6);
+    endtask
+
+    // Kept out of line: Verilator drops a store that the same task overwrites
+    // after a wait, which would leave the MMU held.
+    static task automatic mmu_hold(logic hold);
+      mmu_block = hold;
+      mmu_allow = 0;
+    endtask
+
+    // Lets the MMU take every queued miss, then holds it again
+    static task automatic age_send_all();
+      int   waited;
+      logic waiting;
+      mmu_hold(1'b0);
+      waited = 0;
+      forever begin
+        waiting = 1'b0;
+        for (int e = 0; e < MQ_ENTRIES; e++)
+          waiting |= aq_valid[e] && !aq_presented[e];
+        if (!waiting && mmu_req_valid !== 1'b1)
+          break;
+        wait_cycles(1);
+        if (++waited > 400) begin
+          fail("order test: queued misses not sent");
+          break;
+        end
+      end
+      mmu_hold(1'b1);
+      wait_cycles(4);
+    endtask
+
+    static task automatic age_merges(int count);
+      int entry;
+      int joined;
+      for (int k = 0; k < count; k++) begin
+        entry = seq_range(0, MQ_ENTRIES - 1);
+        if (!aq_valid[entry] || aq_presented[entry] || aq_ports[entry] == 2'b11)
+          continue;
+        age_request(aq_ports[entry][0] ? 1 : 0, aq_vpn[entry], joined);
+        if (joined != entry)
+          fail($sformatf("order test: merge on vpn %h took entry %0d, not %0d", aq_vpn[entry], joined, entry));
+      end
+    endtask
+
+    // Entry by entry in the round's order: free it, then queue a new miss in it
+    static task automatic age_round(int round, logic in_2m);
+      int plan[MQ_ENTRIES];
+      int x;
+      int entry;
+      int swap;
+      for (int k = 0; k < MQ_ENTRIES; k++)
+        plan[k] = age_plan(round, k);
+      if (round >= 4)
+        for (int k = MQ_ENTRIES - 1; k > 0; k--) begin
+          swap       = seq_range(0, k);
+          x          = plan[k];
+          plan[k]    = plan[swap];
+          plan[swap] = x;
+        end
+      for (int k = 0; k < MQ_ENTRIES; k++) begin
+        x = plan[k];
+        if (aq_valid[x])
+          age_fill(x);
+        age_request(k % 2, age_fresh_vpn(in_2m && x % 4 == 1), entry);
+        if (entry != x)
+          fail($sformatf("order test: round %0d put a new miss in entry %0d, expected entry %0d", round, entry, x));
+      end
+      age_merges(4);
+      age_send_all();
+    endtask
+
+    // Fills in random order, with misses inside the 2 MB pages of queued
+    // entries, which those pages' fills free unsent (or leave stale once
+    // presented)
+    static task automatic age_covered_round();
+      int          entries_2m[$];
+      int          entries_4k[$];
+      int          pick;
+      int          entry;
+      logic [35:0] vpn;
+      for (int e = 0; e < MQ_ENTRIES; e++)
+        if (pt_now(aq_ctx[e], aq_vpn[e]).size == SIZE_2M)
+          entries_2m.push_back(e);
+        else
+          entries_4k.push_back(e);
+      foreach (entries_2m[i]) begin
+        pick = pick_index(seq_rand(), entries_4k.size());
+        age_fill(entries_4k[pick]);
+        entries_4k.delete(pick);
+        vpn = aq_vpn[entries_2m[i]] ^ 36'(seq_range(1, 31) * 16 + 1);
+        age_request(i % 2, vpn, entry);
+      end
+      while (entries_2m.size() != 0) begin
+        pick = pick_index(seq_rand(), entries_2m.size());
+        age_fill(entries_2m[pick]);
+        entries_2m.delete(pick);
+      end
+      while (aq_free_count() != 0)
+        age_request(seq_range(0, 1), age_fresh_vpn(1'b0), entry);
+      while (entries_4k.size() != 0) begin
+        pick = pick_index(seq_rand(), entries_4k.size());
+        age_fill(entries_4k[pick]);
+        entries_4k.delete(pick);
+        age_request(seq_range(0, 1), age_fresh_vpn(1'b0), entry);
+      end
+      age_merges(4);
+      age_send_all();
+    endtask
+
+    static task automatic age_pairs();
+      int pick;
+      int entry;
+      aq_clear();
+      aq_on = 1'b1;
+      mmu_hold(1'b1);
+      for (int round = 0; round < 5; round++)
+        age_round(round, round == 4);
+      age_covered_round();
+
+      // answer the last round in random order
+      while (mmu_q.size() != 0) begin
+        pick  = pick_index(seq_rand(), mmu_q.size());
+        entry = aq_find(mmu_q[pick].ctx, mmu_q[pick].vpn);
+        if (entry < 0) begin
+          fail($sformatf("order test: outstanding vpn %h not in the model", mmu_q[pick].vpn));
+          mmu_send_fill(mmu_q[pick].ctx, mmu_q[pick].vpn);
+        end else
+          age_fill(entry);
+      end
+      mmu_hold(1'b0);
+      drain(5000, 1'b0);
+      aq_on = 1'b0;
+      if (aq_free_count() != MQ_ENTRIES)
+        fail($sformatf("order test: %0d entries left in the model", MQ_ENTRIES - aq_free_count()));
+      $display("order test: %0d of %0d ordered pairs of entries met in the oldest-first choice",
+               aq_pairs_met(), MQ_ENTRIES * (MQ_ENTRIES - 1));
+      if (aq_pairs_met() != MQ_ENTRIES * (MQ_ENTRIES - 1))
+        fail("order test: not every ordered pair of entries met in the oldest-first choice");
+    endtask
+
+    // ==========================================================================
     // Merge storm: a full miss queue, retries, then merges under load
     // ==========================================================================
     static task automatic test_merge_storm();
@@ -1091,6 +1284,7 @@
         end
         drain(5000, 1'b0);
       end
+      age_pairs();
 
       // warps woken together replay one per cycle, lowest warp first
       rsp_keep = 1'b1;
@@ -1760,9 +1954,19 @@
       end
     endtask
 
+    static function automatic pool_t pool_item_of(logic [3:0] ctx);
+      pool_t items[$];
+      foreach (pool[i])
+        if (pool[i].ctx == ctx)
+          items.push_back(pool[i]);
+      return items[pick_index(seq_rand(), items.size())];
+    endfunction
+
     static task automatic test_core_reset();
       logic [31:0] value;
       logic        held [PORTS];
+      pool_t       item;
+      logic [35:0] inv_vpn;
       max_cycles = 60000;
       build_pool(3, 6, 2, 2, 1, 0);
       set_mmu(MMU_AUTO, 60, 70, 5, 80, 1'b0, 1'b1);
@@ -1800,9 +2004,38 @@
         rq_rate[0] = 70;
         rq_rate[1] = 70;
       end
+
+      // A reset in the middle of a context walk. The walk's invalidation is
+      // held over the reset and taken after the L1 walk, and new changes and
+      // invalidations of every scope follow from the first cycle after it.
+      for (int round = 0; round < 2; round++) begin
+        wait_cycles(seq_range(300, 600));
+        wait_invalidations();
+        for (int k = 0; k < 3; k++) begin
+          item = pool_item_of(4'd1 + 4'(round));
+          remap_random(item.ctx, item.base | (48'(seq_rand()) & item.mask), inv_vpn);
+        end
+        invalidate(SCOPE_CONTEXT, 4'd1 + 4'(round), '0, 1'b0);
+        while (!iv_active)
+          wait_cycles(1);
+        wait_cycles(seq_range(20, 480));
+        core_reset_pulse(8);
+        for (int k = 0; k < 3; k++) begin
+          item = pool_item(seq_rand());
+          remap_random(item.ctx, item.base | (48'(seq_rand()) & item.mask), inv_vpn);
+          case ((k + round) % 3)
+            0:       invalidate(SCOPE_PAGE, item.ctx, inv_vpn, 1'b0);
+            1:       invalidate(SCOPE_CONTEXT, item.ctx, '0, 1'b0);
+            default: invalidate(SCOPE_ALL, '0, '0, 1'b0);
+          endcase
+        end
+        wait_core_ready();
+        wait_invalidations();
+      end
+
       wait_cycles(1000);
       finish_traffic();
-      if (core_resets < 4)
+      if (core_resets < 6)
         fail("core resets not seen by the testbench");
     endtask
 
