@@ -169,25 +169,21 @@ module tlb_l0
   // --------------------------------------------------------------------------
   // Write and invalidation compare
   // --------------------------------------------------------------------------
-  // Writes and invalidations share one compare. The issue stage drains P3
-  // before it clears the L0, so the two never arrive in the same cycle.
-  logic [CTX_W-1:0]      key_ctx;
-  logic [VPN_W-1:0]      key_vpn;
-  logic [L0_ENTRIES-1:0] key_ctx_match;
-  logic [L0_ENTRIES-1:0] key_covers;
+  // Writes and invalidations have compares of their own, so that the
+  // invalidation fields never reach the write's victim and clear paths.
   logic [L0_ENTRIES-1:0] write_same;
   logic [L0_ENTRIES-1:0] victim;
+  logic [L0_ENTRIES-1:0] inv_ctx_match;
+  logic [L0_ENTRIES-1:0] inv_covers;
 
-  assign key_ctx = inv_valid ? inv_ctx : write_ctx;
-  assign key_vpn = inv_valid ? inv_vpn : write_vpn;
-
-  write_apart_from_clear : assert property (@(posedge clk) disable iff (!reset_n) !(write_valid && inv_valid));
+  write_apart_from_inv : assert property (@(posedge clk) disable iff (!reset_n) !(write_valid && inv_valid));
 
   always_comb begin
     for (int e = 0; e < L0_ENTRIES; e++) begin
-      key_ctx_match[e] = entry_valid[e] && entry_ctx[e] == key_ctx;
-      key_covers[e]    = ((key_vpn ^ entry_vpn[e]) & entry_mask[e]) == '0;
-      write_same[e]    = key_ctx_match[e] && key_covers[e] && entry_size[e] == write_size;
+      write_same[e]    = entry_valid[e] && entry_ctx[e] == write_ctx && entry_size[e] == write_size
+                         && ((write_vpn ^ entry_vpn[e]) & entry_mask[e]) == '0;
+      inv_ctx_match[e] = entry_valid[e] && entry_ctx[e] == inv_ctx;
+      inv_covers[e]    = ((inv_vpn ^ entry_vpn[e]) & entry_mask[e]) == '0;
     end
   end
 
@@ -205,9 +201,9 @@ module tlb_l0
       else if (inv_scope[1])
         inv_match[e] = entry_valid[e];
       else if (inv_scope[0])
-        inv_match[e] = key_ctx_match[e];
+        inv_match[e] = inv_ctx_match[e];
       else
-        inv_match[e] = key_ctx_match[e] && key_covers[e];
+        inv_match[e] = inv_ctx_match[e] && inv_covers[e];
     end
   end
 
