@@ -19,4 +19,6 @@ place-1    edits before 01d3c06          placement +56.4   0.0    n/a    n/a    
 place-2    1f55575                       placement +64.4   0.0    n/a    0.41     n/a   4,930     26,048   placement_trial.rst
 place-3    1f55575 and the miss queue,   placement +20.4   0.0    n/a    10.3     n/a   8,339     45,372   placement_trial.rst
            fill and resolve, uncommitted
+place-4    2c51641 (L0_ENTRIES 20)       placement +6.0    0.0    n/a    n/a      n/a   8,370     46,342   clear_paths.rst
+place-5    bd9e057                       placement +23.9   0.0    n/a    n/a      n/a   8,508     46,641   clear_paths.rst
 ========== ============================= ========= ======= ====== ====== ======== ===== ========= ======== ===============================
