@@ -21,4 +21,5 @@ place-3    1f55575 and the miss queue,   placement +20.4   0.0    n/a    10.3   
            fill and resolve, uncommitted
 place-4    2c51641 (L0_ENTRIES 20)       placement +6.0    0.0    n/a    n/a      n/a   8,370     46,342   clear_paths.rst
 place-5    bd9e057                       placement +23.9   0.0    n/a    n/a      n/a   8,508     46,641   clear_paths.rst
+place-6    cca101a (CI run)              placement +12.2   0.0    n/a    n/a      n/a   8,501     47,274   clear_paths.rst
 ========== ============================= ========= ======= ====== ====== ======== ===== ========= ======== ===============================

@@ -81,8 +81,26 @@ check_floorplan              held         held
 Early sign-off               5 pass       not run
 ============================ ============ ============
 
+Place-6 is the placement of a clean CI run (``.ci/run``) on cca101a, which
+passed. Its worst path no longer involves the invalidation:
+
+.. code-block:: text
+
+   Startpoint: u_tex.in_read$_SDFF_PN0_
+   Endpoint: u_tex.search_filter_hit$_SDFF_PN0_
+                                 12.2   slack (MET)
+   Startpoint: u_issue.l0_inv_valid$_SDFF_PN0_
+   Endpoint: u_miss_queue.event_fill[1]$_SDFF_PN0_
+                                 20.7   slack (MET)
+
+The first is the F stage of a port: the input buffer's read pointer selects
+the request, which selects the warp's last-page register, whose compare sets
+the filter hit. It placed 47,274 cells (3,405 taps besides), 8,501 um2, with
+an SLVT share of 11.0% and a core of 218.16 x 109.08 um at a starting
+utilization of 52.91%. The floorplan check held every target and the early
+sign-off passed.
+
 4 Not checked
 -------------
 
-Hold, clock skew and routing are not measured before the clock tree. The
-run after cca101a is the placement of the CI run on that commit.
+Hold, clock skew and routing are not measured before the clock tree.
