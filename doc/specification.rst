@@ -453,12 +453,7 @@ and releases on the second edge of its clock. All other flops reset
 synchronously, because the ASAP7 scan flops have no asynchronous reset. Every
 ``ready`` and ``valid`` output and ``cfg_ack`` is the AND of its register and
 the synchronized reset of its domain, so it falls in the instant the reset is
-asserted. The lookup-port outputs and the MMU outputs take the core reset from
-two further synchronizers of their own, placed by their pins, because the
-core reset itself drives every flop of the domain through a large buffer tree.
-A copy may release one edge after the core reset, while the ready and valid
-registers still hold their reset values, so the outputs are unchanged by it.
-After a core reset the reset walk of section 6.2 runs and the ready
+asserted. After a core reset the reset walk of section 6.2 runs and the ready
 outputs stay low until it ends.
 
 9.2 Modes

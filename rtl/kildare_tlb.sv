@@ -80,28 +80,6 @@ module kildare_tlb
     .reset_n       (core_reset_n)
   );
 
-  // The handshake outputs are gated by copies of the core reset of their
-  // own, placed by their pins: the core reset itself fans out to every flop
-  // and would bring its buffer tree into the output paths. The copies
-  // release at the same edge as the core reset or one later, while every
-  // ready and valid register still holds its reset value.
-  logic port_gate_reset_n;
-  logic mmu_gate_reset_n;
-
-  tlb_reset_sync u_port_gate_reset (
-    .clk           (clk),
-    .async_reset_n (rst_n),
-    .test_mode     (test_mode),
-    .reset_n       (port_gate_reset_n)
-  );
-
-  tlb_reset_sync u_mmu_gate_reset (
-    .clk           (clk),
-    .async_reset_n (rst_n),
-    .test_mode     (test_mode),
-    .reset_n       (mmu_gate_reset_n)
-  );
-
   tlb_reset_sync u_cfg_reset (
     .clk           (cfg_clk),
     .async_reset_n (cfg_rst_n),
@@ -985,13 +963,13 @@ module kildare_tlb
   // Each ready and valid leaves its register through an AND with its
   // domain's reset, which asserts without a clock, so that no transfer is
   // offered or taken from the first edge of a reset on.
-  assign lsu_req_ready  = lsu_ready_q & port_gate_reset_n;
-  assign tex_req_ready  = tex_ready_q & port_gate_reset_n;
-  assign lsu_rsp_valid  = lsu_rsp_valid_q & port_gate_reset_n;
-  assign tex_rsp_valid  = tex_rsp_valid_q & port_gate_reset_n;
-  assign mmu_req_valid  = mmu_req_valid_q & mmu_gate_reset_n;
-  assign mmu_fill_ready = fill_ready_q & mmu_gate_reset_n;
-  assign mmu_inv_ready  = inv_ready_q & mmu_gate_reset_n;
+  assign lsu_req_ready  = lsu_ready_q & core_reset_n;
+  assign tex_req_ready  = tex_ready_q & core_reset_n;
+  assign lsu_rsp_valid  = lsu_rsp_valid_q & core_reset_n;
+  assign tex_rsp_valid  = tex_rsp_valid_q & core_reset_n;
+  assign mmu_req_valid  = mmu_req_valid_q & core_reset_n;
+  assign mmu_fill_ready = fill_ready_q & core_reset_n;
+  assign mmu_inv_ready  = inv_ready_q & core_reset_n;
   assign cfg_ack        = cfg_ack_q & cfg_reset_n;
 
   // Scan chains are stitched after placement and drive these ports then.

@@ -54,7 +54,12 @@ and gave the lookup-port and MMU handshake outputs reset synchronizers of
 their own.
 
 Place-5 met setup by 23.9 ps, and the reset path left the list, but the
-first path still began at the scope register:
+first path still began at the scope register. The reset path had not left
+for the reason intended: synthesis merged the two new synchronizers with
+the core reset synchronizer (equal flops with equal inputs), as the netlist
+showed afterwards (only ``u_mmu_gate_reset`` flops remain in
+``1_2_yosys.v``). The copies were taken out again, and the reset path is left
+to the buffering of the flow:
 
 .. code-block:: text
 

@@ -239,7 +239,10 @@ module xcheck_tb;
     // ---------------------------------------------------------------- result
     $display("# output           unknown cycles  first unknown (ns)");
     for (int i = CONTROLS - 1; i >= 0; i--)
-      $display("  %-16s %14d  %18.3f", names[i], unknown_cycles[i], first_unknown[i]);
+      if (unknown_cycles[i] == 0)
+        $display("  %-16s %14d  %18s", names[i], 0, "-");
+      else
+        $display("  %-16s %14d  %18.3f", names[i], unknown_cycles[i], first_unknown[i]);
     $display("%0d samples, %0d lsu and %0d tex responses, %0d fills",
              samples, lsu_responses, tex_responses, fills);
     begin : verdict
