@@ -131,7 +131,7 @@ The results are given in the following table. Bench runs are named by their
      - Medium
      - The placed count, after scan insertion and repair, is compared with
        48,000.
-     - Run record of the first placement
+     - Runs place-4 to place-6, *L0 size and the clear paths* (runs)
    * - S1
      - VPNs 0x200 and 0x201 of one 2 MB page both miss and are sent. The
        first fill frees both entries, the page is remapped and invalidated
