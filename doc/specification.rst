@@ -483,7 +483,14 @@ output, so that both are controllable in test.
 Clock gates are ASAP7 ICG cells, instantiated through a wrapper, one for each
 register group with a common enable (section 5.4, and the L1 stage registers).
 The test enable of every gate is ``scan_enable``, so every clock runs in
-``shift``. Synchronizers and SRAMs are also instantiated through wrappers.
+``shift``. A gate's enable meets a clock that arrives before the clock of
+the flops behind it, by the delay of the tree below the gate, so each enable
+comes from registers through little logic. A warp's last-page and parked
+registers are clocked whenever its request is in the L stage, and take their
+new values only as the L stage decides (a last-page register written by a
+request that does not hit is left invalid). The two-slot miss buffers load
+through enables, not gates, since their loads follow the L0 search and the
+grant. Synchronizers and SRAMs are also instantiated through wrappers.
 
 10 Floorplan
 ============

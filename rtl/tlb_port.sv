@@ -188,6 +188,7 @@ module tlb_port
   logic [WARPS-1:0][1:0]           filter_size;
   logic [WARPS-1:0][L0_IDX_W-1:0]  filter_index;
   logic [WARPS-1:0]                filter_load;
+  logic [WARPS-1:0]                filter_write;
   logic [WARPS-1:0]                landed_drop;
 
   logic [WARPS-1:0]                woken;
@@ -206,7 +207,8 @@ module tlb_port
 
   assign f_warp_select = WARPS'(1) << f_warp;
   assign filter_load   = (l_hit_move && !f_filter_hit && filter_enable) ? f_warp_select : '0;
-  assign park_load     = miss_push ? f_warp_select : '0;
+  assign filter_write  = (f_valid && !f_filter_hit && filter_enable) ? f_warp_select : '0;
+  assign park_load     = f_valid ? f_warp_select : '0;
 
   assign retry_set  = retry_valid ? (WARPS'(1) << retry_warp) : '0;
   assign retry_fire = retry_wake ? retry : '0;
@@ -214,7 +216,12 @@ module tlb_port
   assign woken_arrive = wake_mask | retry_fire;
 
   // The filter and the parked request of a warp load at different times, so
-  // each has its own gate and loads without a hold mux. The filter keeps
+  // each has its own gate and loads without a hold mux. Both gates open
+  // whenever the warp's request is in L, from the F register alone, because
+  // a gate's enable meets a clock that arrives well before the flops' clock.
+  // The parked entry then takes the same request again, which is harmless
+  // under the rule of one request in flight per warp, and a filter written
+  // by a request that does not hit is left invalid. The filter keeps
   // the whole VPN and is masked by its page size at the compare, which
   // keeps the late L0 size off its data inputs.
   for (genvar w = 0; w < WARPS; w++) begin : g_warp
@@ -229,7 +236,7 @@ module tlb_port
 
     tlb_clock_gate u_filter_gate (
       .clk         (clk),
-      .enable      (filter_load[w]),
+      .enable      (filter_write[w]),
       .scan_enable (scan_enable),
       .gated_clk   (filter_clk)
     );
@@ -291,7 +298,7 @@ module tlb_port
 
   tlb_clock_gate u_landed_gate (
     .clk         (clk),
-    .enable      (|filter_load),
+    .enable      (|filter_write),
     .scan_enable (scan_enable),
     .gated_clk   (landed_clk)
   );
@@ -319,8 +326,8 @@ module tlb_port
       retry        <= '0;
     end else begin
       for (int w = 0; w < WARPS; w++) begin
-        if (filter_load[w])
-          filter_valid[w] <= 1'b1;
+        if (filter_write[w])
+          filter_valid[w] <= filter_load[w];
         else if (l0_clear[filter_index[w]] || landed_drop[w])
           filter_valid[w] <= 1'b0;
       end
@@ -538,40 +545,21 @@ module tlb_port
   assign miss_slot_load[0] = miss_shift || (miss_push && (!miss_slot_valid[0] || miss_grant));
   assign miss_slot_load[1] = miss_push && (miss_slot_valid[1] || (miss_slot_valid[0] && !miss_grant));
 
-  for (genvar s = 0; s < 2; s++) begin : g_miss
-    logic              slot_clk;
-    logic [VA_W-1:0]   va_q;
-    logic [CTX_W-1:0]  ctx_q;
-    logic [WARP_W-1:0] warp_q;
-    logic              l1_q;
-
-    tlb_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (miss_slot_load[s]),
-      .scan_enable (scan_enable),
-      .gated_clk   (slot_clk)
-    );
-
-    if (s == 0) begin : g_head
-      always_ff @(posedge slot_clk) begin
-        va_q   <= miss_shift ? miss_slot_va[1]   : f_va;
-        ctx_q  <= miss_shift ? miss_slot_ctx[1]  : f_ctx;
-        warp_q <= miss_shift ? miss_slot_warp[1] : f_warp;
-        l1_q   <= miss_shift ? miss_slot_l1[1]   : (l1_enable || f_force_l1);
-      end
-    end else begin : g_tail
-      always_ff @(posedge slot_clk) begin
-        va_q   <= f_va;
-        ctx_q  <= f_ctx;
-        warp_q <= f_warp;
-        l1_q   <= l1_enable || f_force_l1;
-      end
+  // The slots load with an enable rather than a clock gate: their loads
+  // follow the L0 search and the grant, which come too late for a gate.
+  always_ff @(posedge clk) begin
+    if (miss_slot_load[0]) begin
+      miss_slot_va[0]   <= miss_shift ? miss_slot_va[1]   : f_va;
+      miss_slot_ctx[0]  <= miss_shift ? miss_slot_ctx[1]  : f_ctx;
+      miss_slot_warp[0] <= miss_shift ? miss_slot_warp[1] : f_warp;
+      miss_slot_l1[0]   <= miss_shift ? miss_slot_l1[1]   : (l1_enable || f_force_l1);
     end
-
-    assign miss_slot_va[s]   = va_q;
-    assign miss_slot_ctx[s]  = ctx_q;
-    assign miss_slot_warp[s] = warp_q;
-    assign miss_slot_l1[s]   = l1_q;
+    if (miss_slot_load[1]) begin
+      miss_slot_va[1]   <= f_va;
+      miss_slot_ctx[1]  <= f_ctx;
+      miss_slot_warp[1] <= f_warp;
+      miss_slot_l1[1]   <= l1_enable || f_force_l1;
+    end
   end
 
   logic [1:0] miss_slot_valid_next;
