@@ -23,8 +23,16 @@ FLOORPLAN_INPUTS := $(STAMPS)/synth $(CONFIG)\#floorplan flow/pins/kildare_tlb.p
                     flow/scripts/place_pins.tcl flow/scripts/macro_place.tcl flow/scripts/pdn.tcl \
                     flow/scripts/pdn_mesh.tcl
 PLACE_INPUTS     := $(STAMPS)/floorplan $(CONFIG)\#placement flow/scripts/scan_stitch.tcl
+CTS_INPUTS       := $(STAMPS)/place $(CONFIG)\#cts flow/constraints/kildare_tlb_flow.sdc \
+                    flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/stage_figures.tcl
+GRT_INPUTS       := $(STAMPS)/cts $(CONFIG)\#route flow/scripts/global_route_pre.tcl \
+                    flow/scripts/global_route_post.tcl
+ROUTE_INPUTS     := $(STAMPS)/grt flow/scripts/detail_route_pre.tcl
+FINAL_INPUTS     := $(STAMPS)/route $(CONFIG)\#final flow/scripts/final_report_pre.tcl \
+                    flow/scripts/final_report_post.tcl
 
-.PHONY: all synth floorplan place report picture check_floorplan check_floorplan_bad model test clean FORCE
+.PHONY: all synth floorplan place cts grt route final signoff report picture route_picture \
+        check_floorplan check_floorplan_bad check_routed model test clean FORCE
 
 all: place
 
@@ -52,6 +60,51 @@ place: $(RESULTS)/3_place.odb
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place
 	$(ORFS) do-place
 
+# ---------------------------------------------------------------- clock tree
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts
+	$(ORFS) do-cts
+
+# ---------------------------------------------------------------- routing
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt
+	$(ORFS) do-5_1_grt
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ---------------------------------------------------------------- final reports and GDS
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final
+	$(ORFS) do-finish do-gds
+
+# ---------------------------------------------------------------- sign-off
+# A clean build of every stage from the committed files, then the sign-off
+# command and the project's own checks. PROJECT_CHECKS names the make targets
+# of those checks; each runs after the sign-off command, whatever its verdict.
+SIGNOFF_WORK   := build/kildare_tlb
+PROJECT_CHECKS ?= check_floorplan check_floorplan_bad check_routed check_scan check_scan_bad \
+                  check_x check_x_bad check_vt check_vt_bad
+
+signoff:
+	@if [ -n "$$(git status --porcelain)" ]; then \
+	  echo "signoff: the checkout differs from its commit; sign-off builds from committed files only" >&2; \
+	  false; \
+	fi
+	rm -rf $(SIGNOFF_WORK)
+	$(MAKE) final WORK=$(SIGNOFF_WORK)
+	status=0; \
+	signoff run signoff/kildare_tlb.toml --out build/signoff/full || status=1; \
+	for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) $$check WORK=$(SIGNOFF_WORK) || status=1; \
+	done; \
+	exit $$status
+
 # Reports and checks read the placed database as it stands, so that they never
 # rebuild it; make place first.
 report:
@@ -63,9 +116,19 @@ picture:
 	PICTURE_BOXES=$(WORK)/picture_boxes.txt PICTURE=runs/kildare_tlb_place.png \
 	  klayout -zz -r flow/scripts/place_picture.py
 
+route_picture:
+	GDS=$(RESULTS)/6_final.gds PICTURE=runs/kildare_tlb_route.png \
+	  LAYER_PROPERTIES=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  klayout -zz -r flow/scripts/route_picture.py
+
 # ---------------------------------------------------------------- checks
 check_floorplan:
 	$(ORFS) run RUN_SCRIPT=flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_7_check_floorplan
+
+# The same targets on the routed database.
+check_routed:
+	$(ORFS) run RUN_SCRIPT=flow/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=6_7_check_floorplan \
+	  CHECK_ODB=$(CURDIR)/$(RESULTS)/6_final.odb
 
 # The check must fail on a pin-order file with two pins swapped, and for that
 # reason alone.
@@ -74,6 +137,50 @@ check_floorplan_bad:
 	    PIN_ORDER_FILE=$(CURDIR)/tests/cases/pins_swapped.pins > $(WORK)/check_floorplan_bad.log 2>&1; \
 	  then false; fi
 	grep "^MISS  south edge order" $(WORK)/check_floorplan_bad.log
+
+# ---------------------------------------------------------------- own checks
+# What signoff does not judge: scan shift through every chain, unknown control
+# outputs after reset, and the SLVT share. They read the most advanced
+# database that exists, the placed one until the final one is written.
+OWN_CHECKS := check_scan check_x check_vt
+CHECK_DB    = $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/6_final.odb))
+REPORTS    := $(WORK)/reports/asap7/kildare_tlb/base
+CHECK_OUT  := $(WORK)/checks
+
+.PHONY: $(OWN_CHECKS) check_scan_bad check_x_bad check_vt_bad
+
+check_scan:
+	signoff/scripts/scan_shift.sh "$(CHECK_DB)" $(REPORTS)/scan_chains.txt $(CHECK_OUT)/scan_shift
+
+check_x:
+	signoff/scripts/xcheck.sh $(CHECK_OUT)/xcheck
+
+check_vt:
+	DATABASE="$(CHECK_DB)" openroad -no_init -no_splash -threads 4 -exit signoff/scripts/vt_share.tcl
+
+# Each check must fail on its bad case, and for that reason alone. Without
+# the lockup latch chain 0 shifts in phase and loses a stage once cfg_clk is
+# early.
+check_scan_bad:
+	@mkdir -p $(CHECK_OUT)
+	if signoff/scripts/scan_shift.sh "$(CHECK_DB)" $(REPORTS)/scan_chains.txt $(CHECK_OUT)/scan_shift_bad \
+	    tests/cases/scan_broken_chains.tcl > $(CHECK_OUT)/scan_shift_bad.log 2>&1; then false; fi
+	grep -E '^ +0 .* pass$$' $(CHECK_OUT)/scan_shift_bad/shift_0.log
+	grep -E '^ +0 .* MISS$$' $(CHECK_OUT)/scan_shift_bad/shift_-3000.log
+	grep -E '^ +5 .* MISS$$' $(CHECK_OUT)/scan_shift_bad/shift_0.log
+
+check_x_bad:
+	@mkdir -p $(CHECK_OUT)
+	if signoff/scripts/xcheck.sh $(CHECK_OUT)/xcheck_bad tests/cases/xcheck_reset_lost.sv \
+	    > $(CHECK_OUT)/xcheck_bad.log 2>&1; then false; fi
+	grep "^XCHECK FAIL unknown control outputs" $(CHECK_OUT)/xcheck_bad.log
+
+check_vt_bad:
+	@mkdir -p $(CHECK_OUT)
+	if DATABASE="$(CHECK_DB)" EDIT_TCL=tests/cases/vt_lvt_to_slvt.tcl \
+	    openroad -no_init -no_splash -threads 4 -exit signoff/scripts/vt_share.tcl \
+	    > $(CHECK_OUT)/vt_share_bad.log 2>&1; then false; fi
+	grep "^MISS  SLVT share" $(CHECK_OUT)/vt_share_bad.log
 
 # ---------------------------------------------------------------- models and tests
 model:

@@ -168,6 +168,59 @@ proc scan::band_order {flops} {
   return $order
 }
 
+# A chain keeps the flops behind one clock gate together. Gated branches are
+# clocked up to 100 ps apart at FF, so a chain ordered by location alone
+# crosses between branches at almost every stage and each crossing from an
+# early branch to a late one needs hold buffers. Grouped, it crosses once a
+# gate. The gate groups come first, ordered along the band by their centres,
+# and the ungated flops, whose branch is the earliest, close the chain.
+proc scan::gate_of {inst} {
+  set iterm [driver [[$inst findITerm CLK] getNet]]
+  if {$iterm ne "" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    return [[$iterm getInst] getName]
+  }
+  return ""
+}
+
+proc scan::gate_order {flops} {
+  variable dbu
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [gate_of $flop] $flop
+  }
+
+  set centres {}
+  dict for {gate members} $groups {
+    if {$gate eq ""} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach flop $members {
+      lassign [location $flop] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $members]
+    lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $gate]
+  }
+  set centres [lsort -real -index 1 $centres]
+  set half [expr {[llength $centres] / 2}]
+  set out  [lsort -real -index 0 [lrange $centres 0 [expr {$half - 1}]]]
+  set back [lsort -real -decreasing -index 0 [lrange $centres $half end]]
+
+  set order {}
+  set x 0.0
+  set y 0.0
+  foreach centre [concat $out $back] {
+    set part [nearest_order [dict get $groups [lindex $centre 2]] $x $y]
+    lappend order {*}$part
+    lassign [location [lindex $part end]] x y
+  }
+  if {[dict exists $groups ""]} {
+    lappend order {*}[band_order [dict get $groups ""]]
+  }
+  return $order
+}
+
 # ---------------------------------------------------------------- flops by domain
 set scan::cfg_flops {}
 set scan::clk_flops {}
@@ -213,7 +266,7 @@ for {set chain 0} {$chain < $scan::chains} {incr chain} {
   set count [expr {$chain == 0 ? $length - [llength $scan::cfg_flops] : $length}]
   set band [lrange $sorted $start [expr {$start + $count - 1}]]
   set start [expr {$start + $count}]
-  set order [scan::band_order $band]
+  set order [scan::gate_order $band]
 
   # No chain may end on a synchronizer's first stage.
   set last [expr {[llength $order] - 1}]

@@ -1,0 +1,266 @@
+# ----------------------------------------------------------------------------
+# cts_post.tcl  Macro clocks, port budgets and repair after the tree
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] stage_figures.tcl]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ---------------------------------------------------------------- register tree leaves
+# A leaf is a net of the ungated tree, reached from the clock port through
+# buffers only, that clocks at least one flop.
+proc cts::driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set leaves {}
+set pending [list [$block findNet $cts::clock_net]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set clocks_flop 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^BUF} [$master getName]]} {
+      # The tree builder's dummy loads are buffers with no output net.
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    } elseif {[regexp {^(SDFH|DFF)} [$master getName]]} {
+      set clocks_flop 1
+    }
+  }
+  set source [cts::driver $net]
+  if {$clocks_flop && $source ne ""} {
+    lappend leaves [list $net [$source getInst]]
+  }
+}
+if {![llength $leaves]} {
+  utl::error FLW 933 "no leaf of the register tree found below $cts::clock_net"
+}
+
+# ---------------------------------------------------------------- macro clock pins
+# Each macro gets a leaf buffer of its own beside its clock pin, a copy of the
+# nearest leaf buffer on that buffer's input net. A fakeram clock pin loads
+# 25 fF, so hanging several macros on an existing leaf, tens of microns from
+# its buffer, clocked them over 200 ps after the flops that feed them.
+foreach name $cts::macros {
+  set macro [$block findInst $name]
+  set pin [$macro findITerm clk]
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  set nearest ""
+  set nearest_distance 1e30
+  foreach leaf $leaves {
+    lassign [[lindex $leaf 1] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest [lindex $leaf 1]
+      set nearest_distance $distance
+    }
+  }
+
+  set master [$nearest getMaster]
+  set buffer [odb::dbInst_create $block $master clkbuf_macro_[string map {. _} $name]]
+  set net [odb::dbNet_create $block clknet_macro_[string map {. _} $name]]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+
+  # The channel lies on the pin's side of the macro.
+  set macro_box [$macro getBBox]
+  if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set x [expr {$pin_x - [$master getWidth] - round(0.5 * $dbu)}]
+  } else {
+    set x [expr {$pin_x + round(0.5 * $dbu)}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %-32s on %-40s %6.1f um from %s" $name [$buffer getName] \
+    [expr {double($nearest_distance) / $dbu}] [$nearest getName]]
+}
+global_connect
+
+# ---------------------------------------------------------------- port registers
+# Port budgets count from the mean clock arrival of all clk registers, which
+# the gated branches pull late. A register on a port path more than 20 ps
+# from that mean at SS is moved, with the others of its leaf that lie on the
+# same side, to a buffer of its own beside them: an early group behind one
+# more buffer on its leaf net, a late group on a copy of its leaf buffer one
+# level up the tree. Leaves are late where macro buffers load their input net.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc cts::arrivals {} {
+  set arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict set arrivals [sta::sta_to_db_pin $pin] [dict get $corners slow]
+  }
+  set sum 0.0
+  dict for {iterm time} $arrivals {
+    set sum [expr {$sum + $time}]
+  }
+  return [list $arrivals [expr {$sum / [dict size $arrivals]}]]
+}
+lassign [cts::arrivals] arrivals mean
+
+set leaf_buffers {}
+set leaf_offset {}
+foreach leaf $leaves {
+  set net [lindex $leaf 0]
+  dict set leaf_buffers [$net getName] [lindex $leaf 1]
+  set times {}
+  foreach iterm [$net getITerms] {
+    if {[dict exists $arrivals $iterm]} {
+      lappend times [dict get $arrivals $iterm]
+    }
+  }
+  if {[llength $times]} {
+    dict set leaf_offset [$net getName] [expr {([tcl::mathop::+ {*}$times] / [llength $times] - $mean) * 1e12}]
+  }
+}
+
+set groups {}
+foreach name [figures::port_registers {lsu_* tex_* mmu_*}] {
+  set register [$block findInst [string range $name 0 end-4]]
+  set clock_pin [$register findITerm CLK]
+  if {![dict exists $arrivals $clock_pin]} continue
+  set offset [expr {([dict get $arrivals $clock_pin] - $mean) * 1e12}]
+  if {abs($offset) <= 20.0} continue
+  set leaf_net [$clock_pin getNet]
+  if {![dict exists $leaf_buffers [$leaf_net getName]]} {
+    puts [format "cts: port register %s %+.1f ps is not on the ungated tree, left" [$register getName] $offset]
+    continue
+  }
+  set side [expr {$offset < 0 ? "early" : "late"}]
+  dict lappend groups [list [$leaf_net getName] $side] [list $register $offset]
+}
+
+proc cts::stage {block master input name x y registers} {
+  set buffer [odb::dbInst_create $block $master clkbuf_port_$name]
+  set net [odb::dbNet_create $block clknet_port_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach register $registers {
+    set clock_pin [$register findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $net
+  }
+  return $net
+}
+
+set delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set moved {}
+set index 0
+dict for {key members} $groups {
+  lassign $key leaf_name side
+  set leaf_buffer [dict get $leaf_buffers $leaf_name]
+  set registers [lmap member $members {lindex $member 0}]
+  set sum_x 0
+  set sum_y 0
+  foreach register $registers {
+    lassign [$register getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $registers]}]
+  set y [expr {$sum_y / [llength $registers]}]
+
+  if {$side eq "early"} {
+    set net [cts::stage $block $delay_buffer [$block findNet $leaf_name] $index $x $y $registers]
+  } else {
+    set parent [[cts::driver [[$leaf_buffer findITerm A] getNet]] getInst]
+    set net [cts::stage $block [$leaf_buffer getMaster] [[$parent findITerm A] getNet] $index $x $y $registers]
+  }
+  lappend moved [list $index $registers $x $y]
+  set offsets [lmap member $members {lindex $member 1}]
+  puts [format "cts: %d %s port registers of %s moved to %s, %+.1f to %+.1f ps" \
+    [llength $members] $side $leaf_name [$net getName] \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  incr index
+}
+
+# A group that is now more than 15 ps early gets one more delay buffer, for
+# at most three rounds; one level of the tree is about 100 ps at SS.
+for {set round 1} {$round <= 3 && [llength $moved]} {incr round} {
+  estimate_parasitics -placement
+  lassign [cts::arrivals] arrivals mean
+  set early {}
+  foreach entry $moved {
+    lassign $entry name registers x y
+    set times [lmap register $registers {dict get $arrivals [$register findITerm CLK]}]
+    set offset [expr {([tcl::mathop::+ {*}$times] / [llength $times] - $mean) * 1e12}]
+    if {$offset >= -15.0} continue
+    set input [[lindex $registers 0] findITerm CLK]
+    set net [cts::stage $block $delay_buffer [$input getNet] ${name}_$round $x $y $registers]
+    lappend early [list ${name}_$round $registers $x $y]
+    puts [format "cts: clknet_port_%s at %+.1f ps, delayed by %s" $name $offset [$net getName]]
+  }
+  set moved $early
+}
+global_connect
+
+# ---------------------------------------------------------------- constraints on the built tree
+# The port budgets count from the registers' mean clock arrival, which exists
+# only now; SDC_FILE is no longer set in this stage.
+source $::env(FLOW_SDC)
+estimate_parasitics -placement
+figures::report "cts before repair"
+figures::paths $::env(REPORTS_DIR)/4_cts_before_repair.rpt
+
+# ---------------------------------------------------------------- test pins
+# buffer_ports leaves out inputs under case analysis, so the test pins get
+# their input buffers here. scan_enable reaches every flop, and its net is
+# buffered by repair_design below, now that the flow SDC leaves it free.
+foreach port {scan_enable test_mode} {
+  set bterm [$block findBTerm $port]
+  set box [$bterm getBBox]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[$bterm getNet] getName]] \
+    -location [list [expr {double([$box xMax]) / $dbu + 1.0}] [expr {double([$box yMin]) / $dbu}]] \
+    -buffer_name input_$port
+}
+
+# ---------------------------------------------------------------- repair
+# The tree alone is saved first, so that repair can be run again on it.
+write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+
+# repair_design left the 12,401 scan inputs on the one input buffer, having
+# found nothing there that it could mend; a fanout bound for repair alone
+# makes it build the tree.
+set_max_fanout 32 [current_design]
+repair_design_helper
+repair_timing_helper -setup
+
+# Hold repair can end on RSZ-0060 once it has added its quota of buffers,
+# with a few scan inputs left over. The buffers already placed stay, the
+# leftovers are reported, and the stage goes on.
+if {[catch {repair_timing_helper -hold} message]} {
+  utl::warn FLW 934 "hold repair stopped: $message"
+}
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+figures::report "cts"
+figures::paths $::env(REPORTS_DIR)/4_cts_paths.rpt
+report_clock_skew -setup -scenes slow
+report_clock_skew -hold -scenes fast
