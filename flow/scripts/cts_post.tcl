@@ -225,23 +225,83 @@ figures::paths $::env(REPORTS_DIR)/4_cts_before_repair.rpt
 
 # ---------------------------------------------------------------- test pins
 # buffer_ports leaves out inputs under case analysis, so the test pins get
-# their input buffers here. scan_enable reaches every flop, and its net is
-# buffered by repair_design below, now that the flow SDC leaves it free.
+# their input buffers here. repair_design left the 12,400 scan enable pins on
+# that one buffer, reporting nothing to mend, and global-route repair then
+# spent over half an hour buffering the net. Both nets therefore get a
+# buffer tree by location here, at most 24 loads a buffer. Neither is timed
+# in a mode that sign-off judges, since both are constants there.
+proc cts::bisect {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [bisect [lrange $sorted $half end] $limit]]
+}
+
+proc cts::fanout_tree {block net limit masters} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set level 0
+  while {[llength $loads] > $limit} {
+    set master [[ord::get_db] findMaster [lindex $masters [expr {min($level, [llength $masters] - 1)}]]]
+    set items [lmap iterm $loads {list {*}[[$iterm getInst] getLocation] $iterm}]
+    set next {}
+    set index 0
+    foreach cluster [bisect $items $limit] {
+      set name [$net getName]_tree_${level}_$index
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block $name]
+      set sum_x 0
+      set sum_y 0
+      foreach item $cluster {
+        lassign $item x y iterm
+        $iterm disconnect
+        $iterm connect $output
+        incr sum_x $x
+        incr sum_y $y
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
+      $buffer setPlacementStatus PLACED
+      lappend next [$buffer findITerm A]
+      incr index
+    }
+    puts "cts: [$net getName] level $level, $index buffers ([$master getName])"
+    set loads $next
+    incr level
+  }
+}
+
 foreach port {scan_enable test_mode} {
   set bterm [$block findBTerm $port]
   set box [$bterm getBBox]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [[$bterm getNet] getName]] \
     -location [list [expr {double([$box xMax]) / $dbu + 1.0}] [expr {double([$box yMin]) / $dbu}]] \
     -buffer_name input_$port
+  foreach iterm [[$bterm getNet] getITerms] {
+    set input_buffer [$iterm getInst]
+  }
+  cts::fanout_tree $block [[$input_buffer findITerm Y] getNet] 24 \
+    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 }
+global_connect
 
 # ---------------------------------------------------------------- repair
 # The tree alone is saved first, so that repair can be run again on it.
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
-# repair_design left the 12,401 scan inputs on the one input buffer, having
-# found nothing there that it could mend; a fanout bound for repair alone
-# makes it build the tree.
+# A fanout bound of 32, which every later repair keeps as well.
 set_max_fanout 32 [current_design]
 repair_design_helper
 repair_timing_helper -setup
