@@ -187,8 +187,8 @@ model:
 	model/run_models.sh
 
 # The function checks run beside the flow; each signoff run has its own out
-# folder, since a run empties it.
-CI_CHECKS := lock,design,bench,mutants
+# folder, since a run empties it. Coverage joined them at RTL freeze.
+CI_CHECKS := lock,design,bench,mutants,coverage
 
 test:
 	@mkdir -p build/ci

@@ -473,8 +473,12 @@ Mode      ``scan_enable`` ``test_mode`` Clocks
 -------------------------
 
 Full scan uses eight chains, from ``scan_in[i]`` to ``scan_out[i]``, stitched
-after placement in placement order and balanced to within one flop of each
-other. The ``cfg_clk`` flops form the head of chain 0, which then crosses to
+after placement and balanced to within one flop of each other. Each chain
+takes one horizontal band of the core. Within it, the flops behind one clock
+gate stay together, ordered by location, and the gate groups follow one
+another along the band, with the ungated flops last. A chain therefore
+crosses between gated branches of the clock tree once a gate rather than at
+almost every stage, which keeps the hold buffers on the scan paths few. The ``cfg_clk`` flops form the head of chain 0, which then crosses to
 ``clk`` flops through a lockup latch. No chain ends on the first stage of a
 synchronizer. In ``test_mode`` the reset synchronizers pass the reset pins
 straight through, and each crossing synchronizer passes its input to its
@@ -507,8 +511,8 @@ The macros form a band along the north edge, flush with it. Fake-RAM pins lie
 on the west edge of the macro on M4, so macros stand in pairs whose pin edges
 face a channel. Each channel must hold rows at least 14 um long inside the
 0.6 um row halos, since shorter rows receive no tap cells. The channels hold
-the P1 compare and parity logic, the hold buffers on the macro inputs and the
-spare cells. The placement from west to east is given in the following table.
+the P1 compare and parity logic and the hold buffers on the macro inputs,
+and keep room for the gates of the late change (section 15). The placement from west to east is given in the following table.
 
 ======== ===================================================================
 Position Contents
@@ -573,13 +577,22 @@ the feed points. No signal is routed above M7.
 12 Clock tree
 =============
 
-``clk`` enters on the west edge and drives about 12,150 flops through about
-170 clock gates, and the 14 macro clock pins. The tree is built by clock tree
-synthesis with ASAP7 clock buffers, and the macro clock pins are hung on the
-register tree afterwards, at the leaves beside their channels, so that the P0
-and P1 registers and the macros they face see the same latency. The port
-registers along the south edge are balanced so that each lies within 15 ps
-of their mean arrival, which is the skew that section 13.3 allows for. Clock slew is held to
+``clk`` enters on the west edge and drives about 12,150 flops through 203
+clock gates, and the 14 macro clock pins. The tree is built by clock tree
+synthesis from LVT buffers (BUFx4 to BUFx12, a BUFx24 root), with its wires
+modelled on M5. The macro clock pins are taken off the net before the tree
+is built and hung on it afterwards, each on a leaf buffer of its own beside
+its pin, driven from the net that feeds the nearest leaf of the register
+tree. Built with the registers, the macros would get a shallow tree of their
+own and be clocked well before the flops that feed them.
+
+The port budgets count from the mean clock arrival of all ``clk`` registers,
+and every register on a port path must lie near it. The gated branches
+arrive later than the ungated ones and pull the mean late. After the tree,
+each group of port registers on one leaf that lies more than 20 ps from the
+mean at SS gets a buffer of its own: an early group behind one more buffer on
+its leaf, a late group on a copy of its leaf buffer one level up the tree,
+delayed by further buffers until it lies within 15 ps. Clock slew is held to
 the sign-off limit. ``cfg_clk`` drives only the front end and has a small tree
 of its own near the west pins. The constraints are sourced again after clock
 tree synthesis, so that the port budgets count from the propagated clock.
@@ -663,8 +676,8 @@ between pins on one layer, which is 23 M5 tracks (0.048 um) or 17 M7 tracks
 The timing budgets of the interfaces follow from the period, the 30 ps setup
 uncertainty, the 5% derate and the flop figures of the LVT scan flop at SS
 (80 ps clock-to-output at 20 ps clock slew and 4 fF, 25 ps setup). The port
-budgets count from the mean clock arrival at the port registers, which lie
-within 15 ps of that mean (section 12). The available time is
+budgets count from the mean clock arrival of the ``clk`` registers, and the
+port registers lie within 15 ps of that mean where section 12 can place them. The available time is
 (period - external delay - uncertainty) / 1.05, from which the setup or the
 clock-to-output and the 15 ps are subtracted, as the following table shows.
 
@@ -754,5 +767,6 @@ produced.
 The frozen design prepares for this in three ways. P1 registers each way's
 parity error beside its hit bit, so the change is a few gates at P2. The
 invalidation sequencer already clears single ways by one zero write, for page
-invalidations, so it needs one more request input. Spare cells are placed in
-the macro channels beside the P1 logic, where the new gates go.
+invalidations, so it needs one more request input. The new gates go in the
+macro channels beside the P1 logic. The frozen database holds no spare
+cells, so the change places new cells there and routes them.

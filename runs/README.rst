@@ -22,4 +22,13 @@ place-3    1f55575 and the miss queue,   placement +20.4   0.0    n/a    10.3   
 place-4    2c51641 (L0_ENTRIES 20)       placement +6.0    0.0    n/a    n/a      n/a   8,370     46,342   clear_paths.rst
 place-5    bd9e057                       placement +23.9   0.0    n/a    n/a      n/a   8,508     46,641   clear_paths.rst
 place-6    cca101a (CI run)              placement +12.2   0.0    n/a    n/a      n/a   8,501     47,274   clear_paths.rst
+cts-0      as place-3                    tree,     -96.6   -2,347 -171.1 n/a      n/a   9,023     47,683   clock_tree_trial.rst
+                                         stopped
+be-1       bd9e057, placed as place-5    tree      +0.4    0.0    +2.5   n/a      n/a   9,762     58,426   backend_first_run.rst
+be-2       cca101a                       tree      -1.1    -3.0   +3.4   n/a      n/a   9,890     59,967   backend_first_run.rst
 ========== ============================= ========= ======= ====== ====== ======== ===== ========= ======== ===============================
+
+From the clock tree on, WNS and TNS are the setup slack at SS and hold is the
+hold slack at FF, with the flow SDC (the functional constraints with
+scan_enable free) and placement parasitics. Area and cells then include the
+clock tree and the hold buffers. Run cts-0 gives its figures before repair.
