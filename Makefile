@@ -22,7 +22,8 @@ FLOORPLAN_INPUTS := $(STAMPS)/synth $(CONFIG)\#floorplan flow/pins/kildare_tlb.p
                     flow/scripts/floorplan_size.tcl flow/scripts/scan_replace.tcl \
                     flow/scripts/place_pins.tcl flow/scripts/macro_place.tcl flow/scripts/pdn.tcl \
                     flow/scripts/pdn_mesh.tcl
-PLACE_INPUTS     := $(STAMPS)/floorplan $(CONFIG)\#placement flow/scripts/scan_stitch.tcl
+PLACE_INPUTS     := $(STAMPS)/floorplan $(CONFIG)\#placement flow/scripts/global_place_post.tcl \
+                    flow/scripts/scan_stitch.tcl flow/scripts/spare_cells.tcl
 CTS_INPUTS       := $(STAMPS)/place $(CONFIG)\#cts flow/constraints/kildare_tlb_flow.sdc \
                     flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/stage_figures.tcl
 GRT_INPUTS       := $(STAMPS)/cts $(CONFIG)\#route flow/scripts/global_route_pre.tcl \

@@ -511,8 +511,8 @@ The macros form a band along the north edge, flush with it. Fake-RAM pins lie
 on the west edge of the macro on M4, so macros stand in pairs whose pin edges
 face a channel. Each channel must hold rows at least 14 um long inside the
 0.6 um row halos, since shorter rows receive no tap cells. The channels hold
-the P1 compare and parity logic and the hold buffers on the macro inputs,
-and keep room for the gates of the late change (section 15). The placement from west to east is given in the following table.
+the P1 compare and parity logic, the hold buffers on the macro inputs and the
+spare gates of the late change (section 15). The placement from west to east is given in the following table.
 
 ======== ===================================================================
 Position Contents
@@ -768,5 +768,8 @@ The frozen design prepares for this in three ways. P1 registers each way's
 parity error beside its hit bit, so the change is a few gates at P2. The
 invalidation sequencer already clears single ways by one zero write, for page
 invalidations, so it needs one more request input. The new gates go in the
-macro channels beside the P1 logic. The frozen database holds no spare
-cells, so the change places new cells there and routes them.
+macro channels beside the P1 logic, where each of the six channels holds a
+set of 19 spare gates, placed after global placement: four NAND2, four NOR2,
+two each of INV, AND2, OR2, AO21 and OA21, and one XOR2, all RVT. Their
+inputs are tied low by a tie cell of their own and their outputs are open.
+No flop is spared, since a flop would join the clock tree.

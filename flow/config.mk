@@ -52,7 +52,7 @@ export POST_PDN_TCL        = $(FLOW_DIR)/scripts/pdn_mesh.tcl
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/global_place_post.tcl
 export SCAN_CHAIN_REPORT      = $(REPORTS_DIR)/scan_chains.txt
 
 # ---------------------------------------------------------------- cts
