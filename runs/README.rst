@@ -26,9 +26,12 @@ cts-0      as place-3                    tree,     -96.6   -2,347 -171.1 n/a    
                                          stopped
 be-1       bd9e057, placed as place-5    tree      +0.4    0.0    +2.5   n/a      n/a   9,762     58,426   backend_first_run.rst
 be-2       cca101a                       tree      -1.1    -3.0   +3.4   n/a      n/a   9,890     59,967   backend_first_run.rst
+be-3       940470e, flow cc75d68         global    -1.4    -1.4   +5.0   0        n/a   9,402     52,767   first_routed_run.rst
+                                         route
 ========== ============================= ========= ======= ====== ====== ======== ===== ========= ======== ===============================
 
 From the clock tree on, WNS and TNS are the setup slack at SS and hold is the
 hold slack at FF, with the flow SDC (the functional constraints with
-scan_enable free) and placement parasitics. Area and cells then include the
-clock tree and the hold buffers. Run cts-0 gives its figures before repair.
+scan_enable free) and placement parasitics, or global-route parasitics at
+global route. Area and cells then include the clock tree and the hold
+buffers. Run cts-0 gives its figures before repair.
