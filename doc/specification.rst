@@ -660,15 +660,18 @@ beside the macros, a density of 49%.
 The macros take 4 x (8.93 + 8.36) + 3 x 16.72 = 119.32 um of the 216.0 um
 edge. The six channels share the remaining 96.68 um, which gives 16.09 um each
 on the site grid, against 14 + 2 x 0.6 = 15.2 um needed. Two 128x64 macros are
-2 x 21.6 = 43.2 um tall, so the band is 43.2 um deep. The die adds four rows
+2 x 21.6 = 43.2 um tall and stand one row halo (1.0 um) apart, since the
+lowest pin of the upper macro cannot be reached on M4 against the lower
+macro's obstruction. The band is therefore 44.2 um deep at its east end and
+42.0 um under the 4 KB ways. The die adds four rows
 (1.08 um) above and below the core and twice that at each side, which keeps it
 twice as wide as tall at 220.32 x 110.16 um.
 
 The 381 south pins at 216.0 / 382 give a pin every 0.565 um, and 1.131 um
 between pins on one layer, which is 23 M5 tracks (0.048 um) or 17 M7 tracks
 (0.064 um). The lookup group takes the west 122 um and the MMU group the east
-94 um. The 97 west pins share 108.0 - 43.2 - 1.0 = 63.8 um, a pin every
-0.651 um.
+94 um. The 97 west pins share 108.0 - 43.2 - 1.0 = 63.8 um below the depth of
+two 128x64 macros, a pin every 0.651 um.
 
 13.3 Timing
 -----------
@@ -750,6 +753,10 @@ in the plan and the run that covers each.
 
 15 Late change
 ==============
+
+The RTL is frozen at the state whose placement and global route are
+recorded as run be-3. A later change to it needs a reason from a report, a
+review or a failing test.
 
 After first sign-off, architecture will ask that a parity error in any L1 way
 count as a miss that clears the way and refetches, instead of fault code 4. It

@@ -124,18 +124,47 @@ Pass   Violations  Elapsed    Memory peak
 0      25,575      39 min     23.3 GB
 1      3,888       57 min     26.6 GB
 2      2,968       42 min     26.6 GB
+3      131         26 min     26.6 GB
+4      11          6 min      26.6 GB
+5      8           7 min      26.6 GB
+6      7           5 min      26.6 GB
 ====== =========== ========== ===========
 
 After pass 0 most violations lay on M2 (6,036 end-of-line keep-outs, 4,001
-rechecks and 1,708 shorts) and M3. The first pass shared the machine with a
-CI run. Routing was still running when this record was written, so there is
-no routed database, GDS or sign-off run of be-3 yet.
+rechecks and 1,708 shorts) and M3. The first two passes shared the machine
+with CI runs. The router's report after pass 5 gives the eight that were
+left:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+           srcs: inst:u_way64k_1.u_ram.u_macro net:u_way64k_0.read_data\[0\]
+           bbox = (154.1120, 88.8000) - (154.1360, 88.8480) on Layer M4
+   violation type: Metal Spacing
+           srcs: inst:u_way64k_3.u_ram.u_macro net:u_way64k_2.read_data\[0\]
+           bbox = (170.6600, 88.8000) - (170.6840, 88.8480) on Layer M4
+   violation type: Metal Spacing
+           srcs: inst:u_way2m_1.u_ram.u_macro net:u_way2m_0.read_data\[0\]
+           bbox = (204.1400, 88.8000) - (204.1640, 88.8480) on Layer M4
+
+Three of them cannot be mended by the router. The two macros of each
+128x64 column abut, and the lowest pin of the upper macro (``read_data[0]``,
+at its bottom corner) lies against the lower macro's obstruction, so any M4
+wire to it breaks the spacing rule. The macro placement script now leaves a
+gap of one row halo (1.0 um) between the two macros of a column. The other
+five (shorts to VDD on M3 beside the supply via stacks at x = 48.2 um, one
+M4 spacing and one V3 cut spacing near a parked-table clock net) were still
+being worked on. The passes after the fourth ran on about one thread for five
+to seven minutes each, and with the three fixed violations left routing
+would go on to the router's last pass (64), so be-3 gives no routed
+database. The placement with the macro gap was checked up to the floorplan
+and placement checks only.
 
 7 Not checked
 -------------
 
 The routed timing, the GDS and every layout, deck and timing check of
-``signoff`` are not reached. The spare gates that the flow now adds after
-global placement were not in be-3. The port-register skew at global route
-(30.0 ps at SS) lies at the edge of the clock check's bound, and is to be
-read from ``signoff`` once the design is routed.
+``signoff`` are not reached. The spare gates and the gap between stacked
+macros, which the flow now has, were not in be-3. The port-register skew at
+global route (30.0 ps at SS) lies at the edge of the clock check's bound, and
+is to be read from ``signoff`` once the design is routed.

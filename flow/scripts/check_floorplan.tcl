@@ -102,11 +102,13 @@ foreach {pattern master orientation} $expected {
     lappend faults "outside the core"
   }
 
-  # flush with the north edge, or directly under a macro that is
+  # flush with the north edge, or one row halo under a macro that is
   set top_gap [expr {[$core yMax] - [$box yMax]}]
   foreach other $macros {
     set other_box [$other getBBox]
-    if {$other ne $found && [$other_box yMin] == [$box yMax] && [$other_box xMin] == [$box xMin]} {
+    set stack_gap [expr {[$other_box yMin] - [$box yMax] - $halo_y}]
+    if {$other ne $found && [$other_box xMin] == [$box xMin] &&
+        $stack_gap >= 0 && $stack_gap < [$m4 getPitch]} {
       set top_gap [expr {[$core yMax] - [$other_box yMax]}]
     }
   }

@@ -116,6 +116,11 @@ foreach tag $tags data $datas {
   set x [expr {$x + [lindex [size_um $data] 0]}]
 }
 
+# The two macros of a column stand one row halo apart. Abutting, the lowest
+# pin of the upper macro lay against the lower one's obstruction, and the
+# router could not reach it without a spacing violation on M4.
+set stack_gap $::env(MACRO_ROWS_HALO_Y)
+
 # The last column is flush with the east edge, and takes up the rounding.
 foreach column $columns orientation {MY R0 R0} index {0 1 2} {
   set width [lindex [size_um [lindex $column 0]] 0]
@@ -123,6 +128,6 @@ foreach column $columns orientation {MY R0 R0} index {0 1 2} {
     set x [expr {$core_ux - $width}]
   }
   set bottom [put [lindex $column 0] $x $core_uy $orientation]
-  put [lindex $column 1] $x $bottom $orientation
+  put [lindex $column 1] $x [expr {$bottom - $stack_gap}] $orientation
   set x [expr {$x + $width + $channel}]
 }
