@@ -28,6 +28,8 @@ be-1       bd9e057, placed as place-5    tree      +0.4    0.0    +2.5   n/a    
 be-2       cca101a                       tree      -1.1    -3.0   +3.4   n/a      n/a   9,890     59,967   backend_first_run.rst
 be-3       940470e, flow cc75d68         global    -1.4    -1.4   +5.0   0        n/a   9,402     52,767   first_routed_run.rst
                                          route
+place-7    940470e, flow 1f6af91 (CI     placement -60.7   -60.7  n/a    n/a      n/a   8,538     47,597   first_routed_run.rst
+           run), spares and macro gap
 ========== ============================= ========= ======= ====== ====== ======== ===== ========= ======== ===============================
 
 From the clock tree on, WNS and TNS are the setup slack at SS and hold is the

@@ -157,8 +157,13 @@ M4 spacing and one V3 cut spacing near a parked-table clock net) were still
 being worked on. The passes after the fourth ran on about one thread for five
 to seven minutes each, and with the three fixed violations left routing
 would go on to the router's last pass (64), so be-3 gives no routed
-database. The placement with the macro gap was checked up to the floorplan
-and placement checks only.
+database. The placement with the macro gap and the spare gates was checked up
+to the floorplan and placement checks only, in the CI run of commit 1f6af91
+(run place-7: 47,597 cells, 8,538 um2). Its one failing endpoint at
+placement, -60.7 ps at SS with ideal clocks, runs from the core reset
+synchronizer by the west pins to ``mmu_inv_ready`` at the east end, about
+200 um of wire that placement leaves unbuffered. The same path was repaired
+after the tree in be-3.
 
 7 Not checked
 -------------
