@@ -96,7 +96,8 @@ global_connect
 # Port budgets count from the mean clock arrival of all clk registers, which
 # the gated branches pull late. A register on a port path more than 20 ps
 # from that mean at SS is moved, with the others of its leaf that lie on the
-# same side, to a buffer of its own beside them: an early group behind one
+# same side, to a buffer of its own beside them (a register behind a clock
+# gate, with its gate): an early group behind one
 # more buffer on its leaf net, a late group on a copy of its leaf buffer one
 # level up the tree. Leaves are late where macro buffers load their input net.
 set ::clock_tree_built 1
@@ -132,6 +133,35 @@ foreach leaf $leaves {
   }
 }
 
+# A port register behind a clock gate is moved with its gate: the gate's
+# clock pin is the sink that changes nets, and the whole gated branch, with
+# any other registers on it, shifts by the same step.
+proc cts::gate_sink {clock_pin} {
+  set net [$clock_pin getNet]
+  for {set level 0} {$level < 10} {incr level} {
+    set source [cts::driver $net]
+    if {$source eq ""} {
+      return ""
+    }
+    set inst [$source getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^BUF} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {^ICG} $master]} {
+      set sink [$inst findITerm CLK]
+      set source [cts::driver [$sink getNet]]
+      if {$source ne "" && [regexp {^BUF} [[[$source getInst] getMaster] getName]]} {
+        return $sink
+      }
+      return ""
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# groups: {leaf side} -> sink name -> {sink {register clock pins} {offsets}}
 set groups {}
 foreach name [figures::port_registers {lsu_* tex_* mmu_*}] {
   set register [$block findInst [string range $name 0 end-4]]
@@ -139,16 +169,30 @@ foreach name [figures::port_registers {lsu_* tex_* mmu_*}] {
   if {![dict exists $arrivals $clock_pin]} continue
   set offset [expr {([dict get $arrivals $clock_pin] - $mean) * 1e12}]
   if {abs($offset) <= 20.0} continue
-  set leaf_net [$clock_pin getNet]
-  if {![dict exists $leaf_buffers [$leaf_net getName]]} {
-    puts [format "cts: port register %s %+.1f ps is not on the ungated tree, left" [$register getName] $offset]
-    continue
+  set sink $clock_pin
+  if {![dict exists $leaf_buffers [[$clock_pin getNet] getName]]} {
+    set sink [cts::gate_sink $clock_pin]
+    if {$sink eq ""} {
+      puts [format "cts: port register %s %+.1f ps is behind no buffered clock gate, left" \
+        [$register getName] $offset]
+      continue
+    }
   }
   set side [expr {$offset < 0 ? "early" : "late"}]
-  dict lappend groups [list [$leaf_net getName] $side] [list $register $offset]
+  set key [list [[$sink getNet] getName] $side]
+  set sink_name "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
+  if {[dict exists $groups $key $sink_name]} {
+    lassign [dict get $groups $key $sink_name] sink pins offsets
+  } else {
+    set pins {}
+    set offsets {}
+  }
+  lappend pins $clock_pin
+  lappend offsets $offset
+  dict set groups $key $sink_name [list $sink $pins $offsets]
 }
 
-proc cts::stage {block master input name x y registers} {
+proc cts::stage {block master input name x y sinks} {
   set buffer [odb::dbInst_create $block $master clkbuf_port_$name]
   set net [odb::dbNet_create $block clknet_port_$name]
   $net setSigType CLOCK
@@ -156,10 +200,9 @@ proc cts::stage {block master input name x y registers} {
   [$buffer findITerm Y] connect $net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  foreach register $registers {
-    set clock_pin [$register findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect $net
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $net
   }
   return $net
 }
@@ -169,46 +212,62 @@ set moved {}
 set index 0
 dict for {key members} $groups {
   lassign $key leaf_name side
-  set leaf_buffer [dict get $leaf_buffers $leaf_name]
-  set registers [lmap member $members {lindex $member 0}]
+  # The buffer that drives the sinks: a leaf buffer, or a buffer between the
+  # tree and a clock gate (the tree builder's delay buffers among them).
+  set leaf_buffer [[cts::driver [$block findNet $leaf_name]] getInst]
+  set sinks {}
+  set pins {}
+  set offsets {}
+  dict for {sink_name member} $members {
+    lassign $member sink sink_pins sink_offsets
+    lappend sinks $sink
+    lappend pins {*}$sink_pins
+    lappend offsets {*}$sink_offsets
+  }
   set sum_x 0
   set sum_y 0
-  foreach register $registers {
-    lassign [$register getLocation] x y
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
     incr sum_x $x
     incr sum_y $y
   }
-  set x [expr {$sum_x / [llength $registers]}]
-  set y [expr {$sum_y / [llength $registers]}]
+  set x [expr {$sum_x / [llength $sinks]}]
+  set y [expr {$sum_y / [llength $sinks]}]
 
   if {$side eq "early"} {
-    set net [cts::stage $block $delay_buffer [$block findNet $leaf_name] $index $x $y $registers]
+    set net [cts::stage $block $delay_buffer [$block findNet $leaf_name] $index $x $y $sinks]
   } else {
-    set parent [[cts::driver [[$leaf_buffer findITerm A] getNet]] getInst]
-    set net [cts::stage $block [$leaf_buffer getMaster] [[$parent findITerm A] getNet] $index $x $y $registers]
+    set parent_pin [cts::driver [[$leaf_buffer findITerm A] getNet]]
+    if {$parent_pin eq "" || ![regexp {^BUF} [[[$parent_pin getInst] getMaster] getName]]} {
+      puts [format "cts: %d late port registers of %s have no buffer two levels up, left" \
+        [llength $pins] $leaf_name]
+      continue
+    }
+    set parent [$parent_pin getInst]
+    set net [cts::stage $block [$leaf_buffer getMaster] [[$parent findITerm A] getNet] $index $x $y $sinks]
   }
-  lappend moved [list $index $registers $x $y]
-  set offsets [lmap member $members {lindex $member 1}]
-  puts [format "cts: %d %s port registers of %s moved to %s, %+.1f to %+.1f ps" \
-    [llength $members] $side $leaf_name [$net getName] \
+  lappend moved [list $index $sinks $pins $x $y]
+  puts [format "cts: %d %s port registers of %s (%d sinks) moved to %s, %+.1f to %+.1f ps" \
+    [llength $pins] $side $leaf_name [llength $sinks] [$net getName] \
     [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
   incr index
 }
 
 # A group that is now more than 15 ps early gets one more delay buffer, for
-# at most three rounds; one level of the tree is about 100 ps at SS.
+# at most three rounds; one level of the tree is about 100 ps at SS. The
+# group is measured at its port registers.
 for {set round 1} {$round <= 3 && [llength $moved]} {incr round} {
   estimate_parasitics -placement
   lassign [cts::arrivals] arrivals mean
   set early {}
   foreach entry $moved {
-    lassign $entry name registers x y
-    set times [lmap register $registers {dict get $arrivals [$register findITerm CLK]}]
+    lassign $entry name sinks pins x y
+    set times [lmap pin $pins {dict get $arrivals $pin}]
     set offset [expr {([tcl::mathop::+ {*}$times] / [llength $times] - $mean) * 1e12}]
     if {$offset >= -15.0} continue
-    set input [[lindex $registers 0] findITerm CLK]
-    set net [cts::stage $block $delay_buffer [$input getNet] ${name}_$round $x $y $registers]
-    lappend early [list ${name}_$round $registers $x $y]
+    set input [lindex $sinks 0]
+    set net [cts::stage $block $delay_buffer [$input getNet] ${name}_$round $x $y $sinks]
+    lappend early [list ${name}_$round $sinks $pins $x $y]
     puts [format "cts: clknet_port_%s at %+.1f ps, delayed by %s" $name $offset [$net getName]]
   }
   set moved $early
