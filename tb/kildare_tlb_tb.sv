@@ -1336,6 +1336,7 @@ module kildare_tlb_tb;
     scenario_files.push_back("tests/cases/model_l0_entry_reuse.scn");
     scenario_files.push_back("tests/cases/model_invalidation_drain.scn");
     scenario_files.push_back("tests/cases/model_port_races.scn");
+    scenario_files.push_back("tests/cases/filter_hits_top_warp.scn");
   end
 
   // ==========================================================================
