@@ -29,10 +29,12 @@ CTS_INPUTS       := $(STAMPS)/place $(CONFIG)\#cts flow/constraints/kildare_tlb_
 GRT_INPUTS       := $(STAMPS)/cts $(CONFIG)\#route flow/scripts/global_route_pre.tcl \
                     flow/scripts/global_route_post.tcl
 ROUTE_INPUTS     := $(STAMPS)/grt flow/scripts/detail_route_pre.tcl
-FINAL_INPUTS     := $(STAMPS)/route $(CONFIG)\#final flow/scripts/final_report_pre.tcl \
+ECO_INPUTS       := $(STAMPS)/route $(CONFIG)\#eco flow/scripts/route_eco.tcl \
+                    flow/scripts/global_route_pre.tcl flow/scripts/stage_figures.tcl
+FINAL_INPUTS     := $(STAMPS)/eco $(CONFIG)\#final flow/scripts/final_report_pre.tcl \
                     flow/scripts/final_report_post.tcl
 
-.PHONY: all synth floorplan place cts grt route final signoff report picture route_picture \
+.PHONY: all synth floorplan place cts grt route eco final views signoff report picture route_picture \
         check_floorplan check_floorplan_bad check_routed model test clean FORCE
 
 all: place
@@ -73,16 +75,50 @@ grt: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt
 	$(ORFS) do-5_1_grt
 
-route: $(RESULTS)/5_route.odb
+route: $(RESULTS)/5_3_fillcell.odb
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# Detailed routing takes ROUTE_CORES threads, the machine less three for checks;
+# the count is fixed here so that the run repeats.
+ROUTE_CORES ?= 12
+
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	$(ORFS) do-5_3_fillcell
+
+# ---------------------------------------------------------------- ECO on the routed database
+# Timing repair with extracted parasitics, and the router's passes on what it
+# left; writes 5_route.odb and 5_route.sdc.
+eco: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco
 
 # ---------------------------------------------------------------- final reports and GDS
 final: $(RESULTS)/6_final.gds
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final
 	$(ORFS) do-finish do-gds
+
+# ---------------------------------------------------------------- hand-off views
+# GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of each mode,
+# from the final database. Each timing view is written in a session of its own.
+# kildare_tlb.sdc is the flow's SDC as written after routing; the mode SDCs
+# are the sign-off constraints and source the port-budget procedures of
+# /opt/signoff/sdc.tcl.
+VIEWS := $(WORK)/views
+
+views: $(RESULTS)/6_final.gds
+	@mkdir -p $(VIEWS)
+	$(ORFS) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=7_1_views_slow \
+	  CORNERS=slow VIEWS_DIR=$(CURDIR)/$(VIEWS) WRITE_LEF=1
+	$(ORFS) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=7_2_views_fast \
+	  CORNERS=fast VIEWS_DIR=$(CURDIR)/$(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/kildare_tlb.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/kildare_tlb.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/kildare_tlb.spef
+	cp $(RESULTS)/6_final.sdc $(VIEWS)/kildare_tlb.sdc
+	cp flow/constraints/kildare_tlb_func.sdc flow/constraints/kildare_tlb_shift.sdc $(VIEWS)/
+	ls -l $(VIEWS)
 
 # ---------------------------------------------------------------- sign-off
 # A clean build of every stage from the committed files, then the sign-off

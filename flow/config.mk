@@ -85,6 +85,23 @@ export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/scripts/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/global_route_post.tcl
 export PRE_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/scripts/detail_route_pre.tcl
 
+# In run be-3 the router was down to 7 violations after seven passes and each
+# later pass took 5 to 7 minutes; the stock limit of 64 passes would spend
+# hours on the last few. Sixteen passes end the stage, and the scripted ECO
+# stage after routing mends what is left.
+export DETAILED_ROUTE_END_ITERATION = 16
+
+# ---------------------------------------------------------------- eco
+# Repair targets on the extracted routed database: setup to 5 ps and hold to
+# 3 ps beyond the SDC's uncertainty, room for the step from the flow's
+# extraction to sign-off's.
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN  = 3
+
+# Port registers later than this after the mean clock arrival at SS lose a
+# delay stage (the clock check allows 30 ps).
+export ECO_PORT_SKEW_PS = 25
+
 # ---------------------------------------------------------------- final
 export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/scripts/final_report_pre.tcl
 export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/scripts/final_report_post.tcl

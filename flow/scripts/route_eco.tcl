@@ -1,0 +1,210 @@
+# ----------------------------------------------------------------------------
+# route_eco.tcl  Timing repair on the routed database, as a stage of its own
+# ----------------------------------------------------------------------------
+# The last setup and hold misses show only with extracted parasitics, so they
+# are repaired on the routed and filled database. Cells that the repair does
+# not touch stay where they are; only the nets of new, resized or moved cells
+# lose their wires and are routed again, and the router's passes then also
+# mend what detailed routing left. Reads 5_3_fillcell.odb, writes 5_route.odb
+# and 5_route.sdc, which the final stage reads.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+source [file join [file dirname [info script]] stage_figures.tcl]
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+
+# Same routing layers and adjustments as the global-route stage.
+source [file join [file dirname [info script]] global_route_pre.tcl]
+
+set block [ord::get_db_block]
+namespace eval eco {}
+
+# ---------------------------------------------------------------- extracted timing
+# One SPEF, read at each corner on its own.
+proc eco::extract {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_4_eco_$name.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+eco::extract before
+figures::report "eco before"
+figures::paths $::env(REPORTS_DIR)/5_4_eco_before.rpt
+
+# ---------------------------------------------------------------- snapshot
+proc eco::state {inst} {
+  return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [eco::state $inst]
+}
+
+# ---------------------------------------------------------------- repair
+remove_fillers
+global_route -start_incremental
+
+# ---------------------------------------------------------------- port-register clocks
+# The tree's step for the port registers judged their clock with placement
+# parasitics, where a group moved one level up the tree and then delayed by
+# BUFx2 stages could come out late once routed. A register on a port path
+# more than ECO_PORT_SKEW_PS after the mean arrival at SS loses the last of
+# those delay stages; its loads join the stage's input net.
+proc eco::arrivals {} {
+  set arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict set arrivals [sta::sta_to_db_pin $pin] [dict get $corners slow]
+  }
+  set sum 0.0
+  dict for {pin time} $arrivals {
+    set sum [expr {$sum + $time}]
+  }
+  return [list $arrivals [expr {$sum / [dict size $arrivals]}]]
+}
+
+proc eco::driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# The nearest port delay stage above a clock pin, through buffers and gates.
+proc eco::delay_stage {pin} {
+  set net [$pin getNet]
+  for {set level 0} {$level < 8} {incr level} {
+    set inst [eco::driver $net]
+    if {$inst eq ""} {
+      return ""
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match clkbuf_port_* [$inst getName]] && [string match BUFx2_* $master]} {
+      return $inst
+    }
+    if {[regexp {^BUF} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {^ICG} $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+lassign [eco::arrivals] arrivals mean
+set late_stages {}
+foreach name [figures::port_registers {lsu_* tex_* mmu_*}] {
+  set register [$block findInst [string range $name 0 end-4]]
+  set pin [$register findITerm CLK]
+  if {![dict exists $arrivals $pin]} continue
+  set offset [expr {([dict get $arrivals $pin] - $mean) * 1e12}]
+  if {$offset <= $::env(ECO_PORT_SKEW_PS)} continue
+  set stage [eco::delay_stage $pin]
+  if {$stage eq ""} {
+    puts [format "eco: port register %s %+.1f ps has no delay stage above it, left" [$register getName] $offset]
+    continue
+  }
+  if {![dict exists $late_stages [$stage getName]] || [dict get $late_stages [$stage getName]] < $offset} {
+    dict set late_stages [$stage getName] $offset
+  }
+}
+
+set rerouted [dict create]
+dict for {name offset} $late_stages {
+  set stage [$block findInst $name]
+  set input [[$stage findITerm A] getNet]
+  set output [[$stage findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $stage} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $stage
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+  dict set rerouted [$input getName] $input
+  puts [format "eco: delay stage %s taken out, %d loads to %s, latest port register %+.1f ps" \
+    $name [llength $loads] [$input getName] $offset]
+}
+
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Only new and resized cells may move in legalisation.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lindex [dict get $before $name] 2] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# ---------------------------------------------------------------- nets routed again
+set new 0
+set changed 0
+set nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    if {[dict get $before $name] eq [eco::state $inst]} continue
+    incr changed
+  } else {
+    incr new
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+set removed 0
+dict for {name inst_state} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+dict for {name net} $rerouted {
+  dict set nets $name $net
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: $new new cells, $changed resized or moved, $removed removed, [dict size $nets] nets routed again"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+
+# ---------------------------------------------------------------- result
+eco::extract after
+figures::report "eco after"
+figures::paths $::env(REPORTS_DIR)/5_4_eco_after.rpt
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
