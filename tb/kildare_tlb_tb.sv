@@ -61,6 +61,7 @@ module kildare_tlb_tb;
   logic [35:0] mmu_inv_vpn     = '0;
 
   logic        cfg_req         = 1'b0;
+  logic        cfg_req_pin     = 1'b0;
   logic        cfg_ack;
   logic        cfg_write       = 1'b0;
   logic [7:0]  cfg_addr        = '0;
@@ -80,6 +81,12 @@ module kildare_tlb_tb;
       req_ctx[p]   = '0;
     end
   end
+
+  // The Sequencer class writes cfg_req from a static task, and Verilator
+  // then re-evaluates netlist logic fed by it only at the next cfg_clk edge,
+  // which hides the request from the front's capture gate. The request
+  // reaches the pin through this module-level copy instead.
+  always @(cfg_req) cfg_req_pin <= cfg_req;
 
   kildare_tlb dut (
     .clk             (clk),
@@ -122,7 +129,7 @@ module kildare_tlb_tb;
     .mmu_inv_vpn     (mmu_inv_vpn),
     .cfg_clk         (cfg_clk),
     .cfg_rst_n       (cfg_rst_n),
-    .cfg_req         (cfg_req),
+    .cfg_req         (cfg_req_pin),
     .cfg_ack         (cfg_ack),
     .cfg_write       (cfg_write),
     .cfg_addr        (cfg_addr),
