@@ -20,6 +20,23 @@ source [file join [file dirname [info script]] global_route_pre.tcl]
 set block [ord::get_db_block]
 namespace eval eco {}
 
+# ---------------------------------------------------------------- unique names
+# The scan enable and test mode trees of the tree stage gave each buffer
+# and its output net one name, which a netlist reader refuses (a cell and a
+# signal of one name). Such nets take a suffix.
+set instance_names [dict create]
+foreach inst [$block getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+  if {[dict exists $instance_names [$net getName]]} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "eco: $renamed nets renamed apart from the cells of the same name"
+
 # ---------------------------------------------------------------- extracted timing
 # One SPEF, read at each corner on its own.
 proc eco::extract {name} {
