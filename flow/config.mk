@@ -102,6 +102,10 @@ export ECO_HOLD_MARGIN  = 3
 # delay stage (the clock check allows 30 ps).
 export ECO_PORT_SKEW_PS = 25
 
+# The router's passes after an ECO, which touches few nets. In run be-4 the
+# first routing needed eight passes, the last three on nine violations.
+export ECO_ROUTE_END_ITERATION = 6
+
 # ---------------------------------------------------------------- final
 export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/scripts/final_report_pre.tcl
 export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/scripts/final_report_post.tcl

@@ -53,16 +53,36 @@ figures::report "eco before"
 figures::paths $::env(REPORTS_DIR)/5_4_eco_before.rpt
 
 # ---------------------------------------------------------------- snapshot
+# Cells by place and master, signal nets by their pins, without the fill.
+remove_fillers
+
 proc eco::state {inst} {
   return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
+
+proc eco::pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [eco::state $inst]
 }
+set net_pins [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set net_pins [$net getName] [eco::pins $net]
+  }
+}
 
 # ---------------------------------------------------------------- repair
-remove_fillers
 global_route -start_incremental
 
 # ---------------------------------------------------------------- port-register clocks
@@ -133,7 +153,6 @@ foreach name [figures::port_registers {lsu_* tex_* mmu_*}] {
   }
 }
 
-set rerouted [dict create]
 dict for {name offset} $late_stages {
   set stage [$block findInst $name]
   set input [[$stage findITerm A] getNet]
@@ -150,7 +169,6 @@ dict for {name offset} $late_stages {
     $iterm connect $input
   }
   odb::dbNet_destroy $output
-  dict set rerouted [$input getName] $input
   puts [format "eco: delay stage %s taken out, %d loads to %s, latest port register %+.1f ps" \
     $name [llength $loads] [$input getName] $offset]
 }
@@ -174,6 +192,7 @@ foreach inst $locked {
 }
 
 # ---------------------------------------------------------------- nets routed again
+# Nets of new, resized or moved cells, and nets whose pins changed.
 set new 0
 set changed 0
 set nets [dict create]
@@ -198,8 +217,12 @@ dict for {name inst_state} $before {
     incr removed
   }
 }
-dict for {name net} $rerouted {
-  dict set nets $name $net
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [eco::pins $net]} {
+    dict set nets $name $net
+  }
 }
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
@@ -211,7 +234,7 @@ puts "eco: $new new cells, $changed resized or moved, $removed removed, [dict si
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
