@@ -92,6 +92,13 @@ export PRE_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/scripts/detail_route_pre.tcl
 export DETAILED_ROUTE_END_ITERATION = 16
 
 # ---------------------------------------------------------------- eco
+# The repair on the routed database is off. In run be-4 it stopped three ways:
+# with the saved guides, on a net they did not connect (RSZ-0074, net8604);
+# with placement or global-route estimates, refused on a routed design
+# (EST-0104); and after routing the design globally afresh, the router's
+# first pass reported over a million violations against the old wires.
+export ECO_REPAIR       = 0
+
 # Repair targets on the extracted routed database: setup to 5 ps and hold to
 # 3 ps beyond the SDC's uncertainty, room for the step from the flow's
 # extraction to sign-off's.

@@ -46,9 +46,28 @@ proc eco::extract {name} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+  return $spef
 }
 
-eco::extract before
+# ---------------------------------------------------------------- without repair
+# With ECO_REPAIR = 0 the stage only renames and reports. In run be-4 every
+# way of repairing the routed design failed (see the settings), so the
+# routed database goes on unchanged but for the names.
+if {!$::env(ECO_REPAIR)} {
+  eco::extract routed
+  figures::report "eco routed"
+  figures::paths $::env(REPORTS_DIR)/5_4_eco_routed.rpt
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+  exit
+}
+
+# The guides saved with the database did not reach every pin of some nets,
+# and the repair stopped on one (RSZ-0074), so the design is first routed
+# globally afresh; that leaves the wires alone.
+global_route
+
+set spef_before [eco::extract before]
 figures::report "eco before"
 figures::paths $::env(REPORTS_DIR)/5_4_eco_before.rpt
 
@@ -83,6 +102,9 @@ foreach net [$block getNets] {
 }
 
 # ---------------------------------------------------------------- repair
+# The repair reads the extracted parasitics and estimates the nets it
+# changes from the incremental global route. Estimates of any kind made on
+# this routed design are refused (EST-0104, inconsistent parasitics state).
 global_route -start_incremental
 
 # ---------------------------------------------------------------- port-register clocks
@@ -173,8 +195,14 @@ dict for {name offset} $late_stages {
     $name [llength $loads] [$input getName] $offset]
 }
 
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+# A failed repair leaves the design as the last finished move left it; the
+# stage then goes on with what was done, and the log says so.
+if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose} message]} {
+  puts "eco: setup repair stopped: $message"
+}
+if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose} message]} {
+  puts "eco: hold repair stopped: $message"
+}
 
 # Only new and resized cells may move in legalisation.
 set locked {}
@@ -224,13 +252,20 @@ foreach net [$block getNets] {
     dict set nets $name $net
   }
 }
+puts "eco: $new new cells, $changed resized or moved, $removed removed, [dict size $nets] nets routed again"
+
+# Each such net loses its wires, and one of its pins is connected again so
+# that the incremental global route takes it up.
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  }
 }
-puts "eco: $new new cells, $changed resized or moved, $removed removed, [dict size $nets] nets routed again"
-
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log \
