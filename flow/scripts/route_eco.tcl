@@ -37,6 +37,25 @@ foreach net [$block getNets] {
 }
 puts "eco: $renamed nets renamed apart from the cells of the same name"
 
+# ---------------------------------------------------------------- supply pins of dont_touch cells
+# global_connect leaves dont_touch cells alone, so the spare gates and their
+# tie cells kept open supply pins. Each is tied to its rail here, with
+# dont_touch lifted for the connection only.
+set supplies [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
+set tied 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [$iterm getSigType]
+    if {![dict exists $supplies $type] || [$iterm getNet] ne "NULL"} continue
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm connect [dict get $supplies $type]
+    $inst setDoNotTouch $touch
+    incr tied
+  }
+}
+puts "eco: $tied supply pins of dont_touch cells tied to their rails"
+
 # ---------------------------------------------------------------- extracted timing
 # One SPEF, read at each corner on its own.
 proc eco::extract {name} {
