@@ -67,3 +67,11 @@ port_budget output {cfg_ack cfg_rdata[*]}                       $cfg_arrival 300
 set_max_delay $shift_period -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 # An asynchronous assertion has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+
+# ---------------------------------------------------------------- crossings
+# With scan_enable at 1 every scan flop takes SI, so a path from a cfg_clk
+# register into a scan flop's D pin is a functional crossing that shift
+# never captures. The chain's step between the domains, from the lockup
+# latch to an SI pin, stays timed.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+set_false_path -from [get_clocks cfg_clk] -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]

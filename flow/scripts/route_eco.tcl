@@ -72,12 +72,14 @@ proc eco::extract {name} {
 # With ECO_REPAIR = 0 the stage only renames and reports. In run be-4 every
 # way of repairing the routed design failed (see the settings), so the
 # routed database goes on unchanged but for the names.
+# extract_parasitics drops the router's patches from the wires, so the
+# database is written ahead of it.
 if {!$::env(ECO_REPAIR)} {
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
   eco::extract routed
   figures::report "eco routed"
   figures::paths $::env(REPORTS_DIR)/5_4_eco_routed.rpt
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
   exit
 }
 
