@@ -30,10 +30,16 @@ be-3       940470e, flow cc75d68         global    -1.4    -1.4   +5.0   0      
                                          route
 place-7    940470e, flow 1f6af91 (CI     placement -60.7   -60.7  n/a    n/a      n/a   8,538     47,597   first_routed_run.rst
            run), spares and macro gap
+be-4       940470e, flow 9570e34 to      global    -5.4    -17.4  +4.0   0        n/a   9,511     54,142   routed_run.rst
+           e8b4cba                       route
+be-4       as above                      detailed  -22.0   -313.2 -6.7   n/a      0     9,511     54,142   routed_run.rst
+                                         route
 ========== ============================= ========= ======= ====== ====== ======== ===== ========= ======== ===============================
 
 From the clock tree on, WNS and TNS are the setup slack at SS and hold is the
 hold slack at FF, with the flow SDC (the functional constraints with
 scan_enable free) and placement parasitics, or global-route parasitics at
-global route. Area and cells then include the clock tree and the hold
-buffers. Run cts-0 gives its figures before repair.
+global route, or the flow's extraction after detailed routing. DRC is the
+router's count of violations. Area and cells then include the clock tree
+and the hold buffers. Run cts-0 gives its figures before repair. The
+sign-off figures of be-4 are in its record and in signoff.csv.

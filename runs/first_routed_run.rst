@@ -169,7 +169,6 @@ after the tree in be-3.
 -------------
 
 The routed timing, the GDS and every layout, deck and timing check of
-``signoff`` are not reached. The spare gates and the gap between stacked
-macros, which the flow now has, were not in be-3. The port-register skew at
-global route (30.0 ps at SS) lies at the edge of the clock check's bound, and
-is to be read from ``signoff`` once the design is routed.
+``signoff`` are not reached in be-3. The spare gates and the gap between
+stacked macros, which the flow now has, were not in be-3. All of these were
+taken up by run be-4, whose record is ``routed_run.rst``.

@@ -320,9 +320,11 @@ proc samples_other_domain {inst} {
 
 # The next stage on a chain net: an SI pin, or the lockup latch's D, perhaps
 # behind repair buffers.
+# Hold repair strings up to a dozen or more buffers on one scan connection,
+# so the search goes 64 levels deep.
 proc scan_load {net} {
   set nets [list $net]
-  for {set level 0} {$level < 8 && [llength $nets]} {incr level} {
+  for {set level 0} {$level < 64 && [llength $nets]} {incr level} {
     set buffered {}
     foreach net $nets {
       foreach iterm [$net getITerms] {
@@ -344,7 +346,7 @@ proc scan_load {net} {
 
 proc reaches_port {net name} {
   set nets [list $net]
-  for {set level 0} {$level < 8 && [llength $nets]} {incr level} {
+  for {set level 0} {$level < 64 && [llength $nets]} {incr level} {
     set buffered {}
     foreach net $nets {
       foreach bterm [$net getBTerms] {

@@ -8,9 +8,10 @@ import os
 
 import pya
 
-# Metal and via drawing layers of the signal stack, M2 to M7, and the
-# macro outlines. The M8 and M9 mesh would cover everything at this scale.
-shown = {20, 25, 30, 35, 40, 45, 50, 55, 60, 65, 70, 100}
+# Metal and via drawing layers of the signal stack, M2 to M7. The M8 and
+# M9 mesh and the macros' own boundary layer would cover everything at this
+# scale.
+shown = {20, 25, 30, 35, 40, 45, 50, 55, 60, 65, 70}
 
 view = pya.LayoutView()
 view.load_layout(os.environ["GDS"], False)
