@@ -197,7 +197,9 @@ of one shift period written with -through those D pins matched no path in
 its exception check, so the false paths stay and the item is open.
 
 The third run (flow commit 0df29b6) gives the figures below, from its
-report. Timing is in both modes at each corner,
+report. A fourth, at commit aa66e31 with the same layout and the misses
+listed in ``signoff/pending``, gave the same figures and SIGNOFF OPEN; its
+``--record`` wrote ``signoff.csv``. Timing is in both modes at each corner,
 with signoff's own extraction.
 
 ================ ============ ============ ============ ============
