@@ -251,7 +251,8 @@ put more on some scan connections; it now looks 64 deep.
 
 Setup and hold at the slow and fast corners remain open, as do the clock
 and signal slews. The ECO stage's repair does not run, so the last timing
-misses are not mended by ECO. The hand-off views target was not run. DRC
+misses are not mended by ECO. The hand-off views were built from this
+layout (``make views``) but not read back by a top level. DRC
 ran on 56 of the die's 276 windows, as signoff draws them. Power and IR drop
 rest on the macros' stated figures and activity from a run without cell
 delays.
