@@ -25,9 +25,10 @@ FLOORPLAN_INPUTS := $(STAMPS)/synth $(CONFIG)\#floorplan flow/pins/kildare_tlb.p
 PLACE_INPUTS     := $(STAMPS)/floorplan $(CONFIG)\#placement flow/scripts/global_place_post.tcl \
                     flow/scripts/scan_stitch.tcl flow/scripts/spare_cells.tcl
 CTS_INPUTS       := $(STAMPS)/place $(CONFIG)\#cts flow/constraints/kildare_tlb_flow.sdc \
-                    flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/stage_figures.tcl
+                    flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/stage_figures.tcl \
+                    flow/scripts/clock_stages.tcl
 GRT_INPUTS       := $(STAMPS)/cts $(CONFIG)\#route flow/scripts/global_route_pre.tcl \
-                    flow/scripts/global_route_post.tcl
+                    flow/scripts/global_route_post.tcl flow/scripts/clock_stages.tcl
 ROUTE_INPUTS     := $(STAMPS)/grt flow/scripts/detail_route_pre.tcl
 ECO_INPUTS       := $(STAMPS)/route $(CONFIG)\#eco flow/scripts/route_eco.tcl \
                     flow/scripts/global_route_pre.tcl flow/scripts/stage_figures.tcl

@@ -20,3 +20,10 @@ set_false_path -from [get_ports scan_enable]
 # repair chase paths that never run at that speed, so they keep their hold
 # check alone.
 set_false_path -setup -to [get_pins */SI]
+
+# Sign-off read the scan inputs' hold 8.6 ps below the flow's own extraction
+# in run be-5 (-4.5 against +4.1 ps at FF, scan_in[5] into a gated chain
+# head), beyond the 11 ps hold margin of repair. Their minimum input delay is
+# taken 10 ps earlier here, so repair leaves these paths that much more.
+set_input_delay {*}$core_arrival -min -10 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$cfg_arrival  -min -10 [get_ports {scan_in[0]}]

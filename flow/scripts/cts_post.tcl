@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] stage_figures.tcl]
+source [file join [file dirname [info script]] clock_stages.tcl]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -10,15 +11,6 @@ set dbu   [$block getDbUnitsPerMicron]
 # ---------------------------------------------------------------- register tree leaves
 # A leaf is a net of the ungated tree, reached from the clock port through
 # buffers only, that clocks at least one flop.
-proc cts::driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 set leaves {}
 set pending [list [$block findNet $cts::clock_net]]
 while {[llength $pending]} {
@@ -153,17 +145,6 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc cts::arrivals {} {
-  set arrivals {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    dict set arrivals [sta::sta_to_db_pin $pin] [dict get $corners slow]
-  }
-  set sum 0.0
-  dict for {iterm time} $arrivals {
-    set sum [expr {$sum + $time}]
-  }
-  return [list $arrivals [expr {$sum / [dict size $arrivals]}]]
-}
 lassign [cts::arrivals] arrivals mean
 
 set leaf_buffers {}
@@ -180,34 +161,6 @@ foreach leaf $leaves {
   if {[llength $times]} {
     dict set leaf_offset [$net getName] [expr {([tcl::mathop::+ {*}$times] / [llength $times] - $mean) * 1e12}]
   }
-}
-
-# A port register behind a clock gate is moved with its gate: the gate's
-# clock pin is the sink that changes nets, and the whole gated branch, with
-# any other registers on it, shifts by the same step.
-proc cts::gate_sink {clock_pin} {
-  set net [$clock_pin getNet]
-  for {set level 0} {$level < 10} {incr level} {
-    set source [cts::driver $net]
-    if {$source eq ""} {
-      return ""
-    }
-    set inst [$source getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^BUF} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } elseif {[regexp {^ICG} $master]} {
-      set sink [$inst findITerm CLK]
-      set source [cts::driver [$sink getNet]]
-      if {$source ne "" && [regexp {^BUF} [[[$source getInst] getMaster] getName]]} {
-        return $sink
-      }
-      return ""
-    } else {
-      return ""
-    }
-  }
-  return ""
 }
 
 # groups: {leaf side} -> sink name -> {sink {register clock pins} {offsets}}
@@ -239,21 +192,6 @@ foreach name [figures::port_registers {lsu_* tex_* mmu_*}] {
   lappend pins $clock_pin
   lappend offsets $offset
   dict set groups $key $sink_name [list $sink $pins $offsets]
-}
-
-proc cts::stage {block master input name x y sinks} {
-  set buffer [odb::dbInst_create $block $master clkbuf_port_$name]
-  set net [odb::dbNet_create $block clknet_port_$name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  foreach sink $sinks {
-    $sink disconnect
-    $sink connect $net
-  }
-  return $net
 }
 
 set delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]

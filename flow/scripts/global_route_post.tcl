@@ -1,9 +1,97 @@
 # ----------------------------------------------------------------------------
-# global_route_post.tcl  Figures after global route and its repair
+# global_route_post.tcl  Port-register arrivals and figures after global route
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] stage_figures.tcl]
+source [file join [file dirname [info script]] clock_stages.tcl]
 
 set ::clock_tree_built 1
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------- port registers
+# The tree stage places the port registers by placement estimates. In run
+# be-5 it left them within 19.2 ps of the mean clock arrival, global route
+# read 75.3 ps and sign-off 69.0 ps against the limit of 53.3 ps, with the
+# registers on ungated leaves early. A register more than 30 ps from the mean
+# at SS or FF by global-route parasitics is therefore moved here behind one
+# more delay buffer, with the other early sinks of its net (a gated register
+# with its clock gate), for at most three rounds. Late registers are only
+# reported, since a later clock is taken from a higher tree level only.
+set port_limit   30.0
+set delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set registers    [figures::port_registers {lsu_* tex_* mmu_*}]
+set added        0
+
+for {set round 1} {$round <= 3} {incr round} {
+  set offsets {}
+  foreach corner {slow fast} {
+    lassign [cts::arrivals $corner] arrivals mean
+    foreach name $registers {
+      set pin [[$block findInst [string range $name 0 end-4]] findITerm CLK]
+      if {![dict exists $arrivals $pin]} continue
+      set offset [expr {([dict get $arrivals $pin] - $mean) * 1e12}]
+      if {![dict exists $offsets $pin] || abs($offset) > abs([dict get $offsets $pin])} {
+        dict set offsets $pin $offset
+      }
+    }
+  }
+
+  set groups {}
+  dict for {pin offset} $offsets {
+    set register [[$pin getInst] getName]
+    if {$offset > $port_limit} {
+      puts [format "grt: port register %s %+.1f ps late, left" $register $offset]
+      continue
+    }
+    if {$offset >= -$port_limit} continue
+    set sink $pin
+    set source [cts::driver [$pin getNet]]
+    if {$source eq "" || ![regexp {^BUF} [[[$source getInst] getMaster] getName]]} {
+      set sink [cts::gate_sink $pin]
+      if {$sink eq ""} {
+        puts [format "grt: port register %s %+.1f ps is behind no buffered clock gate, left" $register $offset]
+        continue
+      }
+    }
+    set sink_name "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
+    dict set groups [[$sink getNet] getName] $sink_name $sink
+    puts [format "grt: port register %s %+.1f ps, sink %s" $register $offset $sink_name]
+  }
+  if {![dict size $groups]} break
+
+  global_route -start_incremental
+  set index 0
+  dict for {net_name members} $groups {
+    set sinks [dict values $members]
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+      lassign [[$sink getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set net [cts::stage $block $delay_buffer [$block findNet $net_name] grt_${round}_$index \
+      [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}] $sinks]
+    puts "grt: round $round, [llength $sinks] sinks of $net_name moved to [$net getName]"
+    incr index
+    incr added
+  }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+# The moved registers' hold and setup paths are repaired again.
+if {$added} {
+  global_route -start_incremental
+  repair_timing_helper
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  write_guides $::env(RESULTS_DIR)/route.guide
+}
+puts "grt: $added delay buffers for port registers"
+
+# ---------------------------------------------------------------- figures
 figures::report "grt"
 figures::paths $::env(REPORTS_DIR)/5_1_grt_paths.rpt
