@@ -749,7 +749,16 @@ routing therefore targets the margins in the following table, and the
 post-route ECO stage repairs what remains against the extracted design with
 the margins that cover the step from the flow's extraction to sign-off's. In
 run be-5 that step was 8.6 ps on the hold of the scan input paths (+4.1 ps in
-the flow, -4.5 ps at sign-off, at FF), hence the ECO stage's 10 ps.
+the flow, -4.5 ps at sign-off, at FF), hence the ECO stage's 10 ps. The
+scan inputs' minimum input delay is also taken 10 ps earlier in the flow's own
+constraints, so that repair at the tree and at global route leaves those paths
+21 ps, and the ECO stage need not add hold buffers to a routed database.
+
+The port registers are placed by the clock tree stage with placement
+estimates, which in run be-5 read 19.2 ps against 75.3 ps at global route and
+69.0 ps at sign-off (limit 53.3 ps, 5% of the period). The global route stage
+therefore measures them again with its own parasitics at SS and FF, and any
+register more than 30 ps from the mean is moved behind one more delay buffer.
 
 ==================== ========== ========== =====================================
 Repair               Setup      Hold       Slew

@@ -13,10 +13,13 @@ set block [ord::get_db_block]
 # be-5 it left them within 19.2 ps of the mean clock arrival, global route
 # read 75.3 ps and sign-off 69.0 ps against the limit of 53.3 ps, with the
 # registers on ungated leaves early. A register more than 30 ps from the mean
-# at SS or FF by global-route parasitics is therefore moved here behind one
-# more delay buffer, with the other early sinks of its net (a gated register
-# with its clock gate), for at most three rounds. Late registers are only
-# reported, since a later clock is taken from a higher tree level only.
+# at SS or FF by global-route parasitics is therefore moved here behind a
+# chain of delay buffers, with the other early sinks of its net (a gated
+# register with its clock gate), for at most three rounds. One BUFx2 with its
+# short net moved be-5's registers by about 10 ps at the worse corner, so a
+# group gets one buffer for each 10 ps beyond 15 ps, four at most. Late
+# registers are only reported, since a later clock is taken from a higher
+# tree level only.
 set port_limit   30.0
 set delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set registers    [figures::port_registers {lsu_* tex_* mmu_*}]
@@ -37,6 +40,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 
   set groups {}
+  set group_offsets {}
   dict for {pin offset} $offsets {
     set register [[$pin getInst] getName]
     if {$offset > $port_limit} {
@@ -55,6 +59,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     set sink_name "[[$sink getInst] getName]/[[$sink getMTerm] getName]"
     dict set groups [[$sink getNet] getName] $sink_name $sink
+    dict lappend group_offsets [[$sink getNet] getName] $offset
     puts [format "grt: port register %s %+.1f ps, sink %s" $register $offset $sink_name]
   }
   if {![dict size $groups]} break
@@ -70,11 +75,18 @@ for {set round 1} {$round <= 3} {incr round} {
       incr sum_x $x
       incr sum_y $y
     }
-    set net [cts::stage $block $delay_buffer [$block findNet $net_name] grt_${round}_$index \
-      [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}] $sinks]
-    puts "grt: round $round, [llength $sinks] sinks of $net_name moved to [$net getName]"
+    set group [dict get $group_offsets $net_name]
+    set offset [expr {[tcl::mathop::+ {*}$group] / [llength $group]}]
+    set stages [expr {min(4, max(1, int(ceil((-$offset - 15.0) / 10.0))))}]
+    set net [$block findNet $net_name]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set net [cts::stage $block $delay_buffer $net grt_${round}_${index}_$stage \
+        [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}] $sinks]
+      incr added
+    }
+    puts [format "grt: round %d, %d sinks of %s at %+.1f ps moved behind %d buffers to %s" \
+      $round [llength $sinks] $net_name $offset $stages [$net getName]]
     incr index
-    incr added
   }
   detailed_placement
   global_route -end_incremental
@@ -83,8 +95,8 @@ for {set round 1} {$round <= 3} {incr round} {
 
 # The moved registers' hold and setup paths are repaired again.
 if {$added} {
-  global_route -start_incremental
   repair_timing_helper
+  global_route -start_incremental
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
