@@ -100,8 +100,8 @@ export DETAILED_ROUTE_END_ITERATION = 16
 # Timing repair on the routed and extracted database: Vt swaps for setup,
 # which keep every wire, then, only where hold is missed, hold buffers routed
 # incrementally. On run be-4 the swaps took setup at SS from -22.0 to +5.2 ps
-# with 40 cells; the hold step mended hold in a trial but its incremental
-# route has not yet run to the end.
+# with 40 cells. On be-5 the hold step's route did not come clean: its first
+# pass alone reworked the whole design.
 export ECO_REPAIR       = 1
 
 # Repair targets on the extracted routed database, room for the step from
@@ -110,6 +110,11 @@ export ECO_REPAIR       = 1
 # input paths' hold 8.6 ps below the flow (+4.1 against -4.5 ps at FF).
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN  = 10
+
+# Hold slack below which the hold step runs at all. In run be-5 sign-off's
+# hold misses were three scan input paths, whose repair now keeps 10 ps more
+# from the tree on (flow SDC).
+export ECO_HOLD_GATE    = 0
 
 # The specification's limit on the SLVT share of standard cells, in percent.
 export ECO_SLVT_SHARE   = 35

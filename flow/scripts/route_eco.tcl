@@ -210,10 +210,12 @@ if {$share > $::env(ECO_SLVT_SHARE)} {
 figures::report "eco setup"
 
 # ---------------------------------------------------------------- without hold misses
-# The Vt swaps change no wire, so where the extracted design meets hold by
-# the margin at both corners the stage ends here, without the router.
-if {[sta::worst_slack -min -scene fast] >= $::env(ECO_HOLD_MARGIN) &&
-    [sta::worst_slack -min -scene slow] >= $::env(ECO_HOLD_MARGIN)} {
+# The Vt swaps change no wire. Hold buffers need the router, whose first
+# pass covers the whole design however few nets changed (26 minutes and
+# 2,284 violations on be-5), so the stage ends here unless the extracted
+# design misses hold at either corner.
+if {[sta::worst_slack -min -scene fast] >= $::env(ECO_HOLD_GATE) &&
+    [sta::worst_slack -min -scene slow] >= $::env(ECO_HOLD_GATE)} {
   eco::finish after
   exit
 }
