@@ -16,12 +16,14 @@ set block [ord::get_db_block]
 # at SS or FF by global-route parasitics is therefore moved here behind a
 # chain of delay buffers, with the other early sinks of its net (a gated
 # register with its clock gate), for at most three rounds. One BUFx2 with its
-# short net moved be-5's registers by about 10 ps at the worse corner, so a
-# group gets one buffer for each 10 ps beyond 15 ps, four at most. Late
-# registers are only reported, since a later clock is taken from a higher
-# tree level only.
+# short net moved be-5's registers by 15 to 25 ps at the worse corner, and
+# four moved them by about 100 ps, so a group gets one buffer for each 25 ps
+# beyond 10 ps, three at most. The buffers are inserted by the resizer, which
+# keeps the parasitics current; cells made in the database directly stopped
+# the repair that follows on EST-0104. Late registers are only reported,
+# since a later clock is taken from a higher tree level only.
 set port_limit   30.0
-set delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set dbu          [$block getDbUnitsPerMicron]
 set registers    [figures::port_registers {lsu_* tex_* mmu_*}]
 set added        0
 
@@ -68,24 +70,33 @@ for {set round 1} {$round <= 3} {incr round} {
   set index 0
   dict for {net_name members} $groups {
     set sinks [dict values $members]
-    set sum_x 0
-    set sum_y 0
+    set sum_x 0.0
+    set sum_y 0.0
     foreach sink $sinks {
       lassign [[$sink getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
+      set sum_x [expr {$sum_x + double($x) / $dbu}]
+      set sum_y [expr {$sum_y + double($y) / $dbu}]
     }
+    set location [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
     set group [dict get $group_offsets $net_name]
     set offset [expr {[tcl::mathop::+ {*}$group] / [llength $group]}]
-    set stages [expr {min(4, max(1, int(ceil((-$offset - 15.0) / 10.0))))}]
-    set net [$block findNet $net_name]
+    set stages [expr {min(3, max(1, int(ceil((-$offset - 10.0) / 25.0))))}]
+    set net $net_name
     for {set stage 0} {$stage < $stages} {incr stage} {
-      set net [cts::stage $block $delay_buffer $net grt_${round}_${index}_$stage \
-        [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}] $sinks]
+      set pins {}
+      foreach pin [get_pins -of_objects [get_nets $net]] {
+        if {[lsearch -exact $sinks [sta::sta_to_db_pin $pin]] >= 0} {
+          lappend pins $pin
+        }
+      }
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pins -location $location \
+        -buffer_name clkbuf_port_grt_${round}_${index}_$stage -net_name clknet_port_grt_${round}_${index}_$stage
+      set net [[[lindex $sinks 0] getNet] getName]
+      [$block findNet $net] setSigType CLOCK
       incr added
     }
     puts [format "grt: round %d, %d sinks of %s at %+.1f ps moved behind %d buffers to %s" \
-      $round [llength $sinks] $net_name $offset $stages [$net getName]]
+      $round [llength $sinks] $net_name $offset $stages $net]
     incr index
   }
   detailed_placement
