@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 # at SS or FF by global-route parasitics is therefore moved here behind a
 # chain of delay buffers, with the other early sinks of its net (a gated
 # register with its clock gate), for at most three rounds. One BUFx2 with its
-# short net moved be-5's registers by 15 to 25 ps at the worse corner, and
+# short net moved be-5's registers by 10 to 28 ps at the worse corner, and
 # four moved them by about 100 ps, so a group gets one buffer for each 25 ps
 # beyond 10 ps, three at most. The buffers are inserted by the resizer, which
 # keeps the parasitics current; cells made in the database directly stopped
