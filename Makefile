@@ -161,7 +161,8 @@ check_views_bad:
 
 # ---------------------------------------------------------------- sign-off
 # A clean build of every stage from the committed files, then the sign-off
-# command and the project's own checks. PROJECT_CHECKS names the make targets
+# command, which writes its figures to runs/signoff.csv, and the project's
+# own checks. PROJECT_CHECKS names the make targets
 # of those checks; each runs after the sign-off command, whatever its verdict.
 SIGNOFF_WORK   := build/kildare_tlb
 PROJECT_CHECKS ?= check_floorplan check_floorplan_bad check_routed check_scan check_scan_bad \
@@ -176,7 +177,7 @@ signoff:
 	$(MAKE) final WORK=$(SIGNOFF_WORK)
 	$(MAKE) views WORK=$(SIGNOFF_WORK)
 	status=0; \
-	signoff run signoff/kildare_tlb.toml --out build/signoff/full || status=1; \
+	signoff run signoff/kildare_tlb.toml --record --out build/signoff/full || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) $$check WORK=$(SIGNOFF_WORK) || status=1; \
 	done; \

@@ -620,8 +620,20 @@ arrive later than the ungated ones and pull the mean late. After the tree,
 each group of port registers on one leaf that lies more than 20 ps from the
 mean at SS gets a buffer of its own: an early group behind one more buffer on
 its leaf, a late group on a copy of its leaf buffer one level up the tree,
-delayed by further buffers until it lies within 15 ps. Clock slew is held to
-the sign-off limit. ``cfg_clk`` drives only the front end and has a small tree
+delayed by further buffers until it lies within 15 ps.
+
+Clock slew at the flops is held to the sign-off limit of 60 ps at TT. The
+tree builder bounds a leaf cluster's diameter, but places the leaf buffers
+of a small gated tree at the branch points of its H-tree, up to 63 um from
+their sinks, and its M5 wire model reads a leaf routed on the narrow lower
+layers at a third of its slew. Before the macro and port-register steps,
+every leaf of both clocks is therefore estimated at SS with the platform's
+clock wire model, and a leaf whose worst sink exceeds 35 ps is cut into
+groups of at most 30 um half-perimeter at the same tree level, each driven
+by a copy of the leaf buffer at the group's centre. The 35 ps come from run
+be-7: its five leaves that broke the limit once routed (81.2 ps) were
+estimated so at 52 to 70 ps at TT, 1.03 to 1.2 times higher at SS, and
+routed up to 1.57 times above the estimate. ``cfg_clk`` drives only the front end and has a small tree
 of its own near the west pins. The constraints are sourced again after clock
 tree synthesis, so that the port budgets count from the propagated clock.
 

@@ -69,6 +69,12 @@ export CTS_ARGS               = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L B
                                 -sink_clustering_size 16 \
                                 -sink_clustering_max_diameter 30 \
                                 -repair_clock_nets
+# A leaf whose worst sink slew, estimated at SS with the platform's clock
+# wire model, exceeds CTS_LEAF_SLEW_PS is split at the same tree level into
+# groups of at most CTS_LEAF_SPAN_UM half-perimeter; clock_stages.tcl gives
+# the reason.
+export CTS_LEAF_SLEW_PS       = 35
+export CTS_LEAF_SPAN_UM       = 30
 export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -70,3 +70,181 @@ proc cts::stage {block master input name x y sinks} {
   }
   return $net
 }
+
+# ---------------------------------------------------------------- leaf slew bound
+# Centre of a list of instance terminals, from their instances' origins
+proc cts::centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# Halves of a list of sinks, cut across the longer side of their box
+proc cts::halves {iterms} {
+  set items [lmap iterm $iterms {list {*}[[$iterm getInst] getLocation] $iterm}]
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lmap item [lrange $sorted 0 [expr {$half - 1}]] {lindex $item 2}] \
+               [lmap item [lrange $sorted $half end] {lindex $item 2}]]
+}
+
+# Half-perimeter of the box of a list of sinks, in the database's units
+proc cts::span {iterms} {
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Groups of sinks, halved until each group's box has a half-perimeter of at
+# most limit (dbu), or holds one sink
+proc cts::span_groups {iterms limit} {
+  if {[llength $iterms] < 2 || [cts::span $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  lassign [cts::halves $iterms] first second
+  return [concat [cts::span_groups $first $limit] [cts::span_groups $second $limit]]
+}
+
+# Leaf nets of the clock trees below the given nets: nets driven by a buffer
+# whose loads are all sinks (register, clock gate or macro clock pins, and
+# the tree builder's dummy loads, which are buffers with no output net).
+# The walk passes through buffers and clock gates.
+proc cts::leaf_nets {roots} {
+  set leaves {}
+  set seen {}
+  set pending $roots
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set sinks {}
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^BUF} $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+          set buffered 1
+          continue
+        }
+      } elseif {[regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [[$inst findITerm GCLK] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+      lappend sinks $iterm
+    }
+    set source [cts::driver $net]
+    if {!$buffered && [llength $sinks] && $source ne ""
+        && [regexp {^BUF} [[[$source getInst] getMaster] getName]]} {
+      lappend leaves [list $net $source $sinks]
+    }
+  }
+  return $leaves
+}
+
+# Worst clock slew over a leaf's sinks, in ps, at the slowest loaded corner
+proc cts::leaf_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# Leaf slew bound. The tree builder bounds a cluster's diameter, and places
+# a small gated tree's leaf buffers at the branch points of its H-tree, not
+# among their sinks. In run be-7 the BUFx24 of
+# clknet_2_1__leaf_u_lsu.g_warp[21].filter_clk stood 40 um from the centre
+# of its 14 sinks, and five such leaves broke the clock slew limit at TT once
+# routed (81.2 ps against 60). The tree stage's own wire model (M5) reads
+# those leaves at 20 to 30 ps. The platform's clock wire model, which allows
+# for the narrow lower layers that a leaf is routed on, read them at 52 to
+# 70 ps at TT, among the seven worst of 1,131 leaves, and 1.03 to 1.2 times
+# higher at SS (run be-8's placement, the same as be-7's). So every leaf is
+# estimated here with the platform's model at SS, and one whose worst sink
+# exceeds limit_ps is cut across the longer side of its sinks' box, again
+# and again, until each group's box has a half-perimeter of at most span_um.
+# The first group keeps the leaf buffer, each other group gets a copy of it
+# on the same input net, so that every sink stays at the same tree level;
+# each buffer stands at the centre of its group. On be-8's placement, halves
+# alone left two leaves of wide boxes (96 x 19 and 70 x 4 um) at 55 and 39 ps
+# at TT and every other below 33 ps.
+proc cts::bound_leaf_slew {block roots limit_ps span_um} {
+  set span [expr {round($span_um * [$block getDbUnitsPerMicron])}]
+  # Slews at the sinks come from the tree only once the clocks propagate
+  set_propagated_clock [all_clocks]
+  source $::env(SET_RC_TCL)
+  estimate_parasitics -placement
+  set over {}
+  set worst 0.0
+  foreach leaf [cts::leaf_nets $roots] {
+    lassign $leaf net source sinks
+    set slew [cts::leaf_slew $net]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+    if {$slew > $limit_ps && [llength $sinks] > 1} {
+      lappend over [list $net $source $sinks $slew]
+    }
+  }
+  puts [format "cts: leaf slew worst %.1f ps at SS, %d leaves over %.1f ps" $worst [llength $over] $limit_ps]
+  set index 0
+  foreach entry $over {
+    lassign $entry net source sinks slew
+    set buffer [$source getInst]
+    set master [$buffer getMaster]
+    set input [[$buffer findITerm A] getNet]
+    set groups [cts::span_groups $sinks $span]
+    set outputs {}
+    set first 1
+    foreach group $groups {
+      lassign [cts::centre $group] x y
+      set x [expr {$x - [$master getWidth] / 2}]
+      if {$first} {
+        $buffer setLocation $x $y
+        set first 0
+        continue
+      }
+      set copy [odb::dbInst_create $block $master clkbuf_bound_$index]
+      set output [odb::dbNet_create $block clknet_bound_$index]
+      $output setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm Y] connect $output
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      foreach sink $group {
+        $sink disconnect
+        $sink connect $output
+      }
+      lappend outputs [$output getName]
+      incr index
+    }
+    puts [format "cts: leaf %s (%s, %d sinks, %.1f um box) at %.1f ps: %d groups, %s" [$net getName] \
+      [$master getName] [llength $sinks] [expr {double([cts::span $sinks]) / [$block getDbUnitsPerMicron]}] \
+      $slew [llength $groups] [join $outputs " "]]
+  }
+  puts "cts: $index leaf buffers added for the leaf slew bound"
+  # The tree stage's own model again, for everything that follows
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}

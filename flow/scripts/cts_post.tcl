@@ -8,6 +8,12 @@ source [file join [file dirname [info script]] clock_stages.tcl]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# ---------------------------------------------------------------- leaf slew bound
+# Before the macro and port-register steps read the leaves; clock_stages.tcl
+# gives the reason and the figures behind it.
+cts::bound_leaf_slew $block [list [[$block findBTerm clk] getNet] [[$block findBTerm cfg_clk] getNet]] \
+  $::env(CTS_LEAF_SLEW_PS) $::env(CTS_LEAF_SPAN_UM)
+
 # ---------------------------------------------------------------- register tree leaves
 # A leaf is a net of the ungated tree, reached from the clock port through
 # buffers only, that clocks at least one flop.
