@@ -159,6 +159,20 @@ check_views_bad:
 	grep "^MISS  loaded nets annotated, 1 drivers not: lsu_req_valid and" $(VIEWS_BAD)/read_views.log
 	test "$$(grep -c '^MISS' $(VIEWS_BAD)/read_views.log)" = 1
 
+# ---------------------------------------------------------------- clock leaf slew
+# Estimated slew of every clock tree leaf at TT, from placement with the
+# platform's wire models, worst first, for the database LEAF_STAGE names
+# (4_1_cts_tree, 4_cts, 5_1_grt and so on), with the SDC LEAF_SDC (the tree
+# alone, 4_1_cts_tree, has none of its own: give it 4_cts.sdc).
+LEAF_STAGE ?= 4_cts
+LEAF_SDC   ?= $(abspath $(RESULTS))/$(LEAF_STAGE).sdc
+
+.PHONY: leaf_slew
+leaf_slew:
+	$(ORFS) run RUN_SCRIPT=flow/scripts/report_leaf_slew.tcl RUN_LOG_NAME_STEM=8_leaf_slew_$(LEAF_STAGE) \
+	  CORNERS=typical $(VIEW_LIBS) LEAF_ODB=$(abspath $(RESULTS))/$(LEAF_STAGE).odb LEAF_SDC=$(LEAF_SDC) \
+	  LEAF_REPORT=$(abspath $(WORK))/leaf_slew_$(LEAF_STAGE).txt
+
 # ---------------------------------------------------------------- sign-off
 # A clean build of every stage from the committed files, then the sign-off
 # command, which writes its figures to runs/signoff.csv, and the project's
