@@ -131,22 +131,24 @@ since it reaches only the first flop of scan chain 0, a ``cfg_clk`` flop.
 --------------------------
 
 The block's slack in both modes is given in the following table, from the
-whole ``signoff`` run on the frozen database of run be-5 after its ECO stage
-(be-5 ECO 1). Paths through the macros rest on their typical-only views and
-are estimates. The ECO database of the parity change has not been built, so
-it has no figures yet.
+whole ``signoff`` run of run be-9, a clean ``make signoff`` of commit
+72ffffd, which ended in SIGNOFF PASS. Paths through the macros rest on their
+typical-only views and are estimates. The ECO database of the parity change
+has not been built, so it has no figures yet.
 
 ========== ======== ============ ============ ============
 Database   Mode     SS           TT           FF
 ========== ======== ============ ============ ============
-be-5 ECO 1 func     setup +6.5   setup +173.0 setup +230.8
-                    hold +24.3   hold +14.9   hold -4.5
-be-5 ECO 1 shift    setup +4,912 setup +4,926 setup +4,936
-                    hold +24.3   hold +14.9   hold -4.5
+be-9       func     setup +6.1   setup +167.4 setup +239.3
+                    hold +24.3   hold +13.4   hold +3.2
+be-9       shift    setup +4,912 setup +4,926 setup +4,935
+                    hold +24.3   hold +13.4   hold +5.5
 ECO level  both     not built    not built    not built
 ========== ======== ============ ============ ============
 
-All figures are in ps. The hold misses at FF are three scan input paths.
+All figures are in ps. The mean clock arrival of ``clk`` at its registers,
+from which the port budgets count, is 418.9 ps at SS, 308.9 ps at TT and
+249.1 ps at FF, and that of ``cfg_clk`` 170.3, 123.0 and 96.9 ps (be-9).
 
 7 Hand-off views
 ================

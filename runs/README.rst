@@ -42,6 +42,31 @@ be-5       as above                      detailed  -12.2   -12.2  +4.1   n/a    
                                          route
 be-5 ECO 1 as above, ECO stage of        ECO       +6.5    0.0    +4.1   n/a      0     9,511     54,211   closure_run.rst
            5cf7520                       (swaps)
+be-6       clean make signoff of c2d9cd4 global    +17.1   0.0    +11.0  0        n/a   9,438     53,220   second_closure_run.rst
+           and 7d06e05                   route,
+                                         stopped
+be-7       clean make signoff of 94475f1 tree      +17.9   0.0    -8.0   n/a      n/a   9,407     52,859   second_closure_run.rst
+be-7       as above                      global    +17.1   0.0    +11.0  0        n/a   9,438     53,220   second_closure_run.rst
+                                         route
+be-7       as above                      detailed  -20.1   n/r    +1.8   n/a      0     9,438     53,220   second_closure_run.rst
+                                         route
+be-7       as above                      ECO       +5.3    0.0    +1.8   n/a      0     9,438     53,220   second_closure_run.rst
+                                         (swaps)
+be-8       as be-7 (repeat)              global    +17.1   0.0    +11.0  0        n/a   9,438     53,220   second_closure_run.rst
+                                         route,
+                                         stopped
+leaf-3     94475f1 and the leaf slew     tree      +17.1   0.0    +9.5   n/a      n/a   9,440     53,082   third_closure_run.rst
+           bound (72ffffd's scripts),
+           from be-8's placement
+leaf-3     as above                      global    +17.0   0.0    +9.8   0        n/a   9,503     53,859   third_closure_run.rst
+                                         route
+be-9       clean make signoff of 72ffffd tree      +17.1   0.0    +9.5   n/a      n/a   9,440     53,082   third_closure_run.rst
+be-9       as above                      global    +17.0   0.0    +9.8   0        n/a   9,503     53,859   third_closure_run.rst
+                                         route
+be-9       as above                      detailed  -11.0   -25.7  +3.2   n/a      0     9,503     53,859   third_closure_run.rst
+                                         route
+be-9       as above                      ECO       +6.1    0.0    +3.2   n/a      0     9,503     53,859   third_closure_run.rst
+                                         (swaps)
 ========== ============================= ========= ======= ====== ====== ======== ===== ========= ======== ===============================
 
 From the clock tree on, WNS and TNS are the setup slack at SS and hold is the
@@ -50,4 +75,7 @@ scan_enable free) and placement parasitics, or global-route parasitics at
 global route, or the flow's extraction after detailed routing. DRC is the
 router's count of violations. Area and cells then include the clock tree
 and the hold buffers. Run cts-0 gives its figures before repair. The
-sign-off figures of be-4 are in its record and in signoff.csv.
+sign-off figures of each routed run are in its record. signoff.csv holds
+those of be-9, written by the ``signoff`` run inside its ``make signoff``
+(``--record``), which ended in SIGNOFF PASS. n/r: not recorded (be-7's
+routed TNS was lost with its machine; 3 endpoints failed).
