@@ -302,14 +302,14 @@ eco_src:
 
 # ---------------------------------------------------------------- ECO level: parity change
 # The patched RTL is synthesised with the flow's own settings in a folder of
-# its own. The ECO script then runs on a copy of the frozen routed database
-# in a third folder, so these targets never rebuild a frozen stage; make
-# final builds the frozen database first.
+# its own, as the netlist that sign-off compares the ECO database with. The
+# ECO script finds and makes the change on a copy of the frozen routed
+# database in a third folder, so these targets never rebuild a frozen stage;
+# make final builds the frozen database first.
 ECO_SYNTH_WORK    := build/kildare_tlb_eco_synth
 ECO_WORK          := build/kildare_tlb_eco
 ECO_FROZEN_WORK   := build/kildare_tlb
 ECO_FROZEN        := $(ECO_FROZEN_WORK)/results/asap7/kildare_tlb/base
-ECO_SYNTH_RESULTS := $(ECO_SYNTH_WORK)/results/asap7/kildare_tlb/base
 ECO_RESULTS       := $(ECO_WORK)/results/asap7/kildare_tlb/base
 
 # Threads of the incremental route, and how far a new gate may be from the
@@ -327,12 +327,11 @@ eco_synth: eco_src
 	rm -rf $(ECO_SYNTH_WORK)
 	$(ECO_ORFS) WORK_HOME=$(ECO_SYNTH_WORK) \
 	  VERILOG_FILES="$(abspath $(ECO_SRC))/rtl/kildare_tlb_pkg.sv \
-	    $$(ls $(abspath $(ECO_SRC))/rtl/*.sv | grep -v /kildare_tlb_pkg.sv | sort)" \
+	    $$(ls $(abspath $(ECO_SRC))/rtl/*.sv | grep -v /kildare_tlb_pkg.sv | sort | tr '\n' ' ')" \
 	  do-yosys-canonicalize do-yosys do-1_synth
 
 eco_parity:
 	@test -f $(ECO_FROZEN)/6_final.odb || { echo "eco_parity: no frozen database, make final first" >&2; exit 1; }
-	@test -f $(ECO_SYNTH_RESULTS)/1_synth.odb || { echo "eco_parity: no patched netlist, make eco_synth first" >&2; exit 1; }
 	rm -rf $(ECO_WORK)
 	mkdir -p $(ECO_RESULTS)
 	cp $(ECO_FROZEN)/6_final.odb $(ECO_RESULTS)/5_4_eco_start.odb
@@ -340,7 +339,6 @@ eco_parity:
 	cp $(ECO_FROZEN)/6_final.spef $(ECO_RESULTS)/5_4_eco_start.spef
 	cp $(ECO_FROZEN_WORK)/floorplan.mk $(ECO_WORK)/
 	$(ECO_ORFS) WORK_HOME=$(ECO_WORK) NUM_CORES=$(ECO_CORES) ECO_SPARE_REACH=$(ECO_SPARE_REACH) \
-	  ECO_SYNTH_ODB=$(abspath $(ECO_SYNTH_RESULTS))/1_synth.odb \
 	  run RUN_SCRIPT=flow/scripts/eco_parity.tcl RUN_LOG_NAME_STEM=5_4_eco_parity
 	$(ECO_ORFS) WORK_HOME=$(ECO_WORK) NUM_CORES=$(ECO_CORES) \
 	  run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route

@@ -39,101 +39,110 @@ ECO on the routed database
 ==========================
 
 The ECO level's database is built from the frozen block's final database
-(``build/kildare_tlb``) by the following targets, in this order. None of
-them rebuilds a frozen stage.
+(``build/kildare_tlb``) by the following targets. None of them rebuilds a
+frozen stage.
 
 ===================== ===========================================================================
 Target                Result
 ===================== ===========================================================================
 ``make eco_synth``    The patched copy synthesised with the flow's own settings, in
                       ``build/kildare_tlb_eco_synth``; its ``1_2_yosys.v`` is the level's
-                      ``files.synth``
+                      ``files.synth``, which sign-off's ``equiv`` compares the ECO database with
 ``make eco_parity``   ``flow/scripts/eco_parity.tcl`` on a copy of the frozen ``6_final.odb``, then
                       ``flow/scripts/eco_route.tcl``; ``5_route.odb`` in ``build/kildare_tlb_eco``
 ``make eco_gds``      The final stage's reports, netlist, SPEF and GDS of that database
 ===================== ===========================================================================
 
-The ECO script finds the change by simulation rather than by name. Both
-netlists are simulated on random words of 4,096 bits drawn from the names of
-their registers, input ports and macro outputs, so that a net of either can
-be matched to the other by its word. Every register and clock gate input,
-macro input and output port whose word differs, or whose cone reads other
-sources in the patched netlist, is changed. A single gate on a net of few
-sources that mends many such pins at once is tried first. The remaining pins
-are driven by a copy of the patched netlist's logic, down to nets that the
-database already holds with the same word and sources, and the gates left
-without a load are removed. Behind a wide compare (a way's hit behind its
-28-bit tag match) a pin's word is nearly constant in both netlists and equal
-words prove little, which is why a pin that reads other sources is changed
-even when its words agree. The script then requires every boundary pin to
-equal the patched netlist and to read the same sources on a second,
-independent set of words, and stops otherwise.
+Netlist change
+--------------
 
-A new gate whose function a spare gate has takes the nearest free spare
-within ``ECO_SPARE_REACH`` (30 um), so that the four western channels are
-not used. The other new cells are placed beside their logic, and only they
-move in legalisation. The incremental global route starts after the edits,
-because with it running the removed nets crashed it at its end. Every net
-whose pins changed loses its wires and is routed again.
+The ECO script makes each hunk of ``rtl.patch`` on the frozen database by
+query, with the procedures of ``flow/scripts/eco_logic.tcl``. It finds
+registers by their RTL name, which synthesis keeps in front of the cell type
+(``u_issue.seq_idle$_SDFF_PN0_``), and their output through the flop's
+``QN`` pin. The nets ``inv_match_valid`` and ``u_issue.captured_set[7]``,
+the request clock gate and the macro pins are found by name. No cell or net
+number of the frozen run is used, so the script runs unchanged on a later
+frozen database of the same RTL.
 
-The script writes the names of the frozen cells that it removed to
-``5_4_eco_frozen.toml`` in the ECO's results. The ``except`` list of the
-``[frozen]`` table in ``signoff/kildare_tlb_eco.toml`` must be that list from
-the run that the table names.
+Most hunks change how the RTL reads a register. Such a hunk is made as a
+substitution: within the fan-in of the register and clock gate inputs and
+macro pins that the hunk changes, every gate that reads the register's
+``QN`` net reads a new net instead, which carries the hunk's function of that
+register. A gate of that cone that also feeds other endpoints is copied, and
+the copy serves the changed endpoints, so that the rest of the logic is left
+as it was. Three hunks add a term to a register input, and get one gate
+between the pin and its net. The edits are listed in the following table.
 
-Trial on run be-4
+======================= ========================================================= ==================
+Hunk                    Edit                                                      Endpoints
+======================= ========================================================= ==================
+Miss slot L1 bit        ``l1_enable`` taken as 0                                  4 slot registers
+Macro enables           Each port's ``miss_slot_l1[0]`` taken as 1                14 ``ce_in``
+``compare_lookup``      ``op_p1.lookup_l1`` taken as ``lookup_l1 || l1_enable``   every way and
+                                                                                  ``lookup_read``
+Replay mark             ``op_p2.fill_write`` gains ``lookup_read``'s input AND    1 register
+                        ``op_p1.lookup_l1``
+Way match register      ``inv_match`` gains ``parity_error``'s input              10 registers
+P2 valid bits           ``entry_valid`` taken as ``entry_valid && !inv_match``    10 registers
+Parity fault            ``lookup_read`` taken as low where a way reads a parity   responses and P3
+                        error and ``op_p2.fill_write`` is low
+``inv_match_valid``     ORed with ``lookup_read`` at its root, behind its         capture gate,
+                        buffers and inverters                                     ``match_q``
+Capture mask            ``captured_set[7]`` taken as ``captured_set[7] &&         6 ``match_q``,
+                        seq_probe``                                               ``write_pending``
+``idle_or_clear``       ``seq_idle`` taken as ``idle_or_clear``, then             ``seq_idle``,
+                        ``seq_idle`` gains ``&& !clear_due``                      ``seq_drain``,
+                                                                                  request gate
+``inv_busy``            ``seq_idle`` taken as no other state                      status register
+Set addresses           ``scope_q`` taken as page scope and ``vpn_q[k]`` as       22 ``addr_in``
+                        ``write_pending && clear_vpn[k]`` while ``seq_probe`` is
+                        low
+======================= ========================================================= ==================
+
+The parity fault leaves ``hit`` unchanged, because ``usable`` already
+requires no parity error. The event counters, the valid bits and the clear
+keep ``lookup_read``. The set addresses need no other term: with
+``seq_probe`` low the probe term of each address is then
+``write_pending && clear_vpn``, which is the clear term of the patch, and the
+reset walk's term keeps ``set_count``. ``clear_vpn`` is read from the P3
+VPN registers, which synthesis names ``u_resolve.l0_write_vpn``.
+
+A new gate whose master a spare gate has takes the nearest free spare within
+``ECO_SPARE_REACH`` (30 um). The other new cells are placed beside their
+logic, and only they move in legalisation. Gates left without a load are
+removed, and their names are written to ``5_4_eco_frozen.toml`` in the ECO's
+results. The ``except`` list of the ``[frozen]`` table in
+``signoff/kildare_tlb_eco.toml`` must be that list from the run that the
+table names.
+
+The incremental global route starts after the edits, because with it running
+removed nets crashed it at its end. Every net whose pins changed loses its
+wires and is routed again. ``flow/scripts/eco_route.tcl`` then
+holds every other signal net: its wire is detached, its guides are dropped,
+its instance pins are disconnected and the net is made special, with its
+shapes near the changed nets' guides standing as special wires. The detailed
+router then routes the changed nets alone and keeps clear of those shapes and
+pins, and the held pins and wires are connected again afterwards. When the
+router stops on a pin without an access point (DRT-1231), the net of that
+pin loses its wires too and the router runs again.
+
+State on run be-9
 -----------------
 
-The script was tried on a copy of run be-4's final database. Run be-4
-predates the L0's early same-page compare, so the patched netlist for the
-trial was synthesised from the RTL of run be-4 (``tlb_l0.sv``,
-``tlb_l1_resolve.sv`` and ``kildare_tlb.sv`` as they were before that
-change) with both patches applied, the hunks that did not apply to those
-files by hand. Its figures are given in the following table.
-
-=============================================== ===================
-Figure                                          Run be-4 trial
-=============================================== ===================
-Boundary pins compared                          13,377
-Pins changed (words differ, sources differ)     282, 16
-Single-gate substitutions found                 0
-Spare gates used                                34
-New cells                                       1,805
-Frozen cells swept                              754
-Nets routed again                               4,767
-Cell area, frozen and ECO                       9,511.0, 9,605.2 um2
-Cell area growth                                +0.99%
-=============================================== ===================
-
-The spares used are 13 NAND2, 6 NOR2, 5 INV, 4 AND2, 4 AO21 and 2 OR2, from
-the sets ``spare_3``, ``spare_4`` and ``spare_5`` and two from ``spare_0``. The
-patch is far larger than the 54 gates of the specification's count, because
-a pin whose cone the patched netlist maps differently takes a copy of that
-cone down to nets of equal function. The 80 response address registers
-(``rsp_pa``) and the 22 set address nets take most of the new cells.
-
-Sign-off on the ECO database before detailed routing, with
-``--only frozen,equiv,rtl,goals``, gave the following lines.
+``eco_parity.tcl`` ran to its end on a copy of the final database of run
+be-9 (the frozen block's signed-off database), with ``ECO_CORES`` = 3 and
+``ECO_SPARE_REACH`` = 30 um. Its own lines:
 
 .. code-block:: text
 
-   PASS  frozen       6 of 6 items passed
-   FAIL  equiv        5 of 6 items passed
-           fail registers: 1 of 12198 registers' next states differ from the
-           synthesised netlist: u_miss_queue.stale[11]
-   FAIL  rtl          4 of 6 items passed
-   ERROR goals        0 of 6 items passed
+   eco: parity fault                        430 gates in the cone,   7 copied,  27 pins moved
+   eco: address scope_q[0]                  185 gates in the cone,  25 copied,  32 pins moved
+   eco: 0 frozen cells left without a load and removed
+   eco: 10 spare gates used, 92 new cells
+   eco: cell area 9512.1 um2 against 9503.3 um2 frozen, +0.09%
+   eco: 248 nets routed again
 
-The one register that differs, ``u_miss_queue.stale[11]``, reads its
-entry's page compare, whose difference the random words do not reach. An
-earlier trial without the rule on sources also missed the ten ways' ``hit``
-registers and ``u_regs.rdata[1]``, which the rule now catches. Matching only
-nets of few sources in such cones rebuilt the register and still left it
-different, at +1.08% of cell area, so that rule was not kept. The goals
-cannot be judged by a run that leaves out the bench and placement checks.
-
-The incremental detailed route started with 32 GB free and was stopped in
-its first pass when other runs left 5 GB, so the trial has no routed
-database, router violations, timing after the ECO or GDS. Before the ECO the
-database showed -22.0 ps of setup slack at SS and -6.7 ps of hold slack at
-FF.
+``eco_route.tcl`` has not run on that database, so there is no routed ECO
+database, and sign-off's ``equiv``, ``frozen`` and layout checks of the ECO
+level have not run on it.
