@@ -143,6 +143,16 @@ be-9 (the frozen block's signed-off database), with ``ECO_CORES`` = 3 and
    eco: cell area 9512.1 um2 against 9503.3 um2 frozen, +0.09%
    eco: 248 nets routed again
 
-``eco_route.tcl`` has not run on that database, so there is no routed ECO
+``eco_route.tcl`` then ran on its result on 6 threads. The
+detailed route took 9 minutes, from 786 violations after its first pass to
+9 after its last, and the script stopped after the held nets were connected
+again:
+
+.. code-block:: text
+
+   eco: 9 router violations after the last pass
+   Error: eco_route.tcl, 146 eco: the design has unrouted nets
+
+Which nets were left unrouted was not read. There is therefore no routed ECO
 database, and sign-off's ``equiv``, ``frozen`` and layout checks of the ECO
 level have not run on it.
