@@ -112,6 +112,12 @@ VIEW_LIBS     = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 VIEW_WRITE    = $(ORFS) run RUN_SCRIPT=flow/scripts/write_views.tcl VIEWS_DIR=$(abspath $(VIEWS)) $(VIEW_LIBS)
 
 views: $(RESULTS)/6_final.gds
+	$(MAKE) write_views WORK=$(WORK)
+
+# The views of the final database that WORK holds, as it stands; the ECO
+# level's database is written by its own targets.
+write_views:
+	@test -f $(RESULTS)/6_final.gds || { echo "write_views: no final database in $(WORK)" >&2; exit 1; }
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	$(VIEW_WRITE) RUN_LOG_NAME_STEM=7_1_views_slow CORNERS=slow WRITE_LEF=1
@@ -174,26 +180,50 @@ leaf_slew:
 	  LEAF_REPORT=$(abspath $(WORK))/leaf_slew_$(LEAF_STAGE).txt
 
 # ---------------------------------------------------------------- sign-off
-# A clean build of every stage from the committed files, then the sign-off
-# command, which writes its figures to runs/signoff.csv, and the project's
-# own checks. PROJECT_CHECKS names the make targets
-# of those checks; each runs after the sign-off command, whatever its verdict.
+# A clean build of both levels from the committed files: the frozen block to
+# GDS, then, side by side, its views, sign-off and own checks, and the ECO
+# level's synthesis, netlist change and route on the frozen database, GDS,
+# views, sign-off and own checks. Each sign-off run applies the release bars
+# and writes its figures to runs/signoff.csv, one run at a time. Each level's
+# output is printed whole once its branch has ended. PROJECT_CHECKS and
+# ECO_CHECKS name the make targets of the project's checks; each runs after
+# its level's sign-off run, whatever the verdict.
 SIGNOFF_WORK   := build/kildare_tlb
 PROJECT_CHECKS ?= check_floorplan check_floorplan_bad check_routed check_scan check_scan_bad \
                   check_x check_x_bad check_vt check_vt_bad check_views check_views_bad
+ECO_CHECKS     ?= check_routed check_scan check_vt check_views check_views_bad
+SIGNOFF_RUN     = flock build/signoff/record.lock signoff run --release --record
+
+.PHONY: signoff_frozen signoff_eco write_views
 
 signoff:
 	@if [ -n "$$(git status --porcelain)" ]; then \
 	  echo "signoff: the checkout differs from its commit; sign-off builds from committed files only" >&2; \
 	  false; \
 	fi
-	rm -rf $(SIGNOFF_WORK)
+	rm -rf $(SIGNOFF_WORK) $(ECO_WORK) $(ECO_SYNTH_WORK) build/eco build/signoff
+	mkdir -p build/signoff
 	$(MAKE) final WORK=$(SIGNOFF_WORK)
+	$(MAKE) -k -j2 --output-sync=target signoff_frozen signoff_eco
+
+signoff_frozen:
 	$(MAKE) views WORK=$(SIGNOFF_WORK)
 	status=0; \
-	signoff run signoff/kildare_tlb.toml --record --out build/signoff/full || status=1; \
+	$(SIGNOFF_RUN) signoff/kildare_tlb.toml --out build/signoff/full || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) $$check WORK=$(SIGNOFF_WORK) || status=1; \
+	done; \
+	exit $$status
+
+signoff_eco:
+	$(MAKE) eco_synth
+	$(MAKE) eco_parity
+	$(MAKE) eco_gds
+	$(MAKE) write_views WORK=$(ECO_WORK)
+	status=0; \
+	$(SIGNOFF_RUN) signoff/kildare_tlb_eco.toml --out build/signoff/eco || status=1; \
+	for check in $(ECO_CHECKS); do \
+	  $(MAKE) $$check WORK=$(ECO_WORK) || status=1; \
 	done; \
 	exit $$status
 
@@ -315,7 +345,7 @@ ECO_RESULTS       := $(ECO_WORK)/results/asap7/kildare_tlb/base
 # Threads of the incremental route, and how far a new gate may be from the
 # spare gate that takes its place, in um. The P1 to P3 registers lie 31 um
 # or more from the spares of the four western channels, which are left.
-ECO_CORES       ?= 3
+ECO_CORES       ?= 8
 ECO_SPARE_REACH ?= 30
 
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -330,6 +360,8 @@ eco_synth: eco_src
 	    $$(ls $(abspath $(ECO_SRC))/rtl/*.sv | grep -v /kildare_tlb_pkg.sv | sort | tr '\n' ' ')" \
 	  do-yosys-canonicalize do-yosys do-1_synth
 
+# The ECO adds no flop and no scan connection, so the scan check of the ECO
+# database reads the frozen block's chain list, which is copied beside it.
 eco_parity:
 	@test -f $(ECO_FROZEN)/6_final.odb || { echo "eco_parity: no frozen database, make final first" >&2; exit 1; }
 	rm -rf $(ECO_WORK)
@@ -338,6 +370,8 @@ eco_parity:
 	cp $(ECO_FROZEN)/6_final.sdc $(ECO_RESULTS)/5_4_eco_start.sdc
 	cp $(ECO_FROZEN)/6_final.spef $(ECO_RESULTS)/5_4_eco_start.spef
 	cp $(ECO_FROZEN_WORK)/floorplan.mk $(ECO_WORK)/
+	mkdir -p $(ECO_WORK)/reports/asap7/kildare_tlb/base
+	cp $(ECO_FROZEN_WORK)/reports/asap7/kildare_tlb/base/scan_chains.txt $(ECO_WORK)/reports/asap7/kildare_tlb/base/
 	$(ECO_ORFS) WORK_HOME=$(ECO_WORK) NUM_CORES=$(ECO_CORES) ECO_SPARE_REACH=$(ECO_SPARE_REACH) \
 	  run RUN_SCRIPT=flow/scripts/eco_parity.tcl RUN_LOG_NAME_STEM=5_4_eco_parity
 	$(ECO_ORFS) WORK_HOME=$(ECO_WORK) NUM_CORES=$(ECO_CORES) \

@@ -132,3 +132,9 @@ export ECO_ROUTE_END_ITERATION = 6
 # ---------------------------------------------------------------- final
 export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/scripts/final_report_pre.tcl
 export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/scripts/final_report_post.tcl
+
+# ---------------------------------------------------------------- parity eco
+# The router's passes in the parity ECO's route, which routes the changed
+# nets alone. On be-9's database six passes left 15 to 45 violations, the
+# last two passes at the same count.
+export ECO_PARITY_ROUTE_END_ITERATION = 16

@@ -6,9 +6,8 @@ design   = "build/eco/src/design.json"
 patience = 4
 
 # The design is the copy that make eco_src patches. The layout checks read
-# the ECO database of make eco_parity and eco_gds, which has not yet been
-# routed on the frozen database of run be-9; until it is, only the function
-# checks of this level can run.
+# the ECO database that make eco_parity and eco_gds build on the frozen
+# block's final database; make signoff builds both in turn.
 
 [files]
 synth = "build/kildare_tlb_eco_synth/results/asap7/kildare_tlb/base/1_2_yosys.v"

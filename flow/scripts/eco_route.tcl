@@ -99,7 +99,7 @@ puts "eco: [llength $held] nets held, $kept of their shapes kept beside [dict si
 proc eco_route {} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/5_5_eco_route_maze.log \
-    -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
+    -droute_end_iter $::env(ECO_PARITY_ROUTE_END_ITERATION) -verbose 1
 }
 
 for {set attempt 1} {1} {incr attempt} {
@@ -141,7 +141,8 @@ foreach entry $held {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-if {![design_is_routed]} {
+if {![design_is_routed -verbose]} {
+  orfs_write_db $::env(RESULTS_DIR)/5_5_eco_route_unrouted.odb
   error "eco: the design has unrouted nets"
 }
 
