@@ -138,3 +138,8 @@ export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/scripts/final_report_post.tcl
 # nets alone. On be-9's database six passes left 15 to 45 violations, the
 # last two passes at the same count.
 export ECO_PARITY_ROUTE_END_ITERATION = 16
+
+# Rounds of the parity ECO's route: after each, the nets named in the
+# router's violations lose their wires and are routed again, with every
+# other net held.
+export ECO_PARITY_ROUTE_ROUNDS = 3

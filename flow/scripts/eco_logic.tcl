@@ -469,3 +469,283 @@ proc eco::use_spares {reach} {
   set new_cells $kept
   return $used
 }
+
+# ---------------------------------------------------------------- timing of the new cells
+# Every cell that the ECO makes is named eco_parity_N by eco::gate. Spares
+# and frozen cells are never sized.
+proc eco::is_new {name} {
+  return [string match eco_parity_* $name]
+}
+
+# The gate counter, past the highest number in the database, so that a
+# later session names its cells apart from the earlier ones.
+proc eco::resume_count {} {
+  variable block
+  variable count
+  foreach inst [$block getInsts] {
+    if {[regexp {^eco_parity_(\d+)$} [$inst getName] all number] && $number > $count} {
+      set count $number
+    }
+  }
+  foreach net [$block getNets] {
+    if {[regexp {^eco_parity_net_(\d+)} [$net getName] all number] && $number > $count} {
+      set count $number
+    }
+  }
+}
+
+proc eco::function {master} {
+  return [regsub {x[0-9]+[0-9pf]*_ASAP7_75t_(R|L|SL)$} $master ""]
+}
+
+# Masters by function, without the platform's dont-use sizes.
+proc eco::functions {} {
+  set functions [dict create]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {![regexp {_ASAP7_75t_(R|L|SL)$} $name] || [string match *xp* $name]
+          || [string match *x1p* $name]} continue
+      dict lappend functions [eco::function $name] $name
+    }
+  }
+  return $functions
+}
+
+proc eco::hold_at {instance} {
+  set worst INF
+  foreach pin [get_pins -of_objects $instance -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# New cells of a path, with the delay of their stage, slowest first.
+proc eco::new_on_path {path} {
+  set cells {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+      set instance [get_cells -of_objects $pin]
+      if {[eco::is_new [[sta::sta_to_db_inst $instance] getName]]} {
+        lappend cells [list $instance [expr {$arrival - $previous}]]
+      }
+    }
+    set previous $arrival
+  }
+  return [lsort -real -decreasing -index 1 $cells]
+}
+
+# Each new cell on the worst path of an endpoint below setup_margin at SS
+# takes the master of its function (any drive, any Vt) that gives that
+# endpoint most slack, unless the hold slack at its output falls below
+# hold_margin and below its own. Two rounds; returns the cells resized.
+proc eco::size {setup_margin hold_margin} {
+  variable report
+  set functions [eco::functions]
+  set resized {}
+  for {set round 1} {$round <= 2} {incr round} {
+    set tried [dict create]
+    while {1} {
+      set chosen ""
+      foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 200 \
+          -endpoint_path_count 1 -slack_max $setup_margin] {
+        foreach cell [eco::new_on_path $path] {
+          if {![dict exists $tried [[sta::sta_to_db_inst [lindex $cell 0]] getName]]} {
+            set chosen [list $path [lindex $cell 0]]
+            break
+          }
+        }
+        if {$chosen ne ""} break
+      }
+      if {$chosen eq ""} break
+      lassign $chosen path instance
+      set name [[sta::sta_to_db_inst $instance] getName]
+      dict set tried $name 1
+      set endpoint [get_property $path endpoint]
+      set old [get_property $instance ref_name]
+      set best $old
+      set best_slack [get_property $endpoint slack_max]
+      set start_slack $best_slack
+      set hold_before [eco::hold_at $instance]
+      foreach master [dict get $functions [eco::function $old]] {
+        if {$master eq $old} continue
+        replace_cell $instance $master
+        set slack [get_property $endpoint slack_max]
+        set hold [eco::hold_at $instance]
+        set hold_kept [expr {$hold eq "INF" || $hold >= $hold_margin
+                             || ($hold_before ne "INF" && $hold >= $hold_before)}]
+        if {$slack > $best_slack + 0.1 && $hold_kept} {
+          set best $master
+          set best_slack $slack
+        }
+      }
+      replace_cell $instance $best
+      if {$best ne $old} {
+        lappend resized $name
+        puts [format "eco: %s %s -> %s, %s %.1f -> %.1f ps" $name $old $best \
+          [get_full_name $endpoint] $start_slack $best_slack]
+        puts $report "resized  $name  $old  $best"
+      }
+    }
+  }
+  puts "eco: [llength [lsort -unique $resized]] new cells resized"
+  return [lsort -unique $resized]
+}
+
+# Each hold endpoint at FF below hold_margin whose worst path passes a new
+# cell gets a buffer ahead of that cell's input on the path, one a round,
+# with the script refresh run after each round. The buffers are made as the
+# other new gates (insert_buffer stops on EST-0104 in these sessions).
+# Returns the buffers made.
+proc eco::hold_buffers {hold_margin cell rounds refresh} {
+  variable block
+  variable report
+  set made {}
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set targets [dict create]
+    foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 200 \
+        -endpoint_path_count 1 -slack_max $hold_margin] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "input" || [get_property $pin is_port]} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[eco::is_new [$inst getName]] && [[$inst getMaster] getName] ne $cell} {
+          set target [list [$inst getName] [get_property $pin lib_pin_name]]
+          if {![dict exists $targets $target]} {
+            dict set targets $target [list [get_full_name [get_property $path endpoint]] \
+              [get_property $path slack]]
+          }
+          break
+        }
+      }
+    }
+    if {[dict size $targets] == 0} break
+    set buffers {}
+    dict for {target entry} $targets {
+      lassign $target name pin
+      lassign $entry endpoint hold_slack
+      set iterm [[$block findInst $name] findITerm $pin]
+      set net [eco::insert $iterm $cell A {}]
+      set buffer [[eco::driver $net] getInst]
+      lappend buffers $buffer
+      puts [format "eco: hold buffer %s ahead of %s/%s, %s hold %.1f ps before" [$buffer getName] \
+        $name $pin $endpoint $hold_slack]
+      puts $report "hold buffer  [$buffer getName]  $name/$pin"
+    }
+    eco::settle $buffers
+    eval $refresh
+    set made [concat $made $buffers]
+  }
+  puts "eco: [llength $made] hold buffers ahead of new cells"
+  return $made
+}
+
+# ---------------------------------------------------------------- nets routed again
+# Each given net (a dict of name and net) loses its wires and gets guides
+# from the incremental global route; one of its pins is connected again so
+# that the route takes it up, with dont_touch lifted for that (a spare's tie
+# net is among them). The incremental route knows only the nets that
+# existed when it started or were created while it ran: on be-9's database
+# the 102 nets that the edits created got no guides, and the detailed router
+# left them unrouted. So each net not named in known is created again while
+# it runs, under its own name, and takes every pin of the first, which is
+# removed once the incremental route has ended. The route is started only
+# here, after the edits: with it running, removed nets crashed it at its
+# end (signal 11).
+proc eco::reconnect {iterm net} {
+  set inst [$iterm getInst]
+  set touch [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  if {$net ne "NULL"} {
+    $iterm connect $net
+  }
+  $inst setDoNotTouch $touch
+}
+
+proc eco::reroute {nets known} {
+  variable block
+  global_route -start_incremental
+  set created {}
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {![dict exists $known $name]} {
+      if {[llength [$net getBTerms]]} {
+        error "eco: new net $name has a port"
+      }
+      $net rename ${name}_created
+      set copy [odb::dbNet_create $block $name]
+      $copy setSigType [$net getSigType]
+      foreach iterm [$net getITerms] {
+        eco::reconnect $iterm $copy
+      }
+      lappend created $net
+      continue
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      eco::reconnect $iterm $net
+    }
+  }
+  global_route -end_incremental
+  foreach net $created {
+    odb::dbNet_destroy $net
+  }
+
+  # Every net routed again must have guides, or the detailed router leaves it.
+  set unguided {}
+  dict for {name net} $nets {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+      lappend unguided $name
+    }
+  }
+  if {[llength $unguided]} {
+    error "eco: [llength $unguided] nets routed again have no guides: [lrange $unguided 0 9]"
+  }
+  puts "eco: [dict size $nets] nets routed again have guides, [llength $created] of them created"
+}
+
+# ---------------------------------------------------------------- legalisation
+# Only new cells move: every other placed cell is locked around detailed
+# placement, and the step fails if one of them moved.
+proc eco::legalise {} {
+  variable block
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[eco::is_new [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked [list $inst [$inst getLocation] [$inst getOrient]]
+    }
+  }
+  detailed_placement
+  foreach entry $locked {
+    lassign $entry inst location orient
+    $inst setPlacementStatus PLACED
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      error "eco: [$inst getName] moved in legalisation"
+    }
+  }
+}
+
+# The pins of a net, by instance and pin name, and ports, in order.
+proc eco::net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}

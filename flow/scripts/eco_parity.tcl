@@ -23,28 +23,13 @@ lassign [figures::cells] start_count start_area
 figures::report "eco start"
 
 # ---------------------------------------------------------------- snapshot
-# Cells by place, and signal nets by their pins, without the fill.
+# Signal nets by their pins, without the fill.
 remove_fillers
 
-proc eco_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-}
 set net_pins [dict create]
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
-    dict set net_pins [$net getName] [eco_pins $net]
+    dict set net_pins [$net getName] [eco::net_pins $net]
   }
 }
 
@@ -286,189 +271,27 @@ puts "eco: [llength $used] spare gates used, [llength $eco::new_cells] new cells
 
 # ---------------------------------------------------------------- placement
 # Only new cells move in legalisation.
-proc eco_legalise {} {
-  global block before
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-      $inst setPlacementStatus PLACED
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  dict for {name state} $before {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    if {[list [$inst getLocation] [$inst getOrient]] ne [lrange $state 0 1]} {
-      error "eco: $name moved in legalisation"
-    }
-  }
-}
-eco_legalise
+eco::legalise
 
 # ---------------------------------------------------------------- timing of the new cells
 # The new gates are made as x1 or x2 cells of the spare set's flavour. On
 # be-9's database, routed and extracted so, the parity fault's gates put
 # setup at SS to -149.0 ps (an x1 AND4 copy driving 23 fF, 134 ps), and the
 # set-address term from the P3 VPN registers straight to the macros'
-# addr_in put hold at FF to -4.0 ps. On placement-estimated parasitics, each
-# new cell (never a spare or a frozen cell) on the worst path of a failing
-# endpoint takes the drive strength and Vt of its function that gives the
-# endpoint most slack, without a worse hold slack at its output below the
-# margin. Then each hold endpoint short of the margin whose path passes a
-# new cell gets a buffer ahead of that cell's input on the path. Only new
-# cells move in the second legalisation.
+# addr_in put hold at FF to -4.0 ps. They are sized and buffered here on
+# placement-estimated parasitics (eco::size, eco::hold_buffers), and again
+# on the extracted database after routing. Only new cells move in the
+# second legalisation.
 # The sizing margin allows for the step from placement estimates to the
 # routed and extracted database: be-9's setup at SS read +17.0 ps at global
 # route and -11.0 ps once routed.
 estimate_parasitics -placement
-set setup_margin [expr {$::env(ECO_SETUP_MARGIN) + 30}]
-set hold_margin $::env(ECO_HOLD_MARGIN)
-
-proc eco_is_new {name} {
-  global before
-  return [expr {![dict exists $before $name] && ![string match spare_* $name]}]
-}
-
-proc eco_function {master} {
-  return [regsub {x[0-9]+[0-9pf]*_ASAP7_75t_(R|L|SL)$} $master ""]
-}
-
-set functions [dict create]
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    set name [$master getName]
-    if {![regexp {_ASAP7_75t_(R|L|SL)$} $name] || [string match *xp* $name] || [string match *x1p* $name]} continue
-    dict lappend functions [eco_function $name] $name
-  }
-}
-
-proc eco_hold_at {instance} {
-  set worst INF
-  foreach pin [get_pins -of_objects $instance -filter "direction == output"] {
-    set slack [get_property $pin slack_min]
-    if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
-proc eco_new_on_path {path} {
-  set cells {}
-  set previous ""
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    set arrival [get_property $point arrival]
-    if {$previous ne "" && [get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
-      set instance [get_cells -of_objects $pin]
-      if {[eco_is_new [[sta::sta_to_db_inst $instance] getName]]} {
-        lappend cells [list $instance [expr {$arrival - $previous}]]
-      }
-    }
-    set previous $arrival
-  }
-  return [lsort -real -decreasing -index 1 $cells]
-}
-
-set resized 0
-for {set round 1} {$round <= 2} {incr round} {
-  set tried [dict create]
-  while {1} {
-    set chosen ""
-    foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 200 \
-        -endpoint_path_count 1 -slack_max $setup_margin] {
-      foreach cell [eco_new_on_path $path] {
-        if {![dict exists $tried [[sta::sta_to_db_inst [lindex $cell 0]] getName]]} {
-          set chosen [list $path [lindex $cell 0]]
-          break
-        }
-      }
-      if {$chosen ne ""} break
-    }
-    if {$chosen eq ""} break
-    lassign $chosen path instance
-    set name [[sta::sta_to_db_inst $instance] getName]
-    dict set tried $name 1
-    set endpoint [get_property $path endpoint]
-    set old [get_property $instance ref_name]
-    set best $old
-    set best_slack [get_property $endpoint slack_max]
-    set start_slack $best_slack
-    set hold_before [eco_hold_at $instance]
-    foreach master [dict get $functions [eco_function $old]] {
-      if {$master eq $old} continue
-      replace_cell $instance $master
-      set slack [get_property $endpoint slack_max]
-      set hold [eco_hold_at $instance]
-      set hold_kept [expr {$hold eq "INF" || $hold >= $hold_margin || ($hold_before ne "INF" && $hold >= $hold_before)}]
-      if {$slack > $best_slack + 0.1 && $hold_kept} {
-        set best $master
-        set best_slack $slack
-      }
-    }
-    replace_cell $instance $best
-    if {$best ne $old} {
-      incr resized
-      puts [format "eco: %s %s -> %s, %s %.1f -> %.1f ps" $name $old $best \
-        [get_full_name $endpoint] $start_slack $best_slack]
-      puts $report "resized  $name  $old  $best"
-    }
-  }
-}
-puts "eco: $resized new cells resized"
-
-# The buffers are made as the other new gates (insert_buffer stops here on
-# EST-0104), placed beside the pin and legalised before the next round.
-set held 0
-set hold_cell $::env(HOLD_BUF_CELL)
-set hold_buffers [dict create]
-for {set round 1} {$round <= 4} {incr round} {
-  set targets [dict create]
-  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 200 \
-      -endpoint_path_count 1 -slack_max $hold_margin] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] eq "input" && ![get_property $pin is_port]} {
-        set name [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
-        if {[eco_is_new $name] && ![dict exists $hold_buffers $name]} {
-          set target $name/[get_property $pin lib_pin_name]
-          if {![dict exists $targets $target]} {
-            dict set targets $target [list [get_full_name [get_property $path endpoint]] \
-              [get_property $path slack]]
-          }
-          break
-        }
-      }
-    }
-  }
-  if {[dict size $targets] == 0} break
-  set buffers {}
-  dict for {target entry} $targets {
-    lassign $entry endpoint hold_slack
-    set slash [string last / $target]
-    set inst [$block findInst [string range $target 0 [expr {$slash - 1}]]]
-    set iterm [$inst findITerm [string range $target [expr {$slash + 1}] end]]
-    set net [eco::insert $iterm $hold_cell A {}]
-    set buffer [[eco::driver $net] getInst]
-    dict set hold_buffers [$buffer getName] 1
-    lappend buffers $buffer
-    puts [format "eco: hold buffer %s ahead of %s, %s hold %.1f ps before" [$buffer getName] \
-      $target $endpoint $hold_slack]
-    puts $report "hold buffer  [$buffer getName]  $target"
-    incr held
-  }
-  eco::settle $buffers
-  eco_legalise
+eco::size [expr {$::env(ECO_SETUP_MARGIN) + 30}] $::env(ECO_HOLD_MARGIN)
+eco::hold_buffers $::env(ECO_HOLD_MARGIN) $::env(HOLD_BUF_CELL) 4 {
+  eco::legalise
   estimate_parasitics -placement
 }
-puts "eco: $held hold buffers ahead of new cells"
-eco_legalise
+eco::legalise
 estimate_parasitics -placement
 puts [format "eco: estimated at placement, setup WNS at SS %.1f ps, hold WNS at FF %.1f ps" \
   [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast]]
@@ -479,76 +302,18 @@ puts [format "eco: cell area %.1f um2 against %.1f um2 frozen, %+.2f%%" $area $s
 puts $report [format "cell area  %.2f um2  frozen %.2f um2  growth %+.3f%%" $area $start_area $growth]
 
 # ---------------------------------------------------------------- nets routed again
-# The incremental global route starts only after the edits: with it running,
-# removed nets crashed it at its end (signal 11). Nets whose pins changed
-# lose their wires, and one of their pins is connected again so that it
-# takes them up. A spare's tie net is among them, so dont_touch is lifted
-# for the reconnection. The incremental route knows only the nets that
-# existed when it started or were created while it ran: on be-9's database
-# the 102 nets that the edits created got no guides, and the detailed router
-# left them unrouted. Each new net is therefore created again while it runs,
-# under its own name, and takes every pin of the first, which is removed once
-# the incremental route has ended.
-proc eco_reconnect {iterm net} {
-  set inst [$iterm getInst]
-  set touch [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $iterm disconnect
-  $iterm connect $net
-  $inst setDoNotTouch $touch
-}
-
-global_route -start_incremental
+# Nets whose pins changed, and the new ones, get guides (eco::reroute).
 set nets [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [eco_pins $net]} {
+  if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [eco::net_pins $net]} {
     dict set nets $name $net
   }
 }
 puts "eco: [dict size $nets] nets routed again"
 puts $report "nets routed again  [dict size $nets]"
-set created {}
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  if {![dict exists $net_pins $name]} {
-    $net rename ${name}_created
-    set copy [odb::dbNet_create $block $name]
-    $copy setSigType [$net getSigType]
-    foreach iterm [$net getITerms] {
-      eco_reconnect $iterm $copy
-    }
-    if {[llength [$net getBTerms]]} {
-      error "eco: new net $name has a port"
-    }
-    lappend created $net
-    continue
-  }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    eco_reconnect $iterm $net
-  }
-}
-global_route -end_incremental
-foreach net $created {
-  odb::dbNet_destroy $net
-}
-
-# Every net routed again must have guides, or the detailed router leaves it.
-set unguided {}
-dict for {name net} $nets {
-  set net [$block findNet $name]
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
-    lappend unguided $name
-  }
-}
-if {[llength $unguided]} {
-  error "eco: [llength $unguided] nets routed again have no guides: [lrange $unguided 0 9]"
-}
-puts "eco: [dict size $nets] nets routed again have guides, [llength $created] of them created"
+eco::reroute $nets $net_pins
 
 # The router runs as a stage of its own, on the database with its guides.
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_parity.odb
