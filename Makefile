@@ -348,6 +348,11 @@ ECO_RESULTS       := $(ECO_WORK)/results/asap7/kildare_tlb/base
 ECO_CORES       ?= 8
 ECO_SPARE_REACH ?= 30
 
+# Route rounds of each pass of the ECO's route, and timing steps on its
+# extracted database between passes (flow/scripts/eco_route.sh).
+ECO_PARITY_ROUTE_ROUNDS  ?= 5
+ECO_PARITY_TIMING_STEPS  ?= 2
+
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(CONFIG) DONT_USE_CELLS='$(DONT_USE)'
 
@@ -374,8 +379,8 @@ eco_parity:
 	cp $(ECO_FROZEN_WORK)/reports/asap7/kildare_tlb/base/scan_chains.txt $(ECO_WORK)/reports/asap7/kildare_tlb/base/
 	$(ECO_ORFS) WORK_HOME=$(ECO_WORK) NUM_CORES=$(ECO_CORES) ECO_SPARE_REACH=$(ECO_SPARE_REACH) \
 	  run RUN_SCRIPT=flow/scripts/eco_parity.tcl RUN_LOG_NAME_STEM=5_4_eco_parity
-	$(ECO_ORFS) WORK_HOME=$(ECO_WORK) NUM_CORES=$(ECO_CORES) \
-	  run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	flow/scripts/eco_route.sh $(ECO_RESULTS) $(ECO_PARITY_ROUTE_ROUNDS) $(ECO_PARITY_TIMING_STEPS) \
+	  $(ECO_ORFS) WORK_HOME=$(ECO_WORK) NUM_CORES=$(ECO_CORES) run
 
 # The final stage's reports, netlist, SPEF and GDS of the ECO database.
 eco_gds:

@@ -49,8 +49,9 @@ Target                Result
                       ``build/kildare_tlb_eco_synth``; its ``1_2_yosys.v`` is the level's
                       ``files.synth``, which sign-off's ``equiv`` compares the ECO database with
 ``make eco_parity``   ``flow/scripts/eco_parity.tcl`` on a copy of the frozen ``6_final.odb``, then
-                      ``flow/scripts/eco_route.tcl``; ``5_route.odb`` in ``build/kildare_tlb_eco``
+                      ``flow/scripts/eco_route.sh``; ``5_route.odb`` in ``build/kildare_tlb_eco``
 ``make eco_gds``      The final stage's reports, netlist, SPEF and GDS of that database
+``make write_views``  With ``WORK=build/kildare_tlb_eco``, the hand-off views of the ECO database
 ===================== ===========================================================================
 
 Netlist change
@@ -116,16 +117,57 @@ results. The ``except`` list of the ``[frozen]`` table in
 ``signoff/kildare_tlb_eco.toml`` must be that list from the run that the
 table names.
 
-The incremental global route starts after the edits, because with it running
-removed nets crashed it at its end. Every net whose pins changed loses its
-wires and is routed again. ``flow/scripts/eco_route.tcl`` then
-holds every other signal net: its wire is detached, its guides are dropped,
-its instance pins are disconnected and the net is made special, with its
-shapes near the changed nets' guides standing as special wires. The detailed
-router then routes the changed nets alone and keeps clear of those shapes and
-pins, and the held pins and wires are connected again afterwards. When the
-router stops on a pin without an access point (DRT-1231), the net of that
-pin loses its wires too and the router runs again.
+Timing of the new cells
+-----------------------
+
+Every cell that the ECO makes is named ``eco_parity_N``; spares and frozen
+cells are never sized or moved. Two procedures of ``eco_logic.tcl`` mend
+the new logic's timing:
+
+- ``eco::size``: each new cell on the worst path of an endpoint below the
+  setup margin at SS takes the master of its function, of any drive and Vt,
+  that gives that endpoint most slack, unless the hold slack at its output
+  then falls below the hold margin and below its own.
+- ``eco::hold_buffers``: each endpoint below the hold margin at FF whose
+  worst path passes a new cell gets a ``HOLD_BUF_CELL`` ahead of that
+  cell's input, one a round, up to four rounds.
+
+They run twice: in ``eco_parity.tcl`` on placement-estimated parasitics,
+with 30 ps more setup margin, and in ``eco_route.tcl`` on the extracted
+routed database, with the frozen flow's ECO margins (5 ps setup, 10 ps
+hold). On be-9's copy the estimate read the parity fault's path 115 ps
+better than the extracted database (+49.7 against -65.8 ps at SS).
+
+Route
+-----
+
+The incremental global route starts after the edits, because with it
+running removed nets crashed it at its end. Every net whose pins changed
+loses its wires and is routed again. The incremental route knows only the
+nets that existed when it started or were created while it ran, so each net
+that the edits created is made again while it runs and takes the pins of
+the first (``eco::reroute``); before this, the 102 new nets of be-9's copy
+had no guides and stayed unrouted.
+
+``flow/scripts/eco_route.sh`` then routes in rounds, each step a session of
+its own. A round (``eco_route.tcl``) holds every signal net that has a
+wire: its wire is detached, its guides are dropped, its instance pins are
+disconnected and the net is made special, with its shapes near the routed
+nets' guides standing as special wires. The detailed router then routes the
+nets without a wire alone and keeps clear of those shapes and pins, and the
+held pins and wires are connected again afterwards. When the router stops
+on a pin without an access point (DRT-1231), the net of that pin loses its
+wires too and the router runs again. Held wires are fixed for the router,
+so it cannot mend a violation against one: after a round with violations,
+``eco_reroute.tcl`` gives every signal net named in them new guides, and the
+next round routes those nets, up to ``ECO_PARITY_ROUTE_ROUNDS`` (5) rounds of
+``ECO_PARITY_ROUTE_END_ITERATION`` (10) passes. The incremental global route
+runs in a session of its own, since after a detailed route in the same
+session its guides missed the nets' pins (DRT-0218). ``eco_timing.tcl``
+then sizes and hold-buffers the new cells on the extracted database, and
+the nets of new, resized or moved cells are routed in a second pass of
+rounds. ``eco_finish.tcl`` places the fill, checks that every net is
+routed and writes ``5_route.odb``.
 
 State on run be-9
 -----------------

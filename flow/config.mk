@@ -134,12 +134,7 @@ export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/scripts/final_report_pre.tcl
 export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/scripts/final_report_post.tcl
 
 # ---------------------------------------------------------------- parity eco
-# The router's passes in the parity ECO's route, which routes the changed
-# nets alone. On be-9's database six passes left 15 to 45 violations, the
-# last two passes at the same count.
-export ECO_PARITY_ROUTE_END_ITERATION = 16
-
-# Rounds of the parity ECO's route: after each, the nets named in the
-# router's violations lose their wires and are routed again, with every
-# other net held.
-export ECO_PARITY_ROUTE_ROUNDS = 3
+# The router's passes in each round of the parity ECO's route, which routes
+# the changed nets alone. On be-9's copy the first round's count fell from
+# 1,187 to 20 in eight passes and to 15 in sixteen, held from the eleventh.
+export ECO_PARITY_ROUTE_END_ITERATION = 10

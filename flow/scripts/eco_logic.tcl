@@ -598,6 +598,67 @@ proc eco::size {setup_margin hold_margin} {
   return [lsort -unique $resized]
 }
 
+# The new gates load frozen nets, and a frozen path through such a net
+# slows: on be-9's copy u_issue.scope_q[0] drove 13.9 fF with the address
+# hunk's gates, and two miss-queue paths through it failed by 23.2 and
+# 15.0 ps at SS with no new cell on them. On the worst path of each endpoint
+# below setup_margin at SS, every frozen net that also feeds new cells off
+# the path gets one new buffer ahead of those cells, so that the path sees
+# the buffer's input alone. Returns the buffers made.
+proc eco::isolate {setup_margin cell} {
+  variable block
+  variable report
+  set made {}
+  set done [dict create]
+  set targets [dict create]
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 200 \
+      -endpoint_path_count 1 -slack_max $setup_margin] {
+    set on_path [dict create]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {![get_property $pin is_port]} {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict set on_path "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
+      }
+    }
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+      set driver [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[eco::is_new [$driver getName]]} continue
+      set net [[$driver findITerm [get_property $pin lib_pin_name]] getNet]
+      if {$net eq "NULL" || [dict exists $targets [$net getName]]} continue
+      set loads {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![eco::is_new [$inst getName]]} continue
+        if {[dict exists $on_path "[$inst getName]/[[$iterm getMTerm] getName]"]} continue
+        lappend loads [list [$inst getName] [[$iterm getMTerm] getName]]
+      }
+      if {[llength $loads]} {
+        dict set targets [$net getName] [list $loads [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+      }
+    }
+  }
+  dict for {name entry} $targets {
+    lassign $entry loads endpoint slack
+    set net [$block findNet $name]
+    set output [eco::gate $cell [list A $net]]
+    set buffer [[eco::driver $output] getInst]
+    foreach load $loads {
+      lassign $load inst pin
+      eco::connect [[$block findInst $inst] findITerm $pin] $output
+    }
+    lappend made $buffer
+    puts [format "eco: buffer %s ahead of %d new cells on %s, %s %.1f ps" [$buffer getName] \
+      [llength $loads] $name $endpoint $slack]
+    puts $report "isolation buffer  [$buffer getName]  $name  [llength $loads] loads"
+  }
+  eco::settle $made
+  puts "eco: [llength $made] buffers isolate frozen nets from new cells"
+  return $made
+}
+
 # Each hold endpoint at FF below hold_margin whose worst path passes a new
 # cell gets a buffer ahead of that cell's input on the path, one a round,
 # with the script refresh run after each round. The buffers are made as the
@@ -648,16 +709,17 @@ proc eco::hold_buffers {hold_margin cell rounds refresh} {
 
 # ---------------------------------------------------------------- nets routed again
 # Each given net (a dict of name and net) loses its wires and gets guides
-# from the incremental global route; one of its pins is connected again so
-# that the route takes it up, with dont_touch lifted for that (a spare's tie
-# net is among them). The incremental route knows only the nets that
-# existed when it started or were created while it ran: on be-9's database
-# the 102 nets that the edits created got no guides, and the detailed router
-# left them unrouted. So each net not named in known is created again while
-# it runs, under its own name, and takes every pin of the first, which is
-# removed once the incremental route has ended. The route is started only
-# here, after the edits: with it running, removed nets crashed it at its
-# end (signal 11).
+# from the incremental global route. That route, started in a session that
+# has not routed globally, knows only the nets created while it runs: on
+# be-9's database the 102 nets that the edits created got no guides, and of
+# the nets of router violations routed again, those that had been held got
+# none (the others kept the frozen run's guides). So each net is created
+# again while the route runs, under its own name, with its signal type,
+# rule and dont_touch, and takes every pin and port of the first, which is
+# removed once the route has ended. dont_touch is lifted for the moves (a
+# spare's tie net is among them). The route is started only here, after
+# the edits: with it running, removed nets crashed it at its end
+# (signal 11).
 proc eco::reconnect {iterm net} {
   set inst [$iterm getInst]
   set touch [$inst isDoNotTouch]
@@ -669,34 +731,34 @@ proc eco::reconnect {iterm net} {
   $inst setDoNotTouch $touch
 }
 
-proc eco::reroute {nets known} {
+proc eco::reroute {nets} {
   variable block
   global_route -start_incremental
-  set created {}
+  set replaced {}
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    if {![dict exists $known $name]} {
-      if {[llength [$net getBTerms]]} {
-        error "eco: new net $name has a port"
-      }
-      $net rename ${name}_created
-      set copy [odb::dbNet_create $block $name]
-      $copy setSigType [$net getSigType]
-      foreach iterm [$net getITerms] {
-        eco::reconnect $iterm $copy
-      }
-      lappend created $net
-      continue
+    $net clearGuides
+    set touch [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $net rename ${name}_replaced
+    set copy [odb::dbNet_create $block $name]
+    $copy setSigType [$net getSigType]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $copy setNonDefaultRule [$net getNonDefaultRule]
     }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      eco::reconnect $iterm $net
+    foreach iterm [$net getITerms] {
+      eco::reconnect $iterm $copy
     }
+    foreach bterm [$net getBTerms] {
+      $bterm connect $copy
+    }
+    $copy setDoNotTouch $touch
+    lappend replaced $net
   }
   global_route -end_incremental
-  foreach net $created {
+  foreach net $replaced {
     odb::dbNet_destroy $net
   }
 
@@ -711,7 +773,7 @@ proc eco::reroute {nets known} {
   if {[llength $unguided]} {
     error "eco: [llength $unguided] nets routed again have no guides: [lrange $unguided 0 9]"
   }
-  puts "eco: [dict size $nets] nets routed again have guides, [llength $created] of them created"
+  puts "eco: [dict size $nets] nets routed again, each with new guides"
 }
 
 # ---------------------------------------------------------------- legalisation
@@ -748,4 +810,21 @@ proc eco::net_pins {net} {
     lappend pins [$bterm getName]
   }
   return [lsort $pins]
+}
+
+# ---------------------------------------------------------------- extraction
+# extract_parasitics drops the router's patches from the wires it reads, so
+# the written database is extracted in a session of its own, and its SPEF
+# read at each corner here.
+proc eco::extract_spef {database spef} {
+  set script $::env(OBJECTS_DIR)/[file tail [file rootname $spef]]_extract.tcl
+  set file [open $script w]
+  puts $file "read_db $database"
+  puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $file "write_spef $spef"
+  close $file
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $script >@ stdout 2>@ stderr
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }

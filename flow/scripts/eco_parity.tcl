@@ -313,7 +313,7 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $nets] nets routed again"
 puts $report "nets routed again  [dict size $nets]"
-eco::reroute $nets $net_pins
+eco::reroute $nets
 
 # The router runs as a stage of its own, on the database with its guides.
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_parity.odb

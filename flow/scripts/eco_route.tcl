@@ -1,9 +1,12 @@
 # ----------------------------------------------------------------------------
-# eco_route.tcl  Detailed route and extraction of the parity ECO
+# eco_route.tcl  One detailed-route round of the parity ECO
 # ----------------------------------------------------------------------------
+# Reads ECO_IN.odb from the results, routes every signal net without a wire
+# with all others held, and writes ECO_OUT.odb, the router's report
+# ECO_OUT_drc.rpt and its violation count in ECO_OUT.violations.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_parity.odb 5_4_eco_parity.sdc
+load_design $::env(ECO_IN).odb 5_4_eco_parity.sdc
 source [file join [file dirname [info script]] stage_figures.tcl]
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
@@ -112,8 +115,8 @@ proc eco_release {held} {
 # The router can stop on a pin with no access point (DRT-1231). That net
 # loses its wires too and the router runs again.
 proc eco_route {} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/5_5_eco_route_maze.log \
+  detailed_route -output_drc $::env(REPORTS_DIR)/$::env(ECO_OUT)_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/$::env(ECO_OUT)_maze.log \
     -droute_end_iter $::env(ECO_PARITY_ROUTE_END_ITERATION) -verbose 1
 }
 
@@ -141,147 +144,71 @@ proc eco_route_pass {} {
   return $violations
 }
 
-# The signal nets of the router's violations, from its report.
-proc eco_violation_nets {} {
-  global block
-  set nets [dict create]
-  set file [open $::env(REPORTS_DIR)/5_5_eco_route_drc.rpt]
-  while {[gets $file line] >= 0} {
-    if {![regexp {^\s*srcs:(.*)$} $line all sources]} continue
-    foreach source $sources {
-      if {![regexp {^(net|iterm):(.+)$} $source all kind name]} continue
-      set name [string map {\\ ""} $name]
-      if {$kind eq "net"} {
-        set net [$block findNet $name]
-      } else {
-        set slash [string last / $name]
-        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-        set net NULL
-        if {$inst ne "NULL"} {
-          set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
-        }
-      }
-      if {$net eq "NULL"} {
-        error "eco: violation source $source not found"
-      }
-      if {![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  close $file
-  return $nets
-}
-
-# ---------------------------------------------------------------- rounds
-# Held wires are fixed for the router, so it cannot mend a short or a
-# spacing error against one: on be-9's database 31 of 45 violations after
-# the first round lay between a routed net and a held one. After each
-# round, every signal net named in a violation loses its wire and gets new
-# guides from the incremental global route, and the next round routes those
-# nets alone, with all others held.
-proc eco_route_rounds {} {
-  global report
-  for {set round 1} {1} {incr round} {
-    set held [eco_hold]
-    set violations [eco_route_pass]
-    eco_release $held
-    puts "eco: round $round, $violations router violations after the last pass"
-    puts $report "round $round router violations  $violations"
-    if {$violations == 0 || $round == $::env(ECO_PARITY_ROUTE_ROUNDS)} break
-    set nets [eco_violation_nets]
-    puts "eco: [dict size $nets] nets of the violations routed again"
-    eco::reroute $nets $nets
-  }
-  puts "eco: $violations router violations after the last round"
-  puts $report "router violations  $violations"
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
-  if {![design_is_routed -verbose]} {
-    orfs_write_db $::env(RESULTS_DIR)/5_5_eco_route_unrouted.odb
-    error "eco: the design has unrouted nets"
-  }
-}
-
-# ---------------------------------------------------------------- result
-# extract_parasitics drops the router's patches from the wires it reads, so
-# the written database is extracted in a session of its own.
-proc eco_result {label} {
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
-  set spef $::env(RESULTS_DIR)/5_5_eco_route.spef
-  set script $::env(OBJECTS_DIR)/5_5_eco_route_extract.tcl
-  set file [open $script w]
-  puts $file "read_db $::env(RESULTS_DIR)/5_route.odb"
-  puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-  puts $file "write_spef $spef"
-  close $file
-  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $script >@ stdout 2>@ stderr
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-  figures::report $label
-}
-
-eco_route_rounds
-eco_result "eco routed"
-
-# ---------------------------------------------------------------- timing on the extracted database
-# Placement estimates read the parity fault's path 115 ps better than the
-# extracted database on be-9's copy (+49.7 against -65.8 ps at SS). The new
-# cells are sized and hold-buffered again on the extracted database, with
-# the frozen flow's ECO margins; only new cells move in legalisation, and
-# the nets of new, resized or moved cells are routed again in the same
-# rounds.
-remove_fillers
-set net_pins [dict create]
+# ---------------------------------------------------------------- round
+set routed {}
 foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set net_pins [$net getName] [eco::net_pins $net]
+  if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+    lappend routed $net
   }
 }
-set state [dict create]
-foreach inst [$block getInsts] {
-  if {[eco::is_new [$inst getName]]} {
-    dict set state [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+set held [eco_hold]
+set router [eco_route_pass]
+eco_release $held
+puts "eco: $::env(ECO_OUT), $router router violations after the last pass"
+puts $report "$::env(ECO_OUT) router violations  $router"
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
+
+# ---------------------------------------------------------------- check
+# The router holds some rules (corner spacing, end-of-line keep-out) only
+# between shapes of ordinary nets, so against the held wires it reported 0
+# where the layout broke 110 of them on be-9's copy, a short among them.
+# The router's checker therefore runs on the written database, in a session
+# of its own with every net ordinary, over the routed nets' wires and 2 um
+# around them. Its violations decide the next round.
+set x1 ""
+foreach net $routed {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set box [$wire getBBox]
+  if {$box eq "NULL" || $box eq ""} continue
+  if {$x1 eq ""} {
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+  } else {
+    set x1 [expr {min($x1, [$box xMin])}]
+    set y1 [expr {min($y1, [$box yMin])}]
+    set x2 [expr {max($x2, [$box xMax])}]
+    set y2 [expr {max($y2, [$box yMax])}]
   }
 }
-set resized [eco::size $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)]
-set buffers [eco::hold_buffers $::env(ECO_HOLD_MARGIN) $::env(HOLD_BUF_CELL) 4 {}]
-if {[llength $resized] || [llength $buffers]} {
-  eco::legalise
-  set nets [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![eco::is_new $name]} continue
-    if {[dict exists $state $name] &&
-        [dict get $state $name] eq [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
+set check $::env(REPORTS_DIR)/$::env(ECO_OUT)_check.rpt
+file delete $check
+if {$x1 ne ""} {
+  set die [$block getDieArea]
+  set grow [expr {2 * $dbu}]
+  set x1 [expr {max([$die xMin], $x1 - $grow)}]
+  set y1 [expr {max([$die yMin], $y1 - $grow)}]
+  set x2 [expr {min([$die xMax], $x2 + $grow)}]
+  set y2 [expr {min([$die yMax], $y2 + $grow)}]
+  set script $::env(OBJECTS_DIR)/$::env(ECO_OUT)_check.tcl
+  set file [open $script w]
+  puts $file "read_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb"
+  puts $file "drt::check_drc -box {$x1 $y1 $x2 $y2} -output_file $check"
+  close $file
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit $script >@ stdout 2>@ stderr
+  if {![file exists $check]} {
+    error "eco: the router's checker wrote no report"
   }
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [eco::net_pins $net]} {
-      dict set nets $name $net
-    }
-  }
-  puts "eco: [llength $resized] cells resized and [llength $buffers] hold buffers on the extracted database, [dict size $nets] nets routed again"
-  puts $report "extracted timing: resized [llength $resized], hold buffers [llength $buffers], nets routed again [dict size $nets]"
-  eco::reroute $nets $net_pins
-  eco_route_rounds
-  eco_result "eco parity"
+  set file [open $check]
+  set violations [regexp -all -line {^violation type:} [read $file]]
+  close $file
 } else {
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  eco_result "eco parity"
+  set file [open $check w]
+  close $file
+  set violations 0
 }
-figures::paths $::env(REPORTS_DIR)/5_5_eco_route_paths.rpt
-lassign [figures::cells] count area
-puts $report [format "cell area after routing  %.2f um2" $area]
+puts "eco: $::env(ECO_OUT), $violations violations in the checker's report over the routed nets"
+puts $report "$::env(ECO_OUT) checker violations  $violations"
 close $report
+set file [open $::env(RESULTS_DIR)/$::env(ECO_OUT).violations w]
+puts $file $violations
+close $file

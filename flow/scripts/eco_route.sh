@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# eco_route.sh  Route rounds, timing step and result of the parity ECO
+# ----------------------------------------------------------------------------
+# Usage: eco_route.sh RESULTS_DIR ROUNDS TIMING_STEPS COMMAND...
+# COMMAND runs one flow script in the ECO's work folder; RUN_SCRIPT and
+# RUN_LOG_NAME_STEM are appended to it, and ECO_IN, ECO_OUT and ECO_DRC are
+# passed in the environment. Each step is a session of its own.
+#
+# Pass 1 routes the nets of eco_parity.tcl's result in rounds: after a
+# round whose check finds violations, the nets named in them get new guides
+# (eco_reroute.tcl) and the next round routes them, up to ROUNDS rounds.
+# eco_timing.tcl then isolates, sizes and hold-buffers the new cells on the
+# extracted database; if it changed a cell, the next pass routes the nets
+# of that change in the same rounds, up to TIMING_STEPS timing steps.
+# eco_finish.tcl writes 5_route.odb from the last routed database.
+set -euo pipefail
+
+results=$1
+rounds=$2
+steps=$3
+shift 3
+command=("$@")
+
+step() {
+  ECO_IN=$2 ECO_OUT=$3 ECO_DRC=${4:-} "${command[@]}" \
+    RUN_SCRIPT=flow/scripts/$1.tcl RUN_LOG_NAME_STEM=$3
+}
+
+current=5_4_eco_parity
+pass=1
+while true; do
+  round=1
+  while true; do
+    out=5_5_eco_route_${pass}_${round}
+    step eco_route "$current" "$out"
+    current=$out
+    violations=$(cat "$results/$out.violations")
+    echo "eco_route.sh: pass $pass round $round, $violations violations"
+    if [ "$violations" = 0 ] || [ "$round" -ge "$rounds" ]; then
+      break
+    fi
+    step eco_reroute "$current" "5_5_eco_guides_${pass}_${round}" "${out}_check.rpt"
+    current=5_5_eco_guides_${pass}_${round}
+    round=$((round + 1))
+  done
+  if [ "$pass" -gt "$steps" ]; then
+    break
+  fi
+  step eco_timing "$current" "5_6_eco_timing_$pass"
+  changed=$(cat "$results/5_6_eco_timing_$pass.changed")
+  echo "eco_route.sh: timing step $pass changed $changed new cells"
+  if [ "$changed" = 0 ]; then
+    break
+  fi
+  current=5_6_eco_timing_$pass
+  pass=$((pass + 1))
+done
+step eco_finish "$current" 5_5_eco_finish
