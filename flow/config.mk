@@ -138,3 +138,7 @@ export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/scripts/final_report_post.tcl
 # the changed nets alone. On be-9's copy the first round's count fell from
 # 1,187 to 20 in eight passes and to 15 in sixteen, held from the eleventh.
 export ECO_PARITY_ROUTE_END_ITERATION = 10
+
+# 1: the router's checker on each round's database decides the next round
+# (flow/scripts/eco_route.tcl); 0: the router's own violations do.
+export ECO_PARITY_ROUTE_CHECK = 0

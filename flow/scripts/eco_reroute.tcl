@@ -28,19 +28,22 @@ proc eco_violation_nets {} {
   set file [open $::env(REPORTS_DIR)/$::env(ECO_DRC)]
   while {[gets $file line] >= 0} {
     if {![regexp {^\s*srcs:(.*)$} $line all sources]} continue
-    foreach source $sources {
+    foreach source [regexp -all -inline {\S+} $sources] {
       if {![regexp {^(net|iterm):(.+)$} $source all kind name]} continue
-      # The database keeps the brackets of a bus escaped, as the report
-      # prints them.
-      if {$kind eq "net"} {
-        set net [$block findNet $name]
-      } else {
-        set slash [string last / $name]
-        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-        set net NULL
-        if {$inst ne "NULL"} {
-          set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+      # The database keeps the brackets of a bus escaped, and the report
+      # prints a name either way.
+      set net NULL
+      foreach form [list $name [regsub -all {\\?([][])} $name {\\\1}] [string map {\\ ""} $name]] {
+        if {$kind eq "net"} {
+          set net [$block findNet $form]
+        } else {
+          set slash [string last / $form]
+          set inst [$block findInst [string range $form 0 [expr {$slash - 1}]]]
+          if {$inst ne "NULL"} {
+            set net [[$inst findITerm [string range $form [expr {$slash + 1}] end]] getNet]
+          }
         }
+        if {$net ne "NULL"} break
       }
       if {$net eq "NULL"} {
         error "eco: violation source $source not found"

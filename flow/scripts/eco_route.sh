@@ -8,7 +8,8 @@
 # passed in the environment. Each step is a session of its own.
 #
 # Pass 1 routes the nets of eco_parity.tcl's result in rounds: after a
-# round whose check finds violations, the nets named in them get new guides
+# round with violations (the router's, or its checker's with
+# ECO_PARITY_ROUTE_CHECK = 1), the nets named in them get new guides
 # (eco_reroute.tcl) and the next round routes them, up to ROUNDS rounds.
 # eco_timing.tcl then isolates, sizes and hold-buffers the new cells on the
 # extracted database; if it changed a cell, the next pass routes the nets
@@ -40,7 +41,7 @@ while true; do
     if [ "$violations" = 0 ] || [ "$round" -ge "$rounds" ]; then
       break
     fi
-    step eco_reroute "$current" "5_5_eco_guides_${pass}_${round}" "${out}_check.rpt"
+    step eco_reroute "$current" "5_5_eco_guides_${pass}_${round}" "${out}_violations.rpt"
     current=5_5_eco_guides_${pass}_${round}
     round=$((round + 1))
   done
