@@ -130,11 +130,15 @@ since it reaches only the first flop of scan chain 0, a ``cfg_clk`` flop.
 6.1 Slack of the databases
 --------------------------
 
-The block's slack in both modes is given in the following table, from the
-whole ``signoff`` run of run be-9, a clean ``make signoff`` of commit
-72ffffd, which ended in SIGNOFF PASS. Paths through the macros rest on their
-typical-only views and are estimates. The ECO database of the parity change
-has not been built, so it has no figures yet.
+The block's slack in both modes is given in the following table for the
+frozen database and for the database after the late parity change. The
+frozen figures come from the whole ``signoff`` run of run be-9, a clean
+``make signoff`` of commit 72ffffd, which ended in SIGNOFF PASS. The ECO
+figures come from the ``signoff`` run of trial eco-8, the ECO level's make
+targets of commit 1ffda5b run on a copy of be-9's final database, which
+ended in SIGNOFF FAIL on its routing, DRC and LVS checks, with its slack
+check passed; that database is not signed off. Paths through the macros
+rest on their typical-only views and are estimates, in both databases.
 
 ========== ======== ============ ============ ============
 Database   Mode     SS           TT           FF
@@ -143,19 +147,25 @@ be-9       func     setup +6.1   setup +167.4 setup +239.3
                     hold +24.3   hold +13.4   hold +3.2
 be-9       shift    setup +4,912 setup +4,926 setup +4,935
                     hold +24.3   hold +13.4   hold +5.5
-ECO level  both     not built    not built    not built
+eco-8      func     setup +4.7   setup +167.1 setup +239.3
+                    hold +24.6   hold +13.4   hold +3.1
+eco-8      shift    setup +4,912 setup +4,926 setup +4,935
+                    hold +24.6   hold +13.4   hold +6.2
 ========== ======== ============ ============ ============
 
 All figures are in ps. The mean clock arrival of ``clk`` at its registers,
 from which the port budgets count, is 418.9 ps at SS, 308.9 ps at TT and
-249.1 ps at FF, and that of ``cfg_clk`` 170.3, 123.0 and 96.9 ps (be-9).
+249.1 ps at FF, and that of ``cfg_clk`` 170.3, 123.0 and 96.9 ps (be-9; the
+same to 0.1 ps in eco-8, whose change adds no clock cell).
 
 7 Hand-off views
 ================
 
 ``make views`` writes the views of one routed database into ``views/`` under
 the build folder named by ``WORK``, so that the same targets serve the frozen
-database and the database after the late change. The views come from the
+database and the database after the late change: ``make views`` builds the
+frozen one first, and ``make write_views WORK=build/kildare_tlb_eco`` writes
+those of the ECO database as it stands. The views come from the
 final database, and each Liberty model is written in an OpenROAD session of
 its own with one corner loaded. The files are listed in the following table.
 
@@ -251,6 +261,25 @@ The 883 drivers without parasitics have no load. They are 747 dummy loads and
 2 delay buffers of the clock tree, 114 spare cells and the unread inputs
 ``cfg_wdata[31:12]``. ``make check_views_bad`` removes the parasitics of
 ``lsu_req_valid`` from a copy of the SPEF and passes only when the check fails
-on that driver alone, which it did on run be-4. The slack at each corner and
+on that driver alone, which it did on run be-4.
+
+The views of both databases of release 1.0 were written and read back in the
+same way: those of the frozen database inside be-9's ``make signoff``, and
+those of the ECO database by ``make write_views`` and ``make check_views``
+with ``WORK=build/kildare_tlb_eco`` in trial eco-8. The results are given in
+the following table.
+
+=============================================== ================= =================
+Result                                          be-9              eco-8
+=============================================== ================= =================
+LEF and model pins matched, on the pin order    yes, at SS, TT,   yes, at SS, TT,
+(478 signal pins)                               FF                FF
+Top linked, every block pin connected           yes               yes
+Paths from a top flop into ``lsu_req_valid``    found             found
+and from ``lsu_rsp_valid`` to one
+``lsu_rsp_valid`` arrival at the top flop, SS,  690.8, 510.5,     690.8, 510.5,
+TT, FF (ps)                                     409.3             409.3
+Loaded drivers without parasitics, both modes   0                 0
+=============================================== ================= ================= The slack at each corner and
 the sign-off result of each database are given in the README and in the run
 records.

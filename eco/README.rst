@@ -169,32 +169,15 @@ the nets of new, resized or moved cells are routed in a second pass of
 rounds. ``eco_finish.tcl`` places the fill, checks that every net is
 routed and writes ``5_route.odb``.
 
-State on run be-9
------------------
+State on the frozen database of run be-9
+----------------------------------------
 
-``eco_parity.tcl`` ran to its end on a copy of the final database of run
-be-9 (the frozen block's signed-off database), with ``ECO_CORES`` = 3 and
-``ECO_SPARE_REACH`` = 30 um. Its own lines:
-
-.. code-block:: text
-
-   eco: parity fault                        430 gates in the cone,   7 copied,  27 pins moved
-   eco: address scope_q[0]                  185 gates in the cone,  25 copied,  32 pins moved
-   eco: 0 frozen cells left without a load and removed
-   eco: 10 spare gates used, 92 new cells
-   eco: cell area 9512.1 um2 against 9503.3 um2 frozen, +0.09%
-   eco: 248 nets routed again
-
-``eco_route.tcl`` then ran on its result on 6 threads. The
-detailed route took 9 minutes, from 786 violations after its first pass to
-9 after its last, and the script stopped after the held nets were connected
-again:
-
-.. code-block:: text
-
-   eco: 9 router violations after the last pass
-   Error: eco_route.tcl, 146 eco: the design has unrouted nets
-
-Which nets were left unrouted was not read. There is therefore no routed ECO
-database, and sign-off's ``equiv``, ``frozen`` and layout checks of the ECO
-level have not run on it.
+Trial eco-8 ran these targets of commit 1ffda5b on a copy of be-9's final
+database (``runs/eco_runs.rst``, section 4): 10 spare gates and 98 new cells
+(92 gates of the change, 4 hold buffers, 2 isolation buffers), cell area
++0.10%, no frozen cell moved or removed, setup +4.7 ps at SS and hold +3.1 ps
+at FF. Sign-off's ``slack``, ``equiv``, ``frozen`` and ``goals`` checks
+passed; its ``routing``, ``drc`` and ``lvs`` checks failed on 113 violations
+of routing rules, one of them a short, each between a net that the route
+routed and one that it held, which the router does not judge in full. The
+ECO level is therefore not signed off.

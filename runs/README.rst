@@ -67,7 +67,23 @@ be-9       as above                      detailed  -11.0   -25.7  +3.2   n/a    
                                          route
 be-9       as above                      ECO       +6.1    0.0    +3.2   n/a      0     9,503     53,859   third_closure_run.rst
                                          (swaps)
+be-10      clean make signoff of 3b9795d stopped in                                                              this table
+                                         synthesis
+be-11      clean make signoff of a2c375f detailed  n/a     n/a    n/a    n/a      n/a   n/a       n/a      this table
+                                         route,
+                                         killed
+be-12      clean make signoff of e417b46 see       see     see    see    see      see   see       see      README.rst, section 2
+                                         record    record
 ========== ============================= ========= ======= ====== ====== ======== ===== ========= ======== ===============================
+
+Run be-10 was stopped by hand in synthesis, to start again with the ECO
+level's route rounds. Run be-11's detailed route was stopped by the kernel
+(out of memory, 1 h 35 min into the route, 26.4 GB) while a trial of the
+ECO level and a sign-off run of its database ran beside it on the same
+machine; since then nothing large runs beside a frozen detailed route, and
+the ECO level's trials run with the kernel told to stop them first. The
+parity ECO's trials, on copies of be-9's final database, are listed in
+``eco_runs.rst``.
 
 From the clock tree on, WNS and TNS are the setup slack at SS and hold is the
 hold slack at FF, with the flow SDC (the functional constraints with

@@ -50,6 +50,16 @@ eco-5   rounds and the extracted-timing  Pass 1: 20, then 0 router violations in
 eco-6   eco-5's routed database and the  2 isolation buffers; route 1, then 0 router        Isolating the frozen net
         isolation step                   violations. Setup +4.7 ps, TNS 0, hold +3.1 ps     mends the last setup
                                                                                             misses
+eco-7   e417b46 (rounds decided by the   Round 1: 20 router violations; the script then     The checker's rounds
+        router's checker)                stopped on a wire bounding box that Tcl cannot     cannot converge here
+                                         read. On its database the checker found 308
+                                         violations naming 251 nets (100 x 60 um, 71 s);
+                                         over the whole die it took 31 GB and was stopped
+                                         by the kernel
+eco-8   1ffda5b (the router's own        See section 4                                      The ECO level's
+        violations decide the rounds),                                                      sign-off figures
+        the ECO level's targets as make
+        signoff runs them
 ======= ================================ ================================================== ========================
 
 3 Findings
@@ -96,10 +106,14 @@ one: corner spacing on M2 to M4 (88), end-of-line keep-out (18) and spacing
 (``eco_parity_net_40`` against ``u_way4k_1.data_word[0]``), which its LVS
 check also failed. The router had reported 0. The router's checker, run on
 the written database in a session of its own, finds them (36 in a
-15 x 15 um box around the short, 304 over 100 x 60 um, in 11 and 63 s). Each
-round now ends with that check over the routed nets' wires and 2 um around
-them, and the nets named in its violations are routed again in the next
-round, up to five rounds.
+15 x 15 um box around the short, 304 over 100 x 60 um, in 11 and 63 s).
+
+Rounds decided by that checker (eco-7) do not converge here: after the
+first round it named 251 nets, as many as the round had routed, and each of
+them would again be routed against held wires that the router does not
+judge in full. Over the whole die the checker took 31 GB, beside the 28 GB
+of a frozen run's detailed route on the same machine, and the kernel
+stopped it. The option stays (``ECO_PARITY_ROUTE_CHECK``), off.
 
 The other checks of that sign-off run (``signoff run
 signoff/kildare_tlb_eco.toml`` on eco-5's database) passed, among them
@@ -107,3 +121,86 @@ signoff/kildare_tlb_eco.toml`` on eco-5's database) passed, among them
 order, outline and placement), ``design``, ``bench``, ``gatesim``,
 ``electrical``, ``clocks`` and ``ir``; ``slack`` failed on the two
 ``scope_q[0]`` paths (-23.2 ps, as the flow read them).
+
+4 Trial eco-8
+-------------
+
+Trial eco-8 ran the ECO level's targets of commit 1ffda5b as ``make
+signoff`` runs them, on a copy of be-9's final database, with the kernel
+told to stop them first should memory run out beside run be-12's detailed
+route: ``make eco_synth``, ``make eco_parity ECO_CORES=5``, ``make
+eco_gds``, ``make write_views WORK=build/kildare_tlb_eco``, then ``signoff
+run signoff/kildare_tlb_eco.toml -j 3 --record`` and the ECO level's project
+checks. Its figures in ``runs/signoff.csv`` are that run's ``--record``.
+
+4.1 Netlist change and route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist step repeated eco-2's: 10 spare gates, 92 new gates, 0 frozen
+cells removed, 249 nets to route, 4 new cells resized and 1 hold buffer on
+placement estimates. The route went as follows:
+
+=================== ============================================================
+Step                Result
+=================== ============================================================
+Pass 1, round 1     249 nets routed, 20 router violations after 10 passes
+Pass 1, round 2     27 nets of those violations routed again, 0 violations
+Timing step 1       Extracted: setup -68.7 ps at SS (TNS -1,188.6), hold -1.3 ps
+                    at FF. Two buffers isolate ``_00814_`` (``scope_q[0]``,
+                    -23.8 ps) and ``_00435_`` (+2.7 ps) from new gates; the
+                    AND5, AO21 and inverter of the parity fault's path resized
+                    (x2, x2, x3, SLVT); 3 hold buffers at the macros'
+                    ``addr_in[4]`` and ``addr_in[5]``; 20 nets routed again
+Pass 2, rounds 1-2  2 router violations, then 0
+Timing step 2       No new cell changed
+Result              Setup +4.7 ps at SS, TNS 0; hold +3.1 ps at FF; 53,957
+                    cells, 9,512.98 um2 (+0.10% on 9,503.26 um2)
+=================== ============================================================
+
+4.2 Sign-off
+~~~~~~~~~~~~
+
+``signoff run signoff/kildare_tlb_eco.toml`` ended in SIGNOFF FAIL: 25
+checks passed; ``routing``, ``drc`` and ``lvs`` failed; lock, antenna,
+rebuilt, levels, faults and record were not applicable (record because the
+run wrote it). Its main figures:
+
+================================ ==========================================
+Figure                           eco-8
+================================ ==========================================
+Setup, func                      +4.7 ps SS, +167.1 TT, +239.3 FF
+Setup, shift                     +4.912, +4.926, +4.935 ns
+Hold, func                       +24.6 ps SS, +13.4 TT, +3.1 FF
+Hold, shift                      +24.6, +13.4, +6.2 ps
+Cells added, removed, resized,   98, 0, 0, 0 (``frozen``: ports, pins, pin
+moved                            order, outline and placement kept)
+Nets routed again                267
+Cell area                        9,512.98 um2; goal at most 9,598.29 (met)
+Clock latency, skew (SS)         419.0 ps, 138.1 ps; port skew 29.5 ps
+Clock slew (TT)                  43.0 ps
+IR drop, power                   0.92% (5.8 mV), 66.64 mW
+Routing rules                    113 violations: corner spacing 21 on M2,
+                                 65 on M3, 5 on M4; end-of-line keep-out 9
+                                 on M4, 9 on M5; end-of-line spacing 2 and
+                                 spacing 1 on M4; 1 short on M4
+DRC (judged)                     34: M2.S.6 4, M3.S.6 28, M4.S.2 2
+LVS                              1 short (``eco_parity_net_40`` to
+                                 ``u_way4k_1.data_word[0]``), 0 opens
+================================ ==========================================
+
+``equiv`` proved the ECO netlist against the patched RTL's synthesis (14
+of 37,507 compare points rest on 20,000 random cycles, as its note says),
+and ``bench``, ``coverage``, ``mutants``, ``gatesim``, ``rtl``,
+``crossings``, ``clocks``, ``sdc``, ``electrical`` and ``goals`` passed.
+Every routing and DRC violation lies between a net that the ECO routed and
+one that it held (section 3.3).
+
+4.3 Project checks
+~~~~~~~~~~~~~~~~~~
+
+On the ECO database: ``check_routed`` (floorplan and scan targets) passed,
+``check_scan`` shifted through all 8 chains (12,213 flops), ``check_vt``
+read an SLVT share of 12.32% (at most 35%).
+``check_views`` read the ECO database's views back at SS, TT and FF in both
+modes, and ``check_views_bad`` saw that check fail on its bad SPEF, for that
+reason alone. Every check ended with exit status 0.

@@ -17,6 +17,7 @@ eco::resume_count
 
 set block [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/5_4_eco_parity.rpt a]
+set eco::report $report
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -20,6 +20,7 @@ eco::resume_count
 
 set block [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/5_4_eco_parity.rpt a]
+set eco::report $report
 
 # The signal nets of the router's violations, from its report.
 proc eco_violation_nets {} {

@@ -16,6 +16,7 @@ eco::resume_count
 
 set block [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/5_4_eco_parity.rpt a]
+set eco::report $report
 
 # ---------------------------------------------------------------- held wires
 # Only the nets that the ECO changed are routed. On the whole routed

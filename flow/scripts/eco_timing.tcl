@@ -20,6 +20,7 @@ eco::resume_count
 
 set block [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/5_4_eco_parity.rpt a]
+set eco::report $report
 
 eco::extract_spef $::env(RESULTS_DIR)/$::env(ECO_IN).odb $::env(RESULTS_DIR)/$::env(ECO_IN).spef
 figures::report "eco routed"
