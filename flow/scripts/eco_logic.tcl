@@ -828,3 +828,17 @@ proc eco::extract_spef {database spef} {
     read_spef -corner $corner $spef
   }
 }
+
+# Signal nets whose pins differ from a snapshot of eco::net_pins, or that
+# are not in it, added to the dict nets, which is returned.
+proc eco::changed_nets {net_pins nets} {
+  variable block
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [eco::net_pins $net]} {
+      dict set nets $name $net
+    }
+  }
+  return $nets
+}

@@ -303,14 +303,7 @@ puts $report [format "cell area  %.2f um2  frozen %.2f um2  growth %+.3f%%" $are
 
 # ---------------------------------------------------------------- nets routed again
 # Nets whose pins changed, and the new ones, get guides (eco::reroute).
-set nets [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [eco::net_pins $net]} {
-    dict set nets $name $net
-  }
-}
+set nets [eco::changed_nets $net_pins [dict create]]
 puts "eco: [dict size $nets] nets routed again"
 puts $report "nets routed again  [dict size $nets]"
 eco::reroute $nets

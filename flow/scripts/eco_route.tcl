@@ -5,18 +5,7 @@
 # with all others held, and writes ECO_OUT.odb, the router's report
 # ECO_OUT_drc.rpt and its violation count in ECO_OUT.violations.
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_IN).odb 5_4_eco_parity.sdc
-source [file join [file dirname [info script]] stage_figures.tcl]
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
-source [file join [file dirname [info script]] global_route_pre.tcl]
-source [file join [file dirname [info script]] eco_logic.tcl]
-eco::resume_count
-
-set block [ord::get_db_block]
-set report [open $::env(REPORTS_DIR)/5_4_eco_parity.rpt a]
-set eco::report $report
+source [file join [file dirname [info script]] eco_session.tcl]
 
 # ---------------------------------------------------------------- held wires
 # Only the nets that the ECO changed are routed. On the whole routed

@@ -9,18 +9,7 @@
 # legalisation, and the nets of new, resized or moved cells get new guides.
 # Writes ECO_OUT.odb and the number of cells changed in ECO_OUT.changed.
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_IN).odb 5_4_eco_parity.sdc
-source [file join [file dirname [info script]] stage_figures.tcl]
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
-source [file join [file dirname [info script]] global_route_pre.tcl]
-source [file join [file dirname [info script]] eco_logic.tcl]
-eco::resume_count
-
-set block [ord::get_db_block]
-set report [open $::env(REPORTS_DIR)/5_4_eco_parity.rpt a]
-set eco::report $report
+source [file join [file dirname [info script]] eco_session.tcl]
 
 eco::extract_spef $::env(RESULTS_DIR)/$::env(ECO_IN).odb $::env(RESULTS_DIR)/$::env(ECO_IN).spef
 figures::report "eco routed"
@@ -56,13 +45,7 @@ if {$changed} {
       }
     }
   }
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [eco::net_pins $net]} {
-      dict set nets $name $net
-    }
-  }
+  set nets [eco::changed_nets $net_pins $nets]
   puts "eco: [llength $resized] cells resized and [llength $buffers] buffers on the extracted database, [dict size $nets] nets routed again"
   puts $report "extracted timing: resized [llength $resized], buffers [llength $buffers], nets routed again [dict size $nets]"
   eco::reroute $nets
