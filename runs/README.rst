@@ -72,8 +72,9 @@ be-10      clean make signoff of 3b9795d stopped in                             
 be-11      clean make signoff of a2c375f detailed  n/a     n/a    n/a    n/a      n/a   n/a       n/a      this table
                                          route,
                                          killed
-be-12      clean make signoff of e417b46 see       see     see    see    see      see   see       see      README.rst, section 2
-                                         record    record
+be-12      clean make signoff of e417b46 detailed  n/a     n/a    n/a    n/a      n/a   n/a       n/a      this table
+                                         route,
+                                         running
 ========== ============================= ========= ======= ====== ====== ======== ===== ========= ======== ===============================
 
 Run be-10 was stopped by hand in synthesis, to start again with the ECO
@@ -83,7 +84,9 @@ ECO level and a sign-off run of its database ran beside it on the same
 machine; since then nothing large runs beside a frozen detailed route, and
 the ECO level's trials run with the kernel told to stop them first. The
 parity ECO's trials, on copies of be-9's final database, are listed in
-``eco_runs.rst``.
+``eco_runs.rst``. Run be-12 was in its detailed route when release 1.0 was
+written, with each pass's violation count so far equal to be-9's (26,986,
+4,152, 3,357).
 
 From the clock tree on, WNS and TNS are the setup slack at SS and hold is the
 hold slack at FF, with the flow SDC (the functional constraints with
