@@ -238,12 +238,16 @@ picture:
 	PICTURE_BOXES=$(WORK)/picture_boxes.txt PICTURE=runs/kildare_tlb_place.png \
 	  klayout -zz -r flow/scripts/place_picture.py
 
+# The routed picture of the final database in WORK; the ECO level's goes to
+# runs/kildare_tlb_eco_route.png with WORK=build/kildare_tlb_eco.
+ROUTE_PICTURE ?= runs/kildare_tlb_route.png
+
 route_picture:
 	@test -n "$(PICTURE_RUN)" || { echo "route_picture: set PICTURE_RUN to the run's name"; exit 1; }
 	RESULTS_DIR=$(RESULTS) PICTURE_GEOMETRY=$(WORK)/route_picture.txt \
 	  openroad -no_init -exit flow/scripts/route_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_GEOMETRY=$(WORK)/route_picture.txt PICTURE_RUN=$(PICTURE_RUN) \
-	  PICTURE=runs/kildare_tlb_route.png klayout -z -nc -rx -r flow/scripts/route_picture.py
+	  PICTURE=$(ROUTE_PICTURE) klayout -z -nc -rx -r flow/scripts/route_picture.py
 
 # ---------------------------------------------------------------- checks
 check_floorplan:

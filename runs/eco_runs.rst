@@ -204,3 +204,8 @@ read an SLVT share of 12.32% (at most 35%).
 ``check_views`` read the ECO database's views back at SS, TT and FF in both
 modes, and ``check_views_bad`` saw that check fail on its bad SPEF, for that
 reason alone. Every check ended with exit status 0.
+
+``runs/kildare_tlb_eco_route.png`` is eco-8's routed database, drawn by
+``make route_picture WORK=build/kildare_tlb_eco PICTURE_RUN=eco-8
+ROUTE_PICTURE=runs/kildare_tlb_eco_route.png``: the macros, pins and clock
+trees stand where be-9's do.
