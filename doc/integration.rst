@@ -280,6 +280,7 @@ and from ``lsu_rsp_valid`` to one
 ``lsu_rsp_valid`` arrival at the top flop, SS,  690.8, 510.5,     690.8, 510.5,
 TT, FF (ps)                                     409.3             409.3
 Loaded drivers without parasitics, both modes   0                 0
-=============================================== ================= ================= The slack at each corner and
-the sign-off result of each database are given in the README and in the run
+=============================================== ================= =================
+
+The slack at each corner and the sign-off result of each database are given in the README and in the run
 records.

@@ -67,8 +67,8 @@ be-9       as above                      detailed  -11.0   -25.7  +3.2   n/a    
                                          route
 be-9       as above                      ECO       +6.1    0.0    +3.2   n/a      0     9,503     53,859   third_closure_run.rst
                                          (swaps)
-be-10      clean make signoff of 3b9795d stopped in                                                              this table
-                                         synthesis
+be-10      clean make signoff of 3b9795d synthesis n/a     n/a    n/a    n/a      n/a   n/a       n/a      this table
+                                         stopped
 be-11      clean make signoff of a2c375f detailed  n/a     n/a    n/a    n/a      n/a   n/a       n/a      this table
                                          route,
                                          killed
