@@ -183,8 +183,9 @@ leaf_slew:
 # A clean build of both levels from the committed files: the frozen block to
 # GDS, then, side by side, its views, sign-off and own checks, and the ECO
 # level's synthesis, netlist change and route on the frozen database, GDS,
-# views, sign-off and own checks. Each sign-off run applies the release bars
-# and writes its figures to runs/signoff.csv, one run at a time. Each level's
+# views, sign-off and own checks. Each level's sign-off run writes its
+# figures to runs/signoff.csv, and a second run applies the release bars
+# against them (signoff refuses both in one run), one run at a time. Each level's
 # output is printed whole once its branch has ended. PROJECT_CHECKS and
 # ECO_CHECKS name the make targets of the project's checks; each runs after
 # its level's sign-off run, whatever the verdict.
@@ -192,7 +193,7 @@ SIGNOFF_WORK   := build/kildare_tlb
 PROJECT_CHECKS ?= check_floorplan check_floorplan_bad check_routed check_scan check_scan_bad \
                   check_x check_x_bad check_vt check_vt_bad check_views check_views_bad
 ECO_CHECKS     ?= check_routed check_scan check_vt check_views check_views_bad
-SIGNOFF_RUN     = flock build/signoff/record.lock signoff run --release --record
+SIGNOFF_RUN     = flock build/signoff/record.lock signoff run --record
 
 .PHONY: signoff_frozen signoff_eco write_views
 
@@ -210,6 +211,8 @@ signoff_frozen:
 	$(MAKE) views WORK=$(SIGNOFF_WORK)
 	status=0; \
 	$(SIGNOFF_RUN) signoff/kildare_tlb.toml --out build/signoff/full || status=1; \
+	flock build/signoff/record.lock signoff run --release signoff/kildare_tlb.toml \
+	  --out build/signoff/full_release || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) $$check WORK=$(SIGNOFF_WORK) || status=1; \
 	done; \
@@ -222,6 +225,8 @@ signoff_eco:
 	$(MAKE) write_views WORK=$(ECO_WORK)
 	status=0; \
 	$(SIGNOFF_RUN) signoff/kildare_tlb_eco.toml --out build/signoff/eco || status=1; \
+	flock build/signoff/record.lock signoff run --release signoff/kildare_tlb_eco.toml \
+	  --out build/signoff/eco_release || status=1; \
 	for check in $(ECO_CHECKS); do \
 	  $(MAKE) $$check WORK=$(ECO_WORK) || status=1; \
 	done; \

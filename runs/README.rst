@@ -72,9 +72,8 @@ be-10      clean make signoff of 3b9795d synthesis n/a     n/a    n/a    n/a    
 be-11      clean make signoff of a2c375f detailed  n/a     n/a    n/a    n/a      n/a   n/a       n/a      this table
                                          route,
                                          killed
-be-12      clean make signoff of e417b46 detailed  n/a     n/a    n/a    n/a      n/a   n/a       n/a      this table
-                                         route,
-                                         running
+be-12      clean make signoff of e417b46 ECO       +6.1    0.0    +3.2   n/a      0     9,503     53,859   this table
+                                         (swaps)
 ========== ============================= ========= ======= ====== ====== ======== ===== ========= ======== ===============================
 
 Run be-10 was stopped by hand in synthesis, to start again with the ECO
@@ -84,9 +83,14 @@ ECO level and a sign-off run of its database ran beside it on the same
 machine; since then nothing large runs beside a frozen detailed route, and
 the ECO level's trials run with the kernel told to stop them first. The
 parity ECO's trials, on copies of be-9's final database, are listed in
-``eco_runs.rst``. Run be-12 was in its detailed route when release 1.0 was
-written, with each pass's violation count so far equal to be-9's (26,986,
-4,152, 3,357).
+``eco_runs.rst``. Run be-12 repeated be-9 stage by stage: each detailed
+route pass's violation count (26,986, 4,152, 3,357, 161, 13, 4, 4, 3 and 0)
+and the ECO stage's 13 Vt swaps. Its ``signoff`` step ended in SIGNOFF
+ERROR, since ``signoff`` refuses ``--release`` with ``--record`` in one run;
+its ECO branch was stopped by hand, since e417b46's route step could not end;
+its project checks ran. ``signoff run signoff/kildare_tlb.toml --record`` on
+its final database, run by hand after it, ended in SIGNOFF PASS with 27
+checks passed and the figures of be-9's record.
 
 From the clock tree on, WNS and TNS are the setup slack at SS and hold is the
 hold slack at FF, with the flow SDC (the functional constraints with
