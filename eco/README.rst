@@ -150,35 +150,40 @@ the first (``eco::reroute``); before this, the 102 new nets of be-9's copy
 had no guides and stayed unrouted.
 
 ``flow/scripts/eco_route.sh`` then routes in rounds, each step a session of
-its own. A round (``eco_route.tcl``) holds every signal net that has a
-wire: its wire is detached, its guides are dropped, its instance pins are
-disconnected and the net is made special, with its shapes near the routed
-nets' guides standing as special wires. The detailed router then routes the
-nets without a wire alone and keeps clear of those shapes and pins, and the
-held pins and wires are connected again afterwards. When the router stops
-on a pin without an access point (DRT-1231), the net of that pin loses its
-wires too and the router runs again. Held wires are fixed for the router,
-so it cannot mend a violation against one: after a round with router
-violations, ``eco_reroute.tcl`` gives every signal net named in them new
-guides, and the next round routes those nets, up to
-``ECO_PARITY_ROUTE_ROUNDS`` (5) rounds of ``ECO_PARITY_ROUTE_END_ITERATION``
-(10) passes. The incremental global route runs in a session of its own,
-since after a detailed route in the same session its guides missed the
-nets' pins (DRT-0218). ``eco_timing.tcl`` then isolates frozen nets on
-failing paths from the new cells they feed and sizes and hold-buffers the
-new cells on the extracted database, and the nets of new, resized or moved
-cells are routed in a further pass of rounds, up to
-``ECO_PARITY_TIMING_STEPS`` (2) timing steps. ``eco_finish.tcl`` places
-the fill, checks that every net is routed and writes ``5_route.odb``. Each
-session starts with ``eco_session.tcl``.
+its own. A round (``eco_route.tcl``) routes the signal nets without a wire.
+Every signal net with a wire shape within 1 um of their guides is fixed:
+its wire is written out in DEF (``write_def``), read back with the routing
+type FIXED (``eco_fixed_def.py``, ``read_def -floorplan_initialize``), and
+put back as it was after the route. The router judges every rule between a
+fixed wire and a routed one, and never moves a fixed wire. Every other
+signal net is held: its wire is detached, its guides are dropped, its
+instance pins are disconnected and the net is made special, with its shapes
+within 5 um of the routed nets' guides standing as special wires, and its
+pins and wires are connected again afterwards. When the router stops on a
+pin without an access point (DRT-1231), the net of that pin loses its wires
+too and the router runs again. A round's count is the router's violations
+that name a routed net; the others lie between fixed or held wires, which
+the router cannot move. After a round with such violations,
+``eco_reroute.tcl`` gives every signal net named in them new guides, and
+the next round routes those nets, up to ``ECO_PARITY_ROUTE_ROUNDS`` (5)
+rounds of ``ECO_PARITY_ROUTE_END_ITERATION`` (10) passes. The incremental
+global route runs in a session of its own, since after a detailed route in
+the same session its guides missed the nets' pins (DRT-0218).
+``eco_timing.tcl`` then isolates frozen nets on failing paths from the new
+cells they feed and sizes and hold-buffers the new cells on the extracted
+database, and the nets of new, resized or moved cells are routed in a
+further pass of rounds, up to ``ECO_PARITY_TIMING_STEPS`` (2) timing steps.
+``eco_finish.tcl`` places the fill, checks that every net is routed and
+writes ``5_route.odb``. Each session starts with ``eco_session.tcl``.
 
-The router does not judge corner spacing and end-of-line rules against the
-held wires, so a round can end with 0 router violations where the layout
-breaks them (``runs/eco_runs.rst``, section 3.3). With
-``ECO_PARITY_ROUTE_CHECK`` = 1 the router's checker, run on each round's
-written database in a session of its own, decides the next round instead;
-it is off, since on be-9's copy it named as many nets as the round had
-routed and over the whole die took 31 GB.
+The router does not judge corner spacing and end-of-line rules against
+special wires, so when every neighbour was held (trials eco-5 to eco-8) a
+round could end with 0 router violations where the layout broke them
+(``runs/eco_runs.rst``, section 3.3). With ``ECO_PARITY_ROUTE_CHECK`` = 1
+the router's checker, run on each round's written database in a session of
+its own, decides the next round instead; it is off, since on be-9's copy it
+named as many nets as the round had routed and over the whole die took
+31 GB.
 
 State on the frozen database of run be-9
 ----------------------------------------

@@ -2,27 +2,42 @@
 # eco_route.tcl  One detailed-route round of the parity ECO
 # ----------------------------------------------------------------------------
 # Reads ECO_IN.odb from the results, routes every signal net without a wire
-# with all others held, and writes ECO_OUT.odb, the router's report
-# ECO_OUT_drc.rpt and its violation count in ECO_OUT.violations.
+# beside its fixed neighbours, with all others held, and writes ECO_OUT.odb,
+# the router's report ECO_OUT_drc.rpt, the violations that name a routed net
+# in ECO_OUT_violations.rpt, and their count in ECO_OUT.violations.
 
 source [file join [file dirname [info script]] eco_session.tcl]
+set eco_scripts [file dirname [info script]]
 
-# ---------------------------------------------------------------- held wires
+# ---------------------------------------------------------------- held and fixed wires
 # Only the nets that the ECO changed are routed. On the whole routed
 # database the router took 21 GB in its first pass, and a pass took about an
-# hour on four threads. Every other signal net is held: its wire is
-# detached, its guides from the frozen run are dropped, its instance pins
-# are disconnected, and it is made special, so that the router leaves it. Its
-# shapes within 5 um of a changed net's guides (by 10 um bins) stand as
-# special wires, which the router keeps clear of, and its pins stand as
-# obstructions. With the pins left on the special nets, the router crashed
-# as it wrote their access points (signal 11 in dbITerm::setAccessPoint),
-# and it stopped on a held pin without an access point (DRT-1231). Ports stay
-# on their nets, since the router crashed on a port without a net. The pins
-# and wires are connected again after routing.
+# hour on four threads; with every net ordinary (trial eco-10) its first
+# pass took 20 minutes on 14 threads and 27 GB, and each later pass as long.
+#
+# A net with a wire shape within 1 um of a routed net's guides is fixed: its
+# wire is written out in DEF and read back with the type FIXED, so that the
+# router judges every rule between it and a routed net but never moves it,
+# and its own wire is put back after routing. When such neighbours were held
+# as special wires (trials eco-5 to eco-8), the router judged no corner
+# spacing and no end-of-line rule against them, and reported 0 where
+# sign-off found 110 to 113 violations, a short among them.
+#
+# Every other signal net is held: its wire is detached, its guides from the
+# frozen run are dropped, its instance pins are disconnected, and it is made
+# special, so that the router leaves it. Its shapes within 5 um of a routed
+# net's guides (by 10 um bins) stand as special wires, which the router
+# keeps clear of, and its pins stand as obstructions. With the pins left on
+# the special nets, the router crashed as it wrote their access points
+# (signal 11 in dbITerm::setAccessPoint), and it stopped on a held pin
+# without an access point (DRT-1231). Ports stay on their nets, since the
+# router crashed on a port without a net. The pins and wires are connected
+# again after routing.
 set dbu [$block getDbUnitsPerMicron]
 set margin [expr {5 * $dbu}]
 set bin [expr {10 * $dbu}]
+set near_margin [expr {1 * $dbu}]
+set near_bin [expr {2 * $dbu}]
 
 proc eco_near {region bin box} {
   for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
@@ -35,12 +50,55 @@ proc eco_near {region bin box} {
   return 0
 }
 
-# Every signal net with a wire is held; those without are routed.
+# Whether a shape meets one of the boxes of an index by bins.
+proc eco_touches {index bin shape} {
+  set x1 [$shape xMin]
+  set y1 [$shape yMin]
+  set x2 [$shape xMax]
+  set y2 [$shape yMax]
+  for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin} {incr x} {
+    for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} {
+      if {![dict exists $index $x,$y]} continue
+      foreach box [dict get $index $x,$y] {
+        lassign $box bx1 by1 bx2 by2
+        if {$x1 <= $bx2 && $x2 >= $bx1 && $y1 <= $by2 && $y2 >= $by1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# The shapes of a wire, each as {shape point}.
+proc eco_shapes {wire} {
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set shapes {}
+  set walk [odb::dbWirePathItr]
+  $walk begin $wire
+  while {[$walk getNextPath $path]} {
+    while {[$walk getNextShape $path_shape]} {
+      lappend shapes [list [$path_shape cget -shape] [$path_shape cget -point]]
+    }
+  }
+  return $shapes
+}
+
+# The names of the nets that this round routes, without backslashes, as the
+# router's report prints them either way.
+set eco_routed [dict create]
+
+# Nets without a wire are routed; those near their guides are fixed; the
+# others are held. Returns the held nets; the fixed ones are in eco_fixed.
 proc eco_hold {} {
-  global block margin bin
+  global block margin bin near_margin near_bin eco_routed eco_fixed
   set region [dict create]
+  set index [dict create]
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    dict set eco_routed [string map {\\ ""} [$net getName]] 1
     foreach guide [$net getGuides] {
       set box [$guide getBox]
       for {set x [expr {([$box xMin] - $margin) / $bin}]} {$x <= ([$box xMax] + $margin) / $bin} {incr x} {
@@ -48,32 +106,88 @@ proc eco_hold {} {
           dict set region $x,$y 1
         }
       }
+      set grown [list [expr {[$box xMin] - $near_margin}] [expr {[$box yMin] - $near_margin}] \
+        [expr {[$box xMax] + $near_margin}] [expr {[$box yMax] + $near_margin}]]
+      lassign $grown x1 y1 x2 y2
+      for {set x [expr {$x1 / $near_bin}]} {$x <= $x2 / $near_bin} {incr x} {
+        for {set y [expr {$y1 / $near_bin}]} {$y <= $y2 / $near_bin} {incr y} {
+          dict lappend index $x,$y $grown
+        }
+      }
     }
   }
-  set held {}
-  set kept 0
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
+
+  # Classes first, from the database as it stands.
+  set fixed {}
+  set others {}
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
+    set shapes [eco_shapes $wire]
+    set near 0
+    foreach entry $shapes {
+      if {[eco_touches $index $near_bin [lindex $entry 0]]} {
+        set near 1
+        break
+      }
+    }
+    if {$near} {
+      lappend fixed $net
+    } else {
+      lappend others [list $net $shapes]
+    }
+  }
+
+  # The fixed nets' wires, written as DEF and read back as FIXED.
+  set stem $::env(OBJECTS_DIR)/$::env(ECO_OUT)
+  set eco_fixed [dict create]
+  if {[llength $fixed] > 0} {
+    write_def $stem.def
+    set file [open ${stem}_fixed.txt w]
+    foreach net $fixed {
+      puts $file [$net getName]
+    }
+    close $file
+    exec python3 [file join $::eco_scripts eco_fixed_def.py] \
+      $stem.def ${stem}_fixed.txt ${stem}_fixed.def 2>@ stderr
+    foreach net $fixed {
+      set wire [$net getWire]
+      $wire detach
+      dict set eco_fixed [$net getName] [list $net $wire]
+    }
+    read_def -floorplan_initialize ${stem}_fixed.def
+    set decoder [odb::dbWireDecoder]
+    foreach net $fixed {
+      set wire [$net getWire]
+      if {$wire eq "NULL"} {
+        error "eco: [$net getName] has no wire after its fixed wire was read"
+      }
+      $decoder begin $wire
+      $decoder next
+      if {[$decoder getWireType] ne "FIXED"} {
+        error "eco: [$net getName] was read back as [$decoder getWireType], not FIXED"
+      }
+    }
+    file delete $stem.def
+  }
+
+  set held {}
+  set kept 0
+  foreach entry $others {
+    lassign $entry net shapes
+    set wire [$net getWire]
     set swire [odb::dbSWire_create $net ROUTED]
-    set shapes [odb::dbWirePathItr]
-    $shapes begin $wire
-    while {[$shapes getNextPath $path]} {
-      while {[$shapes getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {![eco_near $region $bin $shape]} continue
-        incr kept
-        if {[$shape isVia]} {
-          set point [$path_shape cget -point]
-          set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-          odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
-        } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-            [$shape xMax] [$shape yMax] NONE
-        }
+    foreach item $shapes {
+      lassign $item shape point
+      if {![eco_near $region $bin $shape]} continue
+      incr kept
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+          [$shape xMax] [$shape yMax] NONE
       }
     }
     set pins [$net getITerms]
@@ -85,12 +199,15 @@ proc eco_hold {} {
     $net setSpecial
     lappend held [list $net $wire $swire $pins]
   }
-  puts "eco: [llength $held] nets held, $kept of their shapes kept beside [dict size $region] bins of nets routed"
+  puts "eco: [dict size $eco_routed] nets routed, [llength $fixed] fixed beside them,\
+    [llength $held] held, $kept of their shapes kept beside [dict size $region] bins of nets routed"
+  puts $::report "$::env(ECO_OUT) nets routed, fixed beside them, held  [dict size $eco_routed] [llength $fixed] [llength $held]"
   set ::eco_region $region
   return $held
 }
 
 proc eco_release {held} {
+  global eco_fixed
   foreach entry $held {
     lassign $entry net wire swire pins
     odb::dbSWire_destroy $swire
@@ -98,6 +215,11 @@ proc eco_release {held} {
     foreach iterm $pins {
       eco::reconnect $iterm $net
     }
+    $wire attach $net
+  }
+  dict for {name entry} $eco_fixed {
+    lassign $entry net wire
+    odb::dbWire_destroy [$net getWire]
     $wire attach $net
   }
 }
@@ -126,6 +248,11 @@ proc eco_route_pass {} {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
+      if {[dict exists $::eco_fixed [$net getName]]} {
+        odb::dbWire_destroy [lindex [dict get $::eco_fixed [$net getName]] 1]
+        dict unset ::eco_fixed [$net getName]
+      }
+      dict set ::eco_routed [string map {\\ ""} [$net getName]] 1
       puts "eco: $pin has no access point, [$net getName] routed again"
     }
   }
@@ -157,8 +284,44 @@ orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
 set next $::env(REPORTS_DIR)/$::env(ECO_OUT)_violations.rpt
 if {!$::env(ECO_PARITY_ROUTE_CHECK)} {
   set violations $router
-  if {[file exists $::env(REPORTS_DIR)/$::env(ECO_OUT)_drc.rpt]} {
-    file copy -force $::env(REPORTS_DIR)/$::env(ECO_OUT)_drc.rpt $next
+  set drc $::env(REPORTS_DIR)/$::env(ECO_OUT)_drc.rpt
+  if {[file exists $drc]} {
+    # Only a violation that names a routed net is the route's: the router
+    # cannot move a fixed or a held net, and counts some violations between
+    # them (trial eco-11).
+    set file [open $drc]
+    set text [read $file]
+    close $file
+    set out [open $next w]
+    set violations 0
+    set others 0
+    foreach marker [regexp -all -inline {violation type:[^\n]*\n[^\n]*\n[^\n]*\n?} $text] {
+      set ours 0
+      foreach source [regexp -all -inline {(?:net|iterm):\S+} [lindex [split $marker \n] 1]] {
+        regexp {^(net|iterm):(.+)$} $source all kind name
+        set name [string map {\\ ""} $name]
+        if {$kind eq "iterm"} {
+          set slash [string last / $name]
+          set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+          if {$inst eq "NULL"} continue
+          set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+          if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+          set name [string map {\\ ""} [[$iterm getNet] getName]]
+        }
+        if {[dict exists $eco_routed $name]} {
+          set ours 1
+        }
+      }
+      if {$ours} {
+        puts -nonewline $out $marker
+        incr violations
+      } else {
+        incr others
+      }
+    }
+    close $out
+    puts "eco: $::env(ECO_OUT), $violations router violations name a routed net, $others do not"
+    puts $report "$::env(ECO_OUT) router violations without a routed net  $others"
   } elseif {$router == 0} {
     close [open $next w]
   } else {
