@@ -13,7 +13,7 @@ set eco_scripts [file dirname [info script]]
 # Only the nets that the ECO changed are routed. On the whole routed
 # database the router took 21 GB in its first pass, and a pass took about an
 # hour on four threads; with every net ordinary (trial eco-10) its first
-# pass took 20 minutes on 14 threads and 27 GB, and each later pass as long.
+# three passes took 11 to 20 minutes each on 14 threads, and 27 GB.
 #
 # A net with a wire shape within 1 um of a routed net's guides is fixed: its
 # wire is written out in DEF and read back with the type FIXED, so that the
@@ -39,9 +39,11 @@ set bin [expr {10 * $dbu}]
 set near_margin [expr {1 * $dbu}]
 set near_bin [expr {2 * $dbu}]
 
-proc eco_near {region bin box} {
-  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-    for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+# Whether a shape {kind object x1 y1 x2 y2 px py} lies in a bin of a region.
+proc eco_near {region bin shape} {
+  lassign $shape kind object x1 y1 x2 y2
+  for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin} {incr x} {
+    for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} {
       if {[dict exists $region $x,$y]} {
         return 1
       }
@@ -52,10 +54,7 @@ proc eco_near {region bin box} {
 
 # Whether a shape meets one of the boxes of an index by bins.
 proc eco_touches {index bin shape} {
-  set x1 [$shape xMin]
-  set y1 [$shape yMin]
-  set x2 [$shape xMax]
-  set y2 [$shape yMax]
+  lassign $shape kind object x1 y1 x2 y2
   for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin} {incr x} {
     for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} {
       if {![dict exists $index $x,$y]} continue
@@ -70,7 +69,10 @@ proc eco_touches {index bin shape} {
   return 0
 }
 
-# The shapes of a wire, each as {shape point}.
+# The shapes of a wire, each as {kind object x1 y1 x2 y2 px py}: kind via
+# with the via and its point, or rect with the layer. The iterator's shape
+# and point are overwritten at each step, so their values are copied here:
+# kept as objects, every entry named the wire's last shape (trial eco-11).
 proc eco_shapes {wire} {
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
@@ -79,7 +81,19 @@ proc eco_shapes {wire} {
   $walk begin $wire
   while {[$walk getNextPath $path]} {
     while {[$walk getNextShape $path_shape]} {
-      lappend shapes [list [$path_shape cget -shape] [$path_shape cget -point]]
+      set shape [$path_shape cget -shape]
+      set point [$path_shape cget -point]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list via $via [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] \
+          [$point getX] [$point getY]]
+      } else {
+        lappend shapes [list rect [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+          [$shape xMax] [$shape yMax] 0 0]
+      }
     }
   }
   return $shapes
@@ -127,7 +141,7 @@ proc eco_hold {} {
     set shapes [eco_shapes $wire]
     set near 0
     foreach entry $shapes {
-      if {[eco_touches $index $near_bin [lindex $entry 0]]} {
+      if {[eco_touches $index $near_bin $entry]} {
         set near 1
         break
       }
@@ -178,16 +192,14 @@ proc eco_hold {} {
     lassign $entry net shapes
     set wire [$net getWire]
     set swire [odb::dbSWire_create $net ROUTED]
-    foreach item $shapes {
-      lassign $item shape point
+    foreach shape $shapes {
       if {![eco_near $region $bin $shape]} continue
       incr kept
-      if {[$shape isVia]} {
-        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+      lassign $shape kind object x1 y1 x2 y2 px py
+      if {$kind eq "via"} {
+        odb::dbSBox_create $swire $object $px $py NONE
       } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-          [$shape xMax] [$shape yMax] NONE
+        odb::dbSBox_create $swire $object $x1 $y1 $x2 $y2 NONE
       }
     }
     set pins [$net getITerms]
