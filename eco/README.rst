@@ -188,12 +188,19 @@ named as many nets as the round had routed and over the whole die took
 State on the frozen database of run be-9
 ----------------------------------------
 
-Trial eco-8 ran these targets of commit 1ffda5b on a copy of be-9's final
-database (``runs/eco_runs.rst``, section 4): 10 spare gates and 98 new cells
-(92 gates of the change, 4 hold buffers, 2 isolation buffers), cell area
-+0.10%, no frozen cell moved or removed, setup +4.7 ps at SS and hold +3.1 ps
-at FF. Sign-off's ``slack``, ``equiv``, ``frozen`` and ``goals`` checks
-passed; its ``routing``, ``drc`` and ``lvs`` checks failed on 113 violations
-of routing rules, one of them a short, each between a net that the route
-routed and one that it held, which the router does not judge in full. The
-ECO level is therefore not signed off.
+Trial eco-8 ran these targets of commit 1ffda5b, with every neighbour held
+as special wires, on a copy of be-9's final database (``runs/eco_runs.rst``,
+section 4): 10 spare gates and 98 new cells (92 gates of the change, 4 hold
+buffers, 2 isolation buffers), cell area +0.10%, no frozen cell moved or
+removed, setup +4.7 ps at SS and hold +3.1 ps at FF. Sign-off's ``slack``,
+``equiv``, ``frozen`` and ``goals`` checks passed; its ``routing``, ``drc``
+and ``lvs`` checks failed on 113 violations of routing rules, one of them a
+short, each between a net that the route routed and one that it held, which
+the router does not judge in full.
+
+Trials eco-11 and eco-12 ran the route with fixed neighbours
+(``runs/eco_runs.rst``, sections 3.4 and 5). eco-12, with the script fault of eco-11 mended, routed to 0 router
+violations in the last round of each pass, with setup +5.2 ps at SS and
+hold +3.1 ps at FF in the flow's extraction; ``signoff`` has not yet judged
+it. The ECO level
+is not signed off.

@@ -90,7 +90,13 @@ ERROR, since ``signoff`` refuses ``--release`` with ``--record`` in one run;
 its ECO branch was stopped by hand, since e417b46's route step could not end;
 its project checks ran. ``signoff run signoff/kildare_tlb.toml --record`` on
 its final database, run by hand after it, ended in SIGNOFF PASS with 27
-checks passed and the figures of be-9's record.
+checks passed and the figures of be-9's record. ``signoff run --release
+signoff/kildare_tlb.toml``, run by hand on the same database from a clone of
+6bcb491 (which changes, after e417b46, only the ECO level's scripts and
+settings, documents and ``make signoff``'s recipe), ended in SIGNOFF PASS
+with 28 checks passed; its ``lock`` check was not applicable there, since
+the clone's location has no locked limits beside it, and ``signoff lock``
+in the project's own tree passed (0 of 2 locked files missing or changed).
 
 From the clock tree on, WNS and TNS are the setup slack at SS and hold is the
 hold slack at FF, with the flow SDC (the functional constraints with

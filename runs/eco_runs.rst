@@ -60,6 +60,22 @@ eco-8   1ffda5b (the router's own        See section 4                          
         violations decide the rounds),                                                      sign-off figures
         the ECO level's targets as make
         signoff runs them
+eco-9   6bcb491 with every net that has  30,314 nets kept ordinary, 23,459 held. Router     Not a fair test: its
+        a shape within 5 um of a routed  (14 threads): 3,030 violations after the first     classes and held wires
+        net's guides kept ordinary       pass, 1,576 after the second, 28 GB and 9 minutes  read only each wire's
+                                         a pass; stopped in the third pass                  last shape (section 3.4)
+eco-10  6bcb491, one route of eco-8's    Every net ordinary. Router (14 threads): 11 to 20  A whole-die route takes
+        routed database with every net   minutes and 27 GB a pass; 2,513 violations after   near an hour for its
+        ordinary                         the first pass (766 repeated from an attempt that  first three passes and
+                                         DRT-1231 stopped; metal spacing 759 on M1, 1,391   did not mend what it
+                                         on M2), 2,510 after the fourth; stopped            counted
+eco-11  a23970b: neighbours within 1 um  16,592 nets fixed, 37,181 held. Route: 15, then 0  Its classes and held
+        of the routed nets' guides fixed router violations; timing steps as eco-8's.        wires read only each
+        (FIXED wires), the rest held     Sign-off, stopped after 24 checks: LVS 27 shorts   wire's last shape
+                                         (``_00130_`` across ``net7405``), all other        (section 3.4)
+                                         checks that ran passed
+eco-12  eco-11 with each wire's shapes   See section 5                                      See section 5
+        copied as values
 ======= ================================ ================================================== ========================
 
 3 Findings
@@ -121,6 +137,40 @@ signoff/kildare_tlb_eco.toml`` on eco-5's database) passed, among them
 order, outline and placement), ``design``, ``bench``, ``gatesim``,
 ``electrical``, ``clocks`` and ``ir``; ``slack`` failed on the two
 ``scope_q[0]`` paths (-23.2 ps, as the flow read them).
+
+3.4 Neighbours as fixed wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two trials kept the routed nets' neighbours as ordinary nets. In eco-9 every
+net with a shape within 5 um of a routed net's guides stayed ordinary: the
+ECO's 249 nets run over half the die, so 30,314 nets did, and the router's
+passes took 9 minutes and 28 GB each while its count fell from 3,030 to
+1,576 in two. In eco-10 the whole of eco-8's routed database went to the
+router with every net ordinary, as a last clean-up: its first three passes
+route only the nets without a wire, over the whole die, at 11 to 20
+minutes and 27 GB each, and its count stood at 2,510 after the fourth pass, most of it
+metal spacing on M1 and M2 (759 and 1,391 after the first pass), where
+sign-off's routing check of eco-8's final database had found no metal
+spacing violation. Both were stopped.
+
+The router's database reader marks a net fixed when its wire's first path
+has the routing type FIXED, and then never rips it up, while its checker
+judges the net's shapes as those of any other net. In eco-11 every net with
+a shape within 1 um of a routed net's guides is fixed so (its wire written
+in DEF and read back with the type FIXED), the rest are held as before,
+and each fixed net's own wire is put back after the route. A round counts
+only the router's violations that name a routed net.
+
+Sign-off's LVS check of eco-11 found 27 shorts, among them ``_00130_``,
+routed in the first round, across the pin stub of ``net7405``, which was
+held, inside one of ``_00130_``'s guides. ``net7405`` should have
+been fixed. The cause was in the script: the wire iterator hands out one
+shape and one point object, which it overwrites at each step, and the
+classes and the held special wires were made from a list of those objects,
+so that every entry named the wire's last shape. The router therefore saw
+one shape of each held net. eco-9 carried the same fault, so its figures
+do not judge its method. The shapes are now copied as values
+(``eco_shapes``), and eco-12 repeats eco-11 with that change alone.
 
 4 Trial eco-8
 -------------
@@ -209,3 +259,54 @@ reason alone. Every check ended with exit status 0.
 ``make route_picture WORK=build/kildare_tlb_eco PICTURE_RUN=eco-8
 ROUTE_PICTURE=runs/kildare_tlb_eco_route.png``: the macros, pins and clock
 trees stand where be-9's do.
+
+5 Trial eco-12
+--------------
+
+Trial eco-12 ran the ECO level's targets with the scripts of commit
+3956323 on a copy of be-9's final database, on 14 threads with nothing else
+running: ``make eco_parity ECO_CORES=14``. The netlist step repeated
+eco-8's (10 spare gates, 92 new gates, one hold buffer, 249 nets to route).
+
+The first round fixed 19,857 nets beside the 249 routed ones and held
+33,916, with 155,961 of their shapes standing as special wires. The
+router stopped once on a scan-enable pin without an access point
+(DRT-1231, ``u_l0.g_entry[2].vpn_q[28]``); its net lost its wires and the
+router ran again from the start. It ended with 171 violations after ten
+passes (28.5 GB at most, about 50 minutes in all): end-of-line keep-out 54
+on M2 and 15 on M3, shorts 30 on M2 and 26 on M3, metal spacing 21,
+end-of-line spacing 16 and the rest on M4, M5 and the cut layers; 105 of
+them name a fixed net and 24 a supply net. The session stopped after it
+had written its database: the script file was replaced while it ran
+(with one comment line reworded), and OpenSTA's ``source`` reads a script
+as it runs, so the rest of the file no longer parsed (STA-0341). Its
+violations were therefore not filtered; the next steps took the router's
+whole report and ran from a copy of ``eco_route.sh`` that starts after
+round 1, with the same steps and settings.
+
+The later steps went as follows (router violations that name a routed
+net; the router counted no others):
+
+=================== ============================================================
+Step                Result
+=================== ============================================================
+Pass 1, round 2     84 nets of round 1's violations routed again (85 with the
+                    retry), 18,641 fixed, 35,296 held: 1 violation
+Pass 1, round 3     2 nets, 0 violations
+Timing step 1       Extracted: setup -68.3 ps at SS, hold -0.4 ps at FF. One
+                    buffer isolates ``_00814_`` from new gates; 3 new cells
+                    resized; 4 hold buffers at the macros' ``addr_in``
+Pass 2, rounds 1-2  20 nets: 2 violations, then 4 nets: 0
+Timing step 2       1 cell changed
+Pass 3, round 1     0 violations
+Result              Setup +5.2 ps at SS, hold +3.1 ps at FF (flow's
+                    extraction); then ``make eco_gds`` and ``make
+                    write_views WORK=build/kildare_tlb_eco``
+=================== ============================================================
+
+These steps ran from a copy of ``eco_route.sh`` that starts after pass 1's
+round 2 (its parent had been stopped to save time, and was then resumed).
+``signoff run signoff/kildare_tlb_eco.toml`` has not been run on eco-12's
+database: the trial ended at the end of the time set for this release. Its
+routing, DRC and LVS results are therefore unknown, and the ECO level is
+not signed off.
