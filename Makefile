@@ -354,7 +354,9 @@ ECO_RESULTS       := $(ECO_WORK)/results/asap7/kildare_tlb/base
 # Threads of the incremental route, and how far a new gate may be from the
 # spare gate that takes its place, in um. The P1 to P3 registers lie 31 um
 # or more from the spares of the four western channels, which are left.
-ECO_CORES       ?= 8
+# 14 threads, as trial eco-12 ran (runs/eco_runs.rst, section 5): its route
+# sessions peaked near 29.5 GB, and the frozen level's sign-off runs beside.
+ECO_CORES       ?= 14
 ECO_SPARE_REACH ?= 30
 
 # Route rounds of each pass of the ECO's route, and timing steps on its
