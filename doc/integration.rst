@@ -134,11 +134,11 @@ The block's slack in both modes is given in the following table for the
 frozen database and for the database after the late parity change. The
 frozen figures come from the whole ``signoff`` run of run be-9, a clean
 ``make signoff`` of commit 72ffffd, which ended in SIGNOFF PASS. The ECO
-figures come from the ``signoff`` run of trial eco-8, the ECO level's make
-targets of commit 1ffda5b run on a copy of be-9's final database, which
-ended in SIGNOFF FAIL on its routing, DRC and LVS checks, with its slack
-check passed; that database is not signed off. Paths through the macros
-rest on their typical-only views and are estimates, in both databases.
+figures come from the whole ``signoff`` run of trial eco-12, the ECO level's
+make targets with the scripts of commit 3956323 run on a copy of be-9's
+final database, which ended in SIGNOFF PASS (``runs/eco_runs.rst``,
+section 5.1). Paths through the macros rest on their typical-only views and
+are estimates, in both databases.
 
 ========== ======== ============ ============ ============
 Database   Mode     SS           TT           FF
@@ -147,16 +147,16 @@ be-9       func     setup +6.1   setup +167.4 setup +239.3
                     hold +24.3   hold +13.4   hold +3.2
 be-9       shift    setup +4,912 setup +4,926 setup +4,935
                     hold +24.3   hold +13.4   hold +5.5
-eco-8      func     setup +4.7   setup +167.1 setup +239.3
-                    hold +24.6   hold +13.4   hold +3.1
-eco-8      shift    setup +4,912 setup +4,926 setup +4,935
-                    hold +24.6   hold +13.4   hold +6.2
+eco-12     func     setup +5.2   setup +167.3 setup +239.2
+                    hold +24.2   hold +13.4   hold +3.1
+eco-12     shift    setup +4,912 setup +4,926 setup +4,935
+                    hold +24.2   hold +13.4   hold +5.9
 ========== ======== ============ ============ ============
 
 All figures are in ps. The mean clock arrival of ``clk`` at its registers,
 from which the port budgets count, is 418.9 ps at SS, 308.9 ps at TT and
 249.1 ps at FF, and that of ``cfg_clk`` 170.3, 123.0 and 96.9 ps (be-9; the
-same to 0.1 ps in eco-8, whose change adds no clock cell).
+ECO's change adds no clock cell).
 
 7 Hand-off views
 ================
@@ -266,11 +266,12 @@ on that driver alone, which it did on run be-4.
 The views of both databases of release 1.0 were written and read back in the
 same way: those of the frozen database inside be-9's ``make signoff``, and
 those of the ECO database by ``make write_views`` and ``make check_views``
-with ``WORK=build/kildare_tlb_eco`` in trial eco-8. The results are given in
-the following table.
+with ``WORK=build/kildare_tlb_eco`` in trial eco-12, where ``make
+check_views_bad`` saw the check fail on its bad SPEF for that reason alone.
+The results are given in the following table.
 
 =============================================== ================= =================
-Result                                          be-9              eco-8
+Result                                          be-9              eco-12
 =============================================== ================= =================
 LEF and model pins matched, on the pin order    yes, at SS, TT,   yes, at SS, TT,
 (478 signal pins)                               FF                FF
@@ -279,6 +280,7 @@ Paths from a top flop into ``lsu_req_valid``    found             found
 and from ``lsu_rsp_valid`` to one
 ``lsu_rsp_valid`` arrival at the top flop, SS,  690.8, 510.5,     690.8, 510.5,
 TT, FF (ps)                                     409.3             409.3
+Drivers without parasitics (all without load)   883               870
 Loaded drivers without parasitics, both modes   0                 0
 =============================================== ================= =================
 

@@ -199,8 +199,12 @@ short, each between a net that the route routed and one that it held, which
 the router does not judge in full.
 
 Trials eco-11 and eco-12 ran the route with fixed neighbours
-(``runs/eco_runs.rst``, sections 3.4 and 5). eco-12, with the script fault of eco-11 mended, routed to 0 router
-violations in the last round of each pass, with setup +5.2 ps at SS and
-hold +3.1 ps at FF in the flow's extraction; ``signoff`` has not yet judged
-it. The ECO level
-is not signed off.
+(``runs/eco_runs.rst``, sections 3.4 and 5). eco-12, with the script fault
+of eco-11 mended, routed to 0 router violations in the last round of each
+pass: 10 spare gates and 99 new cells (92 gates of the change, 5 hold
+buffers, 2 isolation buffers), cell area +0.10%, no frozen cell moved or
+removed. ``signoff run signoff/kildare_tlb_eco.toml --record`` on its
+database ended in SIGNOFF PASS (28 checks passed; ``routing``, ``drc`` and
+``lvs`` clean; setup +5.2 ps at SS, hold +3.1 ps at FF), and ``--release``
+in SIGNOFF PASS (29 checks passed). The ECO level is signed off on
+eco-12's database.

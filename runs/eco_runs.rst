@@ -255,10 +255,8 @@ read an SLVT share of 12.32% (at most 35%).
 modes, and ``check_views_bad`` saw that check fail on its bad SPEF, for that
 reason alone. Every check ended with exit status 0.
 
-``runs/kildare_tlb_eco_route.png`` is eco-8's routed database, drawn by
-``make route_picture WORK=build/kildare_tlb_eco PICTURE_RUN=eco-8
-ROUTE_PICTURE=runs/kildare_tlb_eco_route.png``: the macros, pins and clock
-trees stand where be-9's do.
+eco-8's routed database was drawn in the same way as eco-12's (section
+5.1), whose picture replaced it in ``runs/kildare_tlb_eco_route.png``.
 
 5 Trial eco-12
 --------------
@@ -306,7 +304,61 @@ Result              Setup +5.2 ps at SS, hold +3.1 ps at FF (flow's
 
 These steps ran from a copy of ``eco_route.sh`` that starts after pass 1's
 round 2 (its parent had been stopped to save time, and was then resumed).
-``signoff run signoff/kildare_tlb_eco.toml`` has not been run on eco-12's
-database: the trial ended at the end of the time set for this release. Its
-routing, DRC and LVS results are therefore unknown, and the ECO level is
-not signed off.
+
+5.1 Sign-off of eco-12
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/kildare_tlb_eco.toml --record -j 10`` on eco-12's
+database, in a clone of commit 1968de2 whose ``build/kildare_tlb`` is be-9's
+folder, ended in **SIGNOFF PASS**: 28 checks passed, and lock, antenna,
+rebuilt, levels, faults and record were not applicable (lock because that
+clone has no lock to compare against; ``signoff lock`` in the project tree
+passes). ``signoff run signoff/kildare_tlb_eco.toml --release -j 5`` on the
+same database then ended in **SIGNOFF PASS** with 29 checks passed, record
+included (about 25 minutes beside a detailed route). The figures of the
+record run are the ECO rows of ``runs/signoff.csv``. The results of the
+checks that eco-8 failed and of the ECO's own goals are given in the
+following table.
+
+=============================== ==============================================
+Check                           eco-12
+=============================== ==============================================
+``routing``                     0 of 54,048 signal nets open, 0 rule
+                                violations, 0 shorts
+``drc``                         The deck's 258 rules on 56 of 276 windows: no
+                                judged marker; GDS and database agree
+``lvs``                         0 shorts, 0 of 54,050 nets open, 0 of 480
+                                ports without their label
+``frozen``                      0 changes of ports, pins, pin order, outline
+                                and placement
+``goals``                       Cell area 9,513.1 um2 (at most 9,598.3)
+``slack``                       Setup +5.2 ps at SS (func), hold +3.1 ps at FF
+                                (func); section 6.1 of the integration notes
+                                gives each corner and mode
+``equiv``, ``rtl``              Pass against the patched RTL's synthesis
+``mutants``                     Pass: 29 of 30 caught (survivor 5, the
+                                request synchroniser's reset), control 19 of
+                                20 (survivor 98, ``!seq_drain`` held at 1;
+                                specification, section 15.6)
+=============================== ==============================================
+
+The project's checks then ran on eco-12's database (``make check_routed
+check_scan check_vt check_views check_views_bad
+WORK=build/kildare_tlb_eco``), all with exit status 0: ``check_routed``
+(floorplan and scan targets) passed, ``check_scan`` shifted through all 8
+chains (12,213 flops), ``check_vt`` read an SLVT share of 12.32% (at most
+35%), ``check_views`` read the views back at SS, TT and FF in both modes
+(0 loaded drivers without parasitics; the 870 without are unloaded), and
+``check_views_bad`` saw that check fail on its bad SPEF, for that reason
+alone. Clock figures of the ``clocks`` check: port-register skew of
+``clk`` 26.1 ps at SS, 27.0 ps at TT and 29.7 ps at FF (mean arrival
+418.9 ps at SS), clock slew 43.0 ps at TT; ``ir``: 0.92% (5.8 mV);
+``power``: 66.64 mW at SS on the workload.
+
+The final database has 53,958 cells: be-9's 53,859, 10 of its spare gates
+taken by the change, and 99 new cells (92 gates of the change, 5 hold
+buffers, 2 isolation buffers). ``runs/kildare_tlb_eco_route.png`` is
+eco-12's routed database, drawn by ``make route_picture
+WORK=build/kildare_tlb_eco PICTURE_RUN=eco-12
+ROUTE_PICTURE=runs/kildare_tlb_eco_route.png``: the macros, pins and clock
+trees stand where be-9's do.
