@@ -11,7 +11,10 @@ STAMPS    := $(WORK)/stamps
 PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
 DONT_USE          := $(PLATFORM_DONT_USE) DFFHQx4_ASAP7_75t_*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's steps run one after the other (-j1), since a step named with
+# another on one command line does not wait for it: under make signoff's -j2,
+# do-gds of the ECO level read 6_final.def before do-finish had written it.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK) DONT_USE_CELLS='$(DONT_USE)'
 
 RTL := rtl/kildare_tlb_pkg.sv $(filter-out rtl/kildare_tlb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -364,7 +367,7 @@ ECO_SPARE_REACH ?= 30
 ECO_PARITY_ROUTE_ROUNDS  ?= 5
 ECO_PARITY_TIMING_STEPS  ?= 2
 
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(CONFIG) DONT_USE_CELLS='$(DONT_USE)'
 
 .PHONY: eco_synth eco_parity eco_gds
