@@ -74,6 +74,8 @@ be-11      clean make signoff of a2c375f detailed  n/a     n/a    n/a    n/a    
                                          killed
 be-12      clean make signoff of e417b46 ECO       +6.1    0.0    +3.2   n/a      0     9,503     53,859   this table
                                          (swaps)
+be-13      clean make signoff of bdc7022 ECO       +6.1    0.0    +3.2   n/a      0     9,503     53,859   this table
+                                         (swaps)
 ========== ============================= ========= ======= ====== ====== ======== ===== ========= ======== ===============================
 
 Run be-10 was stopped by hand in synthesis, to start again with the ECO
@@ -97,6 +99,32 @@ settings, documents and ``make signoff``'s recipe), ended in SIGNOFF PASS
 with 28 checks passed; its ``lock`` check was not applicable there, since
 the clone's location has no locked limits beside it, and ``signoff lock``
 in the project's own tree passed (0 of 2 locked files missing or changed).
+
+Run be-13 (``make signoff ROUTE_CORES=10`` of bdc7022 in a clean clone,
+build folder empty, started with nothing else running; a CI run and a
+``signoff --release`` of trial eco-12 ran beside its detailed route) built
+the frozen block again pass for pass as be-9: detailed route 26,986, 4,152,
+3,357, 161, 13, 4, 4, 3 and 0 violations, final database 2 h 28 min after
+the start. Its frozen branch's ``signoff --record`` ended in SIGNOFF PASS
+(27 checks, figures equal to be-9's record), its ``--release`` in SIGNOFF
+PASS (28 checks), and the project checks of the frozen database passed. Its
+ECO branch synthesised the patched RTL and routed the change on a copy of
+its own final database round for round as trial eco-12 (171, 1 and 0
+violations; 2 and 0; 0; 2 h 06 min on 14 threads beside the frozen
+sign-off runs; a 24 GB swap file was added to the machine beforehand, and
+about 1 GB of it was used). Its ``eco_gds`` step then failed: the
+flow's ``do-finish`` and ``do-gds``, named on one command line, ran side by
+side under the recipe's ``-j2``, and the GDS merge found no
+``6_final.def``. Commit 37e95c1 runs the flow's steps with ``-j1``. The
+ECO branch's last steps (``make eco_gds``, ``make write_views
+WORK=build/kildare_tlb_eco``, ``signoff --record`` and ``--release`` of
+``signoff/kildare_tlb_eco.toml`` and the ECO checks) then ran by hand from
+37e95c1 in the same clone, on the database be-13 had routed. The record run
+ended in SIGNOFF PASS (28 checks) with figures equal to eco-12's in
+``signoff.csv``, the release run in SIGNOFF PASS (29 checks), and the ECO
+checks (check_routed, check_scan, check_vt, check_views, check_views_bad)
+passed. The script that ran these steps, with the recipe's commands, is not
+committed.
 
 From the clock tree on, WNS and TNS are the setup slack at SS and hold is the
 hold slack at FF, with the flow SDC (the functional constraints with

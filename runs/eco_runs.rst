@@ -362,3 +362,19 @@ eco-12's routed database, drawn by ``make route_picture
 WORK=build/kildare_tlb_eco PICTURE_RUN=eco-12
 ROUTE_PICTURE=runs/kildare_tlb_eco_route.png``: the macros, pins and clock
 trees stand where be-9's do.
+
+5.2 The ECO branch of run be-13
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run be-13, a clean ``make signoff ROUTE_CORES=10`` of commit bdc7022
+(``runs/README.rst``), ran the ECO level's targets on a copy of its own
+final database, which repeats be-9's. Its netlist step and route repeated
+eco-12's: 19,857 nets fixed in the first round, the same DRT-1231 retry,
+router violations 171, 1 and 0 in pass 1, 2 and 0 in pass 2, 0 in pass 3,
+53,958 cells and 9,513.1 um2. It ran without a stop, on 14 threads, in
+2 h 06 min beside the frozen level's sign-off runs. The branch then
+stopped at ``eco_gds`` on the recipe's race (fixed in 37e95c1). Its last
+steps ran by hand from 37e95c1 on that database. The record run ended in
+SIGNOFF PASS with 28 checks passed, and wrote the same figures as eco-12's
+to ``signoff.csv``. The release run ended in SIGNOFF PASS with 29 checks
+passed, and the ECO level's project checks passed.
