@@ -1088,5 +1088,17 @@ the macro models, from both ports, and sweeps an error against a fill of the
 same page, against page, context and all invalidations, and against a merge.
 Two weaknesses stay listed. The bench cannot see whether a fill's entry was
 stale, so it accepts fault code 4 after any good fill of the request's page.
-The mutant that holds ``idle_clear`` with ``!seq_drain`` at 1 survives, and
-it has not been shown harmless.
+The mutant that holds ``idle_clear`` with ``!seq_drain`` at 1 survives
+signoff's mutants check. It differs from the RTL only when a parity clear
+falls in a drain: the request is then taken a second time. The lookup that
+raised the clear is in P3 in that cycle, so the drain goes on as before, and
+the MMU still holds the same request, so the request registers load the
+values they hold. ``eco/proof/run.sh`` proves this with SymbiYosys: two copies
+of the issue and select units, the RTL and the mutant, run from one reset
+state on the same free inputs, and every output of the two issue units stays
+equal (k-induction, with the invariants listed in the proof's top). The one
+rule on the inputs is valid/ready on the invalidation request: once
+``mmu_inv_valid`` is high without ``mmu_inv_ready``, valid, scope, ctx and
+VPN hold in the next cycle. Without that rule the induction fails, and the
+same proof fails with a counterexample on a mutant that takes requests in
+the sweep. No bench that keeps the rule can kill the mutant.

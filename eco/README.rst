@@ -35,6 +35,36 @@ The testbench runs from the project's root, so a file that it opens by a
 path such as ``tests/cases/NAME.scn`` is read from the frozen ``tests/``
 unless the patch names the copy.
 
+Proof of the surviving mutant
+=============================
+
+signoff's mutants check on the ECO level leaves one control mutant alive:
+``!seq_drain`` stuck at 1 in the logic of ``idle_clear``
+(``tlb_l1_issue.sv``). ``eco/proof/run.sh`` runs ``make eco_src``, writes
+that mutant and a known-bad one (``idle_or_clear`` read from ``seq_sweep``
+instead of ``seq_idle``) as copies of the issue unit in
+``build/eco_proof``, and runs the SymbiYosys tasks of
+``eco/proof/mutant_seq_drain.sby`` on the formal top
+``eco/proof/mutant_seq_drain.sv``: the RTL and a copy side by side, each
+with its own select unit, on the same inputs, every output of the two issue
+units equal. The tasks and what each must end in are given in the following
+table; the script exits with status 1 otherwise, and an error or time-out
+counts as not passing.
+
+======== ========== =========================================================
+Copy     Task       Wanted
+======== ========== =========================================================
+mutant   ``prove``  PASS, by k-induction
+mutant   ``nohold`` Not PASS: without the MMU's valid/ready hold rule the
+                    induction fails (UNKNOWN)
+bad      ``prove``  FAIL, with a counterexample a few cycles after reset
+======== ========== =========================================================
+
+The proof's clock comes from ``eco/proof/mutant_proof_clock.v``, read by
+Yosys's own Verilog front end, which alone expresses the global clock that
+drives it; ``mutant_proof_clock.sv`` declares it for ``read_slang``.
+``.ci/run`` runs the script after ``make test``.
+
 ECO on the routed database
 ==========================
 
