@@ -76,6 +76,8 @@ be-12      clean make signoff of e417b46 ECO       +6.1    0.0    +3.2   n/a    
                                          (swaps)
 be-13      clean make signoff of bdc7022 ECO       +6.1    0.0    +3.2   n/a      0     9,503     53,859   this table
                                          (swaps)
+be-14      clean make signoff of 1edaf7f ECO       +6.1    0.0    +3.2   n/a      0     9,503     53,859   this table
+                                         (swaps)
 ========== ============================= ========= ======= ====== ====== ======== ===== ========= ======== ===============================
 
 Run be-10 was stopped by hand in synthesis, to start again with the ECO
@@ -125,6 +127,24 @@ ended in SIGNOFF PASS (28 checks) with figures equal to eco-12's in
 checks (check_routed, check_scan, check_vt, check_views, check_views_bad)
 passed. The script that ran these steps, with the recipe's commands, is not
 committed.
+
+Run be-14 (``make signoff ROUTE_CORES=10`` of 1edaf7f in a clean clone,
+build folder empty, started with nothing else running; a CI run of e40e530
+and the formal proof of ``eco/proof`` ran beside its detailed route, which
+took 2 h 27 min against be-13's 2 h 05) ran from start to end without a
+break, in 5 h 54 min. Its frozen branch built the block pass for pass as
+be-9 (detailed route 26,986, 4,152, 3,357, 161, 13, 4, 4, 3 and 0
+violations); its ``signoff --record`` ended in SIGNOFF PASS (27 checks
+passed), its ``--release`` in SIGNOFF PASS (28), and its project checks
+passed. Its ECO branch built the ECO database round for round as eco-12
+(router violations 171, 1 and 0; 2 and 0; 0; 2 h 18 min on 14 threads
+beside the frozen sign-off runs), then its GDS, views, ``signoff --record``
+(SIGNOFF PASS, 28 checks passed), ``--release`` (SIGNOFF PASS, 29)
+and project checks, all passed. Both record runs wrote the figures already
+in ``signoff.csv``. The machine's 47 GiB of memory peaked at 45.7 GiB in use while
+the ECO route ran beside the frozen sign-off runs, with 402 MiB of a
+24 GiB swap file in use; the swap file was added before the run and removed
+after it.
 
 From the clock tree on, WNS and TNS are the setup slack at SS and hold is the
 hold slack at FF, with the flow SDC (the functional constraints with

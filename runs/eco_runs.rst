@@ -378,3 +378,16 @@ steps ran by hand from 37e95c1 on that database. The record run ended in
 SIGNOFF PASS with 28 checks passed, and wrote the same figures as eco-12's
 to ``signoff.csv``. The release run ended in SIGNOFF PASS with 29 checks
 passed, and the ECO level's project checks passed.
+
+5.3 The ECO branch of run be-14
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run be-14, a clean ``make signoff ROUTE_CORES=10`` of commit 1edaf7f
+(``runs/README.rst``), ran the ECO level's targets on a copy of its own
+final database without a break. The route repeated eco-12's round for round
+(router violations 171, 1 and 0; 2 and 0; 0) in 2 h 18 min on 14
+threads beside the frozen level's sign-off runs; with 37e95c1's ``-j1``,
+``eco_gds`` wrote the final stage and GDS. The record run ended in SIGNOFF
+PASS with 28 checks passed and wrote eco-12's figures to
+``signoff.csv``, the release run in SIGNOFF PASS with 29 checks
+passed, and the ECO level's project checks passed.
