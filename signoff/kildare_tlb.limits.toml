@@ -106,3 +106,12 @@ max    = 7
 [[goal]]
 figure = "die_area_um2"                        # 223.02 x 111.51 um: 2:1 at 53% starting utilization
 max    = 24870
+
+# ---------------------------------------------------------------- release 1.1, clock tree and hold recovery
+[[goal]]
+figure = "cell_area_um2"                       # 9,503.26 um2 at release 1.0
+max    = 9400
+
+[[goal]]
+figure = "power_mw"                            # at SS on the workload; 66.62 mW at release 1.0
+max    = 66.2
