@@ -29,7 +29,7 @@ PLACE_INPUTS     := $(STAMPS)/floorplan $(CONFIG)\#placement flow/scripts/global
                     flow/scripts/scan_stitch.tcl flow/scripts/spare_cells.tcl
 CTS_INPUTS       := $(STAMPS)/place $(CONFIG)\#cts flow/constraints/kildare_tlb_flow.sdc \
                     flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/stage_figures.tcl \
-                    flow/scripts/clock_stages.tcl
+                    flow/scripts/clock_stages.tcl flow/scripts/scan_restitch.tcl
 GRT_INPUTS       := $(STAMPS)/cts $(CONFIG)\#route flow/scripts/global_route_pre.tcl \
                     flow/scripts/global_route_post.tcl flow/scripts/clock_stages.tcl
 ROUTE_INPUTS     := $(STAMPS)/grt flow/scripts/detail_route_pre.tcl
@@ -181,6 +181,21 @@ leaf_slew:
 	$(ORFS) run RUN_SCRIPT=flow/scripts/report_leaf_slew.tcl RUN_LOG_NAME_STEM=8_leaf_slew_$(LEAF_STAGE) \
 	  CORNERS=typical $(VIEW_LIBS) LEAF_ODB=$(abspath $(RESULTS))/$(LEAF_STAGE).odb LEAF_SDC=$(LEAF_SDC) \
 	  LEAF_REPORT=$(abspath $(WORK))/leaf_slew_$(LEAF_STAGE).txt
+
+# The clock tree's figures that signoff does not give, from a stage's
+# database in WORK (report_clock_tree.tcl): flop arrival spread and its
+# histogram, dummy loads by tree level, hold buffers by class. TREE_STAGE
+# names the database; TREE_SPEF, where given, is read at each corner, else
+# parasitics are estimated from placement.
+TREE_STAGE ?= 4_cts
+TREE_SPEF  ?=
+
+.PHONY: clock_report
+clock_report:
+	$(ORFS) run RUN_SCRIPT=flow/scripts/report_clock_tree.tcl RUN_LOG_NAME_STEM=8_clock_tree_$(TREE_STAGE) \
+	  TREE_ODB=$(abspath $(RESULTS))/$(TREE_STAGE).odb TREE_SDC=$(abspath $(RESULTS))/$(TREE_STAGE).sdc \
+	  TREE_SPEF=$(if $(TREE_SPEF),$(abspath $(TREE_SPEF))) \
+	  TREE_REPORT=$(abspath $(WORK))/clock_tree_$(TREE_STAGE).txt
 
 # ---------------------------------------------------------------- sign-off
 # A clean build of both levels from the committed files: the frozen block to

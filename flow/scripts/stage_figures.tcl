@@ -151,6 +151,9 @@ proc figures::clock_groups {clock patterns} {
     }
     dict for {corner time} $corners {
       dict lappend times [list $corner $group] [expr {$time * 1e12}]
+      if {$corner eq "slow" && $group ne "macros"} {
+        lappend named [list [expr {$time * 1e12}] $name $pin]
+      }
     }
   }
   foreach key [lsort [dict keys $times]] {
@@ -161,6 +164,26 @@ proc figures::clock_groups {clock patterns} {
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     puts [format "figures clock %s %-4s %-6s %6d pins  earliest %6.1f  mean %6.1f  latest %6.1f  spread %6.1f ps" \
       $clock $corner $group [llength $values] $low $mean $high [expr {$high - $low}]]
+  }
+  # The five earliest and latest registers at SS, with the driver of their
+  # clock net
+  if {[info exists named]} {
+    set named [lsort -real -index 0 $named]
+    foreach {label entries} [list earliest [lrange $named 0 4] latest [lrange $named end-4 end]] {
+      foreach entry $entries {
+        lassign $entry time name pin
+        set iterm [sta::sta_to_db_pin $pin]
+        set driver "?"
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          foreach pin [[$iterm getNet] getITerms] {
+            if {[$pin isOutputSignal]} {
+              set driver [[$pin getInst] getName]
+            }
+          }
+        }
+        puts [format "figures clock %s slow %-8s %6.1f ps  %s (clock from %s)" $clock $label $time $name $driver]
+      }
+    }
   }
 }
 
