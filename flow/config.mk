@@ -68,6 +68,7 @@ export CTS_ARGS               = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L B
                                 -sink_clustering_enable \
                                 -sink_clustering_size 16 \
                                 -sink_clustering_max_diameter 30 \
+                                -dont_use_dummy_load \
                                 -repair_clock_nets
 # A leaf whose worst sink slew, estimated at SS with the platform's clock
 # wire model, exceeds CTS_LEAF_SLEW_PS is split at the same tree level into
@@ -75,6 +76,15 @@ export CTS_ARGS               = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L B
 # the reason.
 export CTS_LEAF_SLEW_PS       = 35
 export CTS_LEAF_SPAN_UM       = 30
+export CTS_LEAF_TRUNK_BUFFER  = BUFx12_ASAP7_75t_L
+# Leaf balance after the slew bound: a leaf whose flops arrive more than
+# CTS_BALANCE_EARLY_PS before the clk flops' mean at SS gets a delay buffer
+# in front of its leaf buffer, one more than CTS_BALANCE_LATE_PS after it is
+# hung a level up, for CTS_BALANCE_ROUNDS rounds (clock_stages.tcl).
+export CTS_BALANCE_ROUNDS     = 3
+export CTS_BALANCE_EARLY_PS   = 20
+export CTS_BALANCE_LATE_PS    = 30
+export CTS_BALANCE_BUFFER     = BUFx4_ASAP7_75t_L
 export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

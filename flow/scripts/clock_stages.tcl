@@ -217,6 +217,28 @@ proc cts::bound_leaf_slew {block roots limit_ps span_um} {
     set groups [cts::span_groups $sinks $span]
     set outputs {}
     set first 1
+    # A leaf cut into more than two groups gets a buffer of its own at the
+    # centre of its groups, which drives every group's buffer: in run be-9
+    # copies of such leaves hung on the one input net of the leaf buffer,
+    # which then reached across 75 to 115 um and made their flops, and every
+    # other leaf on that net, the latest of the tree (section 6 of the third
+    # closure run's record).
+    if {[llength $groups] > 2} {
+      set centres [lmap group $groups {cts::centre $group}]
+      set x [expr {[tcl::mathop::+ {*}[lmap c $centres {lindex $c 0}]] / [llength $centres]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap c $centres {lindex $c 1}]] / [llength $centres]}]
+      set trunk_master [[ord::get_db] findMaster $::env(CTS_LEAF_TRUNK_BUFFER)]
+      set trunk [odb::dbInst_create $block $trunk_master clkbuf_bound_trunk_$index]
+      set trunk_net [odb::dbNet_create $block clknet_bound_trunk_$index]
+      $trunk_net setSigType CLOCK
+      [$trunk findITerm A] connect $input
+      [$trunk findITerm Y] connect $trunk_net
+      $trunk setLocation [expr {$x - [$trunk_master getWidth] / 2}] $y
+      $trunk setPlacementStatus PLACED
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $trunk_net
+      set input $trunk_net
+    }
     foreach group $groups {
       lassign [cts::centre $group] x y
       set x [expr {$x - [$master getWidth] / 2}]
@@ -245,6 +267,80 @@ proc cts::bound_leaf_slew {block roots limit_ps span_um} {
   }
   puts "cts: $index leaf buffers added for the leaf slew bound"
   # The tree stage's own model again, for everything that follows
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+# ---------------------------------------------------------------- leaf balance
+# Arrival at SS of the clk flops, read with the platform's clock wire model,
+# which is the model that the leaf slew bound reads and which foretold the
+# global route's spread of trial t1 (159.6 ps against 159.7 ps). In run
+# be-15's tree the ungated leaves of the register tree arrived about 45 ps
+# before the gated flops' mean and made the early end of a 169 ps spread,
+# and leaves on long input nets made its late end. A leaf whose flops' mean
+# arrival lies more than early_ps before the mean of all clk flops gets a
+# delay buffer in front of its leaf buffer, beside it; leaves more than
+# late_ps after the mean are counted. In trial t2 such a leaf hung one level
+# up the tree, on the input net of the buffer that drove it, came out later
+# still: the longer net of the level above cost more than the buffer saved
+# (latest flop 572 ps, then 607, 653 and 739 ps after three rounds). The
+# leaves are measured again after each round, for at most rounds rounds.
+proc cts::balance_leaves {block root rounds early_ps late_ps delay_master} {
+  set master [[ord::get_db] findMaster $delay_master]
+  set index 0
+  for {set round 1} {$round <= $rounds + 1} {incr round} {
+    source $::env(SET_RC_TCL)
+    estimate_parasitics -placement
+    lassign [cts::arrivals] arrivals mean
+    set flop_times {}
+    dict for {iterm time} $arrivals {
+      if {[regexp {^(SDFH|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend flop_times $time
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$flop_times] / [llength $flop_times]}]
+    set low  [tcl::mathfunc::min {*}$flop_times]
+    set high [tcl::mathfunc::max {*}$flop_times]
+    if {$round > $rounds} {
+      puts [format "cts: balance after %d rounds: flops at SS %.1f to %.1f ps, mean %.1f ps, spread %.1f ps" \
+        $rounds [expr {$low * 1e12}] [expr {$high * 1e12}] [expr {$mean * 1e12}] [expr {($high - $low) * 1e12}]]
+      break
+    }
+    set early 0
+    set late 0
+    foreach leaf [cts::leaf_nets [list $root]] {
+      lassign $leaf net source sinks
+      set times {}
+      foreach sink $sinks {
+        if {[dict exists $arrivals $sink]
+            && [regexp {^(SDFH|DFF)} [[[$sink getInst] getMaster] getName]]} {
+          lappend times [dict get $arrivals $sink]
+        }
+      }
+      if {![llength $times]} continue
+      set offset [expr {([tcl::mathop::+ {*}$times] / [llength $times] - $mean) * 1e12}]
+      set buffer [$source getInst]
+      if {$offset < -$early_ps} {
+        set input [[$buffer findITerm A] getNet]
+        set delay [odb::dbInst_create $block $master clkbuf_balance_$index]
+        set output [odb::dbNet_create $block clknet_balance_$index]
+        $output setSigType CLOCK
+        [$delay findITerm A] connect $input
+        [$delay findITerm Y] connect $output
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $output
+        lassign [$buffer getLocation] x y
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        incr index
+        incr early
+      } elseif {$offset > $late_ps} {
+        incr late
+      }
+    }
+    puts [format "cts: balance round %d: flops at SS %.1f to %.1f ps, mean %.1f ps, spread %.1f ps; %d early leaves delayed, %d leaves late" \
+      $round [expr {$low * 1e12}] [expr {$high * 1e12}] [expr {$mean * 1e12}] [expr {($high - $low) * 1e12}] $early $late]
+  }
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }

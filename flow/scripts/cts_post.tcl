@@ -14,6 +14,13 @@ set dbu   [$block getDbUnitsPerMicron]
 cts::bound_leaf_slew $block [list [[$block findBTerm clk] getNet] [[$block findBTerm cfg_clk] getNet]] \
   $::env(CTS_LEAF_SLEW_PS) $::env(CTS_LEAF_SPAN_UM)
 
+# ---------------------------------------------------------------- leaf balance
+# Early leaves get a delay buffer, late ones are hung a level up
+# (clock_stages.tcl gives the reason), before the macro feeds and the port
+# registers read the leaves.
+cts::balance_leaves $block [[$block findBTerm clk] getNet] $::env(CTS_BALANCE_ROUNDS) \
+  $::env(CTS_BALANCE_EARLY_PS) $::env(CTS_BALANCE_LATE_PS) $::env(CTS_BALANCE_BUFFER)
+
 # ---------------------------------------------------------------- register tree leaves
 # A leaf is a net of the ungated tree, reached from the clock port through
 # buffers only, that clocks at least one flop.
@@ -287,6 +294,12 @@ for {set round 1} {$round <= 3 && [llength $moved]} {incr round} {
   }
   set moved $early
 }
+global_connect
+
+# ---------------------------------------------------------------- scan chains by leaf
+# scan_restitch.tcl gives the reason.
+source [file join [file dirname [info script]] scan_restitch.tcl]
+restitch::run $::env(SCAN_CHAIN_REPORT)
 global_connect
 
 # ---------------------------------------------------------------- constraints on the built tree
