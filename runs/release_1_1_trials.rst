@@ -198,8 +198,8 @@ signed-off figure):
 - Power, slews, IR drop, SLVT share and the sign-off slacks: not read on a
   1.1 database yet.
 
-The next trial, already written but not run, orders each chain's gate
-segments and each segment's leaves from the latest clock to the earliest,
+The next trial, not yet in the flow, orders each chain's gate segments
+and each segment's leaves from the latest clock to the earliest,
 so that every step between gates meets an earlier clock (the 647 scan
 inputs of section 2.3). The late leaves need a cause of their own: every
 structural remedy tried so far (a buffer at the groups' centre, hanging the
