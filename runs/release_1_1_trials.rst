@@ -102,21 +102,43 @@ the report (``clock_tree_5_1_grt.txt``); for example
 buffers, skew 62.4 ps, derate 17.4 ps) and ``tex_req_va[1]`` to
 ``u_tex.g_input[1].va_q[1]/D`` (5 buffers). What they say:
 
-- Input ports take 1,237 buffers, 46% of the total, three to five a path:
+- Input ports take 1,237 buffer counts, 41% of the 3,024, three to five
+  a path:
   the port budgets count from the mean clock arrival, and these registers
   capture 150 ps and more after the port's reference. The port budgets stay
   as released, so this class falls only where the port registers come
   earlier, which the port-register skew target forbids beyond its bar.
-- Scan inputs take 988. No scan input whose launch flop shares its leaf
+- Scan inputs take 988 counts. No scan input whose launch flop shares its leaf
   needs a buffer; 647 step from one clock gate's flops to another's, or
   between the ungated and a gated tree, where skew and derate add about
   43 ps, and 54 between leaves of one gate. The
   chains keep each gate's flops together, and the order of the gate
   segments decides the sign of each step's skew.
-- The macros' inputs take 366, for their 50 ps hold time.
+- The macros' inputs take 366 counts, for their 50 ps hold time.
 
-The same report on be-15's global-route database, the release's own, was
-started but not read before this record was written (section 5).
+A buffer counts once for each endpoint that it serves, so the buffer
+column adds up to more than the buffers (3,024 against 2,684 on t2).
+
+The same report on be-15's global-route database, release 1.0's own, ran
+after the script took its parasitics from placement with the platform's
+wire models (its skews and derates are larger than the global route's):
+
+============= ============== ========== ======== ===== ======
+Endpoint      Launch and     Endpoints  Buffers  Skew  Derate
+              capture share
+============= ============== ========== ======== ===== ======
+D             higher branch  345        909      51.8  40.1
+D             input port     368        1,177    308.9 15.0
+SI            higher branch  665        988      32.4  48.9
+SI            clock gate     136        146      40.6  58.5
+SI            leaf           1          1        41.3  62.3
+SI            input port     8          40       303.4 14.8
+macro input   macro          97         331      54.3  32.1
+============= ============== ========== ======== ===== ======
+
+Against release 1.0, t2's tree takes 473 fewer buffer counts on functional
+D paths across branches and 187 fewer on scan inputs; the input-port and
+macro classes change little (1,177 to 1,202 and 331 to 366).
 
 2.4 Leakage and the clock network's power
 -----------------------------------------
@@ -214,8 +236,8 @@ leaf a level up) made them later.
   same 13 Vt swaps. Its final stage was stopped to leave the machine
   between runs. The reading of the routed release 1.0 database, asked for
   before any change, is therefore still open: the arrivals and dummy loads
-  above are read on be-15's tree, and the hold classes on t2's
-  global-route database.
+  above are read on be-15's tree, and the hold classes on the
+  global-route databases of be-15 and t2.
 - No 1.1 database has been routed; signoff was not run on any database in
   this session.
 - ``make signoff`` has not been changed for memory: the peaks of its
