@@ -261,13 +261,20 @@ picture:
 	PICTURE_BOXES=$(WORK)/picture_boxes.txt PICTURE=runs/kildare_tlb_place.png \
 	  klayout -zz -r flow/scripts/place_picture.py
 
-# The routed picture of the final database in WORK; the ECO level's goes to
-# runs/kildare_tlb_eco_route.png with WORK=build/kildare_tlb_eco.
-ROUTE_PICTURE ?= runs/kildare_tlb_route.png
+# The routed picture of the final database in WORK. The ECO level's, made
+# with WORK=build/kildare_tlb_eco, goes to runs/kildare_tlb_eco_route.png and
+# marks the spare gates that the ECO's netlist step used (PICTURE_ECO_REPORT)
+# and the cells that the ECO's start database lacks (PICTURE_ECO_START).
+ECO_PICTURE         = $(filter $(abspath $(ECO_WORK)),$(abspath $(WORK)))
+ROUTE_PICTURE      ?= runs/kildare_tlb$(if $(ECO_PICTURE),_eco)_route.png
+PICTURE_ECO_REPORT ?= $(if $(ECO_PICTURE),$(REPORTS)/5_4_eco_parity.rpt)
+PICTURE_ECO_START  ?= $(if $(ECO_PICTURE),$(RESULTS)/5_4_eco_start.odb)
 
 route_picture:
 	@test -n "$(PICTURE_RUN)" || { echo "route_picture: set PICTURE_RUN to the run's name"; exit 1; }
 	RESULTS_DIR=$(RESULTS) PICTURE_GEOMETRY=$(WORK)/route_picture.txt \
+	  $(if $(PICTURE_ECO_REPORT),PICTURE_ECO_REPORT=$(PICTURE_ECO_REPORT)) \
+	  $(if $(PICTURE_ECO_START),PICTURE_ECO_START=$(PICTURE_ECO_START)) \
 	  openroad -no_init -exit flow/scripts/route_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_GEOMETRY=$(WORK)/route_picture.txt PICTURE_RUN=$(PICTURE_RUN) \
 	  PICTURE=$(ROUTE_PICTURE) klayout -z -nc -rx -r flow/scripts/route_picture.py

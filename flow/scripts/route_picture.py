@@ -30,6 +30,14 @@ colours = {
     "bracket": 0x303030,
 }
 
+# ECO marks, drawn with Qt at a size of their own
+marks = {
+    "spare": 0x0a74ff,
+    "spare_edge": 0x002a66,
+    "new": 0xe0007a,
+}
+mark_pixels = 11
+
 # Pin groups, one label each
 pin_groups = [
     (r"^(lsu|tex)_req_", "lsu_req_, tex_req_"),
@@ -55,6 +63,8 @@ cells = []
 pins = []
 tree_wires = []
 tree_cells = []
+spares = []
+new_cells = []
 with open(os.environ["PICTURE_GEOMETRY"]) as geometry:
     for line in geometry:
         fields = line.split()
@@ -78,6 +88,10 @@ with open(os.environ["PICTURE_GEOMETRY"]) as geometry:
             tree_wires.append((name, pya.DPoint(x1, y1), pya.DPoint(x2, y2)))
         elif kind == "tree_cell":
             tree_cells.append((name, pya.DBox(x1, y1, x2, y2).center()))
+        elif kind == "spare":
+            spares.append((name, pya.DBox(x1, y1, x2, y2)))
+        elif kind == "new":
+            new_cells.append((name, pya.DBox(x1, y1, x2, y2)))
         else:
             raise RuntimeError(f"route_picture.py: unknown line: {line.strip()}")
 
@@ -114,7 +128,9 @@ title_font.setBold(True)
 # West margin from the widest west label, at an estimated scale
 estimate = width_pixels / (die.width() + 40.0)
 west_label = max(pya.QFontMetrics(label_font).horizontalAdvance(label) for edge, label in spans if edge == "west")
-frame = pya.DBox(die.left - 6.0 - west_label / estimate, die.bottom - 22.0, die.right + 2.0, die.top + 8.0)
+eco = bool(spares or new_cells)
+bottom = die.bottom - (27.0 if eco else 22.0)
+frame = pya.DBox(die.left - 6.0 - west_label / estimate, bottom, die.right + 2.0, die.top + 8.0)
 pixels_per_um = width_pixels / frame.width()
 height_pixels = round(frame.height() * pixels_per_um)
 
@@ -222,6 +238,32 @@ def draw_text(text, font, colour, point, align, angle=0):
     painter.restore()
 
 
+# ECO marks
+# A cell is a pixel or two wide at this scale, so each mark is drawn at
+# least mark_pixels across. All white rims go first, which keep the marks
+# apart from the clock wires, so that no rim hides a neighbouring mark.
+
+
+def mark_rect(box):
+    centre = pixel(box.center().x, box.center().y)
+    width = max(box.width() * pixels_per_um, mark_pixels)
+    height = max(box.height() * pixels_per_um, mark_pixels)
+    return pya.QRectF(centre.x - width / 2, centre.y - height / 2, width, height)
+
+
+painter.setBrush(pya.QBrush())
+painter.setPen(pya.QPen(pya.QBrush(pya.QColor(0xffffff)), 4.5))
+for name, box in new_cells + spares:
+    painter.drawRect(mark_rect(box))
+painter.setPen(pya.QPen(pya.QBrush(pya.QColor(marks["new"])), 2.5))
+for name, box in new_cells:
+    painter.drawRect(mark_rect(box))
+painter.setPen(pya.QPen(pya.QBrush(pya.QColor(marks["spare_edge"])), 1.5))
+painter.setBrush(pya.QBrush(pya.QColor(marks["spare"])))
+for name, box in spares:
+    painter.drawRect(mark_rect(box))
+painter.setBrush(pya.QBrush())
+
 # Macro labels
 # A label is rotated when it does not fit across its macro.
 metrics = pya.QFontMetrics(macro_font)
@@ -284,9 +326,29 @@ for kind, text in legend:
             painter.fillRect(pya.QRectF(x + (level - 1) * 4, y - 8, 4, 16), pya.QColor(colours[f"density_{level}"]))
     draw_text(text, label_font, 0x202020, pya.QPointF(x + 24, y), "left")
     x += 24 + pya.QFontMetrics(label_font).horizontalAdvance(text) + 32
+legend_right = x
+
+# ECO legend row
+if eco:
+    x = pixel(die.left, 0).x
+    y = pixel(0, die.bottom - 20.5).y
+    spare_text = f"{len(spares)} spare gate{'' if len(spares) == 1 else 's'} used by the ECO"
+    new_text = f"{len(new_cells)} new cell{'' if len(new_cells) == 1 else 's'} of the ECO"
+    for kind, text in (("spare", spare_text), ("new", new_text)):
+        swatch = pya.QRectF(x + 2, y - 6, 12, 12)
+        if kind == "spare":
+            painter.setPen(pya.QPen(pya.QBrush(pya.QColor(marks["spare_edge"])), 1.5))
+            painter.setBrush(pya.QBrush(pya.QColor(marks["spare"])))
+        else:
+            painter.setPen(pya.QPen(pya.QBrush(pya.QColor(marks["new"])), 2.5))
+            painter.setBrush(pya.QBrush())
+        painter.drawRect(swatch)
+        draw_text(text, label_font, 0x202020, pya.QPointF(x + 24, y), "left")
+        x += 24 + pya.QFontMetrics(label_font).horizontalAdvance(text) + 32
+    legend_right = max(legend_right, x)
 painter.end()
 
-if x > width_pixels:
+if legend_right > width_pixels:
     raise RuntimeError("route_picture.py: the legend is wider than the picture")
 if not image.save(os.environ["PICTURE"], "PNG"):
     raise RuntimeError(f"route_picture.py: cannot write {os.environ['PICTURE']}")
