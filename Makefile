@@ -211,7 +211,15 @@ SIGNOFF_WORK   := build/kildare_tlb
 PROJECT_CHECKS ?= check_floorplan check_floorplan_bad check_routed check_scan check_scan_bad \
                   check_x check_x_bad check_vt check_vt_bad check_views check_views_bad
 ECO_CHECKS     ?= check_routed check_scan check_vt check_views check_views_bad
-SIGNOFF_RUN     = flock build/signoff/record.lock signoff run --record
+
+# The ECO's route sessions peak near 29.5 GB (trial eco-12) and a whole
+# sign-off run near 15 GB (on run be-15's database), and with both side by
+# side run be-14 filled the machine's 47 GiB and used swap. The ECO route
+# and every sign-off run therefore take MEMORY_LOCK in turn, whichever
+# comes first.
+MEMORY_LOCK     = build/signoff/memory.lock
+SIGNOFF_LOCKS   = flock build/signoff/record.lock flock $(MEMORY_LOCK)
+SIGNOFF_RUN     = $(SIGNOFF_LOCKS) signoff run --record
 
 .PHONY: signoff_frozen signoff_eco write_views
 
@@ -229,7 +237,7 @@ signoff_frozen:
 	$(MAKE) views WORK=$(SIGNOFF_WORK)
 	status=0; \
 	$(SIGNOFF_RUN) signoff/kildare_tlb.toml --out build/signoff/full || status=1; \
-	flock build/signoff/record.lock signoff run --release signoff/kildare_tlb.toml \
+	$(SIGNOFF_LOCKS) signoff run --release signoff/kildare_tlb.toml \
 	  --out build/signoff/full_release || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) $$check WORK=$(SIGNOFF_WORK) || status=1; \
@@ -243,7 +251,7 @@ signoff_eco:
 	$(MAKE) write_views WORK=$(ECO_WORK)
 	status=0; \
 	$(SIGNOFF_RUN) signoff/kildare_tlb_eco.toml --out build/signoff/eco || status=1; \
-	flock build/signoff/record.lock signoff run --release signoff/kildare_tlb_eco.toml \
+	$(SIGNOFF_LOCKS) signoff run --release signoff/kildare_tlb_eco.toml \
 	  --out build/signoff/eco_release || status=1; \
 	for check in $(ECO_CHECKS); do \
 	  $(MAKE) $$check WORK=$(ECO_WORK) || status=1; \
@@ -380,7 +388,7 @@ ECO_RESULTS       := $(ECO_WORK)/results/asap7/kildare_tlb/base
 # spare gate that takes its place, in um. The P1 to P3 registers lie 31 um
 # or more from the spares of the four western channels, which are left.
 # 14 threads, as trial eco-12 ran (runs/eco_runs.rst, section 5): its route
-# sessions peaked near 29.5 GB, and the frozen level's sign-off runs beside.
+# sessions peaked near 29.5 GB, and no sign-off run goes beside them.
 ECO_CORES       ?= 14
 ECO_SPARE_REACH ?= 30
 
@@ -415,7 +423,8 @@ eco_parity:
 	cp $(ECO_FROZEN_WORK)/reports/asap7/kildare_tlb/base/scan_chains.txt $(ECO_WORK)/reports/asap7/kildare_tlb/base/
 	$(ECO_ORFS) WORK_HOME=$(ECO_WORK) NUM_CORES=$(ECO_CORES) ECO_SPARE_REACH=$(ECO_SPARE_REACH) \
 	  run RUN_SCRIPT=flow/scripts/eco_parity.tcl RUN_LOG_NAME_STEM=5_4_eco_parity
-	flow/scripts/eco_route.sh $(ECO_RESULTS) $(ECO_PARITY_ROUTE_ROUNDS) $(ECO_PARITY_TIMING_STEPS) \
+	mkdir -p $(dir $(MEMORY_LOCK))
+	flock $(MEMORY_LOCK) flow/scripts/eco_route.sh $(ECO_RESULTS) $(ECO_PARITY_ROUTE_ROUNDS) $(ECO_PARITY_TIMING_STEPS) \
 	  $(ECO_ORFS) WORK_HOME=$(ECO_WORK) NUM_CORES=$(ECO_CORES) run
 
 # The final stage's reports, netlist, SPEF and GDS of the ECO database.

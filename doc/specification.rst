@@ -508,7 +508,19 @@ another along the band, with the ungated flops last. A chain therefore
 crosses between gated branches of the clock tree once a gate rather than at
 almost every stage, which keeps the hold buffers on the scan paths few. The ``cfg_clk`` flops form the head of chain 0, which then crosses to
 ``clk`` flops through a lockup latch. No chain ends on the first stage of a
-synchronizer. In ``test_mode`` the reset synchronizers pass the reset pins
+synchronizer.
+
+The leaves of the clock tree do not exist when the chains are stitched, so
+each chain is reordered by leaf after the tree is built. A chain keeps its
+flops and its gate groups in their order, and within a group the flops are
+taken leaf by leaf, with the leaves and the flops of each leaf in
+nearest-neighbour order from the point where the group is entered. The
+``cfg_clk`` head of chain 0 with its lockup latch and the last flop of every
+chain keep their places. The chain report is written again, and a repair
+buffer that the new order leaves without a load is removed. In trial t2 the
+reordering brought the hold buffers at global route from 2,827 to 2,684.
+
+In ``test_mode`` the reset synchronizers pass the reset pins
 straight through, and each crossing synchronizer passes its input to its
 output, so that both are controllable in test.
 
@@ -608,11 +620,12 @@ the feed points. No signal is routed above M7.
 ``clk`` enters on the west edge and drives about 12,150 flops through 203
 clock gates, and the 14 macro clock pins. The tree is built by clock tree
 synthesis from LVT buffers (BUFx4 to BUFx12, a BUFx24 root), with its wires
-modelled on M5. The macro clock pins are taken off the net before the tree
+modelled on M5, and without dummy loads (746 in run be-15, which took 0.101 mW
+on the workload). The macro clock pins are taken off the net before the tree
 is built and hung on it afterwards, each on a leaf buffer of its own beside
-its pin, driven from the net that feeds the nearest leaf of the register
-tree. Built with the registers, the macros would get a shallow tree of their
-own and be clocked well before the flops that feed them.
+its pin, driven from the net that feeds the nearest leaf of the register tree.
+Built with the registers, the macros would get a shallow tree of their own and
+be clocked well before the flops that feed them.
 
 The port budgets count from the mean clock arrival of all ``clk`` registers,
 and every register on a port path must lie near it. The gated branches
@@ -622,20 +635,38 @@ mean at SS gets a buffer of its own: an early group behind one more buffer on
 its leaf, a late group on a copy of its leaf buffer one level up the tree,
 delayed by further buffers until it lies within 15 ps.
 
-Clock slew at the flops is held to the sign-off limit of 60 ps at TT. The
-tree builder bounds a leaf cluster's diameter, but places the leaf buffers
-of a small gated tree at the branch points of its H-tree, up to 63 um from
-their sinks, and its M5 wire model reads a leaf routed on the narrow lower
-layers at a third of its slew. Before the macro and port-register steps,
-every leaf of both clocks is therefore estimated at SS with the platform's
-clock wire model, and a leaf whose worst sink exceeds 35 ps is cut into
-groups of at most 30 um half-perimeter at the same tree level, each driven
-by a copy of the leaf buffer at the group's centre. The 35 ps come from run
-be-7: its five leaves that broke the limit once routed (81.2 ps) were
-estimated so at 52 to 70 ps at TT, 1.03 to 1.2 times higher at SS, and
-routed up to 1.57 times above the estimate. ``cfg_clk`` drives only the front end and has a small tree
-of its own near the west pins. The constraints are sourced again after clock
-tree synthesis, so that the port budgets count from the propagated clock.
+Clock slew at the flops is held to the sign-off limit of 60 ps at TT. The tree
+builder bounds a leaf cluster's diameter, but places the leaf buffers of a
+small gated tree at the branch points of its H-tree, up to 63 um from their
+sinks, and its M5 wire model reads a leaf routed on the narrow lower layers at
+a third of its slew. Before the macro and port-register steps, every leaf of
+both clocks is therefore estimated at SS with the platform's clock wire model,
+and a leaf whose worst sink exceeds 35 ps is cut into groups of at most 30 um
+half-perimeter, each driven by a copy of the leaf buffer at the group's
+centre. The 35 ps come from run be-7: its five leaves that broke the limit
+once routed (81.2 ps) were estimated so at 52 to 70 ps at TT, 1.03 to 1.2
+times higher at SS, and routed up to 1.57 times above the estimate. A leaf cut
+into two groups keeps its tree level, the copy hanging on the leaf buffer's
+input net. A leaf cut into more than two groups gets a BUFx12 of its own on
+that net, at the centre of the groups, and the leaf buffer and its copies hang
+on the BUFx12, one level lower. In run be-9 the copies of such leaves hung on
+the input net itself, which then reached across 75 to 115 um and made their
+flops, and every other leaf on that net, the latest of the tree. ``cfg_clk``
+drives only the front end and has a small tree of its own near the west pins.
+The constraints are sourced again after clock tree synthesis, so that the port
+budgets count from the propagated clock.
+
+After the slew bound, and before the macro and port-register steps, the leaves
+of ``clk`` are balanced at SS with the same clock wire model. A leaf whose
+flops arrive on average more than 20 ps before the mean of all ``clk`` flops
+gets a BUFx4 in front of its leaf buffer, beside it. The leaves are measured
+again after each round, for three rounds, so an early leaf can take up to
+three such buffers. A leaf more than 30 ps late is only counted, because in
+trial t2 a late leaf hung one level up the tree came out later still (latest
+flop at 572 ps, then 607, 653 and 739 ps in three rounds). The late end
+therefore stays at the split ``u_issue`` and ``u_select`` stage leaves. In
+trial t2 the flop arrival spread at global route was 120.7 ps, against 143.3
+ps in run be-15.
 
 13 Budgets
 ==========
@@ -654,9 +685,8 @@ than their estimates below at synthesis, mostly the port pipelines, so the
 hold buffers, clock tree and repair will take the final count above 48,000.
 
 The cell estimate by unit, as placed, is given in the following table. About
-41,000 of these cells exist at synthesis. The rest are hold buffers (two to
-five on each of the 782 macro inputs, and on scan paths), the clock tree and
-repair buffers.
+41,000 of these cells exist at synthesis. The rest are hold buffers on the
+macro inputs and scan paths, the clock tree and repair buffers.
 
 ================================================== ====== ======
 Unit                                               Flops  Cells
@@ -747,7 +777,7 @@ the typical view becomes 240 ps with the 10% derate, which leaves
 (1,036.7 - 240) / 1.05 - 25 = 734 ps for the tag compare, the 34-bit parity
 tree and the wire to the channel register. The macro inputs (P0) need 50 ps of
 setup, 55 ps derated, which leaves (1,036.7 - 55) / 1.05 - 80 = 855 ps for
-arbitration, the wire to the band and up to five hold buffers. Both are
+arbitration, the wire to the band and the hold buffers. Both are
 estimates. P2 must select among ten ways, form the address and cross up to
 about 190 um from the farthest channel to the response registers at the south
 pins within 882 ps, and it is the stage to watch.
@@ -784,12 +814,35 @@ The slew margin follows from run be-4, where 30 pins on three long nets of
 fanout buffers (BUFx2 driving 32 loads) reached 345 ps at SS after routing,
 8% over a limit that their estimates had met.
 
+Hold repair at the clock tree and in the ECO stage after routing may take the
+RVT delay cells HB1xp67 to HB4xp67, which the platform bars with its other
+fractional-drive cells to ease congestion. The resizer then takes HB4xp67,
+which gives about 34 ps at FF for 0.102 um2, against 13 ps and 0.073 um2 for
+an RVT BUFx2. Setup and slew repair use the buffers only. In trial t3 the
+hold buffers at global route fell from 2,684 to 1,433 and the cell area by
+56 um2.
+
 13.4 Power and IR drop
 ----------------------
 
 The macros draw 14 x 1.5 = 21 mW when each reads in every cycle. The logic is
 estimated at 15 to 25 mW, so the block draws at most about 46 mW, or 73 mA at
 0.63 V. Over the 216 x 43.2 um band the macros alone draw about 2.3 W/mm2.
+
+The ECO stage after routing recovers leakage by Vt swaps before it repairs
+setup, since the flavours of a cell share one footprint and a swap keeps every
+wire. A cell goes from SLVT to LVT if all its pins keep 40 ps of setup slack at
+SS, and then from LVT to RVT if they keep 80 ps. Clock tree cells, clock gates
+and dont_touch cells keep their flavour, as does a cell whose output slew
+exceeds 150 ps at SS. Each step swaps its cells together and is timed again
+with the same extraction. A step that adds slew violations is undone as a
+whole, and a swapped cell on the worst path of an endpoint below the ECO
+stage's setup margin at SS or hold margin at FF (section 13.3) is swapped
+back, for up to three rounds. In trial e1, on the routed database of run
+be-15, 4,605 swaps from SLVT to LVT and 15,277 from LVT to RVT were kept, and
+the SLVT share of the standard cells ended at 3.7% after the setup repair. A
+first run of e1 without the slew bound swapped 15,670 cells to RVT, added slew
+violations and was undone as a whole.
 
 The static drop is judged at SS, where 3% of 0.63 V is 18.9 mV on each rail.
 The estimate below takes the M9 pins as fed along their length and uses the

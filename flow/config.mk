@@ -79,8 +79,8 @@ export CTS_LEAF_SPAN_UM       = 30
 export CTS_LEAF_TRUNK_BUFFER  = BUFx12_ASAP7_75t_L
 # Leaf balance after the slew bound: a leaf whose flops arrive more than
 # CTS_BALANCE_EARLY_PS before the clk flops' mean at SS gets a delay buffer
-# in front of its leaf buffer, one more than CTS_BALANCE_LATE_PS after it is
-# hung a level up, for CTS_BALANCE_ROUNDS rounds (clock_stages.tcl).
+# in front of its leaf buffer, and one more than CTS_BALANCE_LATE_PS after it
+# is counted, for CTS_BALANCE_ROUNDS rounds (clock_stages.tcl).
 export CTS_BALANCE_ROUNDS     = 3
 export CTS_BALANCE_EARLY_PS   = 20
 export CTS_BALANCE_LATE_PS    = 30
@@ -134,6 +134,15 @@ export ECO_HOLD_GATE    = 0
 
 # The specification's limit on the SLVT share of standard cells, in percent.
 export ECO_SLVT_SHARE   = 35
+
+# Leakage recovery ahead of the setup swaps (route_eco.tcl): setup slack at
+# SS that a cell must keep to go from SL to L, and from L to R, the rounds
+# in which swaps on paths below the margins are undone, and the output slew
+# at SS above which a cell keeps its flavour.
+export ECO_POWER_SL_PS  = 40
+export ECO_POWER_L_PS   = 80
+export ECO_POWER_ROUNDS = 3
+export ECO_POWER_SLEW_PS = 150
 
 # The router's passes after an ECO, which touches few nets. In run be-4 the
 # first routing needed eight passes, the last three on nine violations.

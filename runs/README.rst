@@ -78,6 +78,23 @@ be-13      clean make signoff of bdc7022 ECO       +6.1    0.0    +3.2   n/a    
                                          (swaps)
 be-14      clean make signoff of 1edaf7f ECO       +6.1    0.0    +3.2   n/a      0     9,503     53,859   this table
                                          (swaps)
+be-15      make final of b26c00d (flow   global    +17.0   0.0    +9.8   0        n/a   9,503     53,859   release_1_1_trials.rst
+           of release 1.0)               route
+be-15      as above                      ECO       +6.1    0.0    +3.2   n/a      0     9,503     53,859   release_1_1_trials.rst
+                                         (swaps)
+t1         be-15's placement, tree of    global    +17.3   0.0    +11.0  0        n/a   9,374     52,781   release_1_1_trials.rst
+           t1 (not committed)            route
+t2         be-15's placement, a5b0a0d    global    +16.4   0.0    +10.6  0        n/a   9,387     52,847   release_1_1_trials.rst
+                                         route
+t3         be-15's placement, t2 and     global    +17.1   0.0    +7.0   0        n/a   9,330     51,562   release_1_1_trials.rst
+           delay cells for hold          route
+t4         be-15's placement, t3 and     global    +15.9   0.0    +11.0  0        n/a   9,349     51,770   release_1_1_trials.rst
+           scan leaves latest first      route
+t5         t4's tree, leaf balance at    global    n/a     n/a    n/a    n/a      n/a   n/a       n/a      release_1_1_trials.rst
+           global route                  route,
+                                         crashed
+e1         be-15's routed database, ECO  ECO       +5.4    0.0    +2.9   n/a      0     9,503     53,859   release_1_1_trials.rst
+           stage with leakage recovery   (swaps)
 ========== ============================= ========= ======= ====== ====== ======== ===== ========= ======== ===============================
 
 Run be-10 was stopped by hand in synthesis, to start again with the ECO

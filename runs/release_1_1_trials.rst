@@ -1,244 +1,320 @@
-=====================================================
-Release 1.1: reading of the release 1.0 tree, trials
-=====================================================
+====================================================
+Release 1.1: reading of release 1.0, trials, routing
+====================================================
 
 Release 1.1 reworks the clock tree to recover area, power and hold buffers
-from release 1.0 (commit d807ac9). This record gives the reading of the
-release 1.0 tree, the trials judged at the tree and at global route so far,
-and what is open. No 1.1 database has been routed yet, and neither level of
-release 1.1 is signed off.
+from release 1.0 (commit d807ac9). This record gives the reading of a routed
+release 1.0 database, the trials judged at global route, the leakage
+recovery on the routed database, and the routed 1.1 candidate. Neither level
+of release 1.1 has been built by one clean ``make signoff`` yet.
 
 1 Runs
 ======
 
+The runs of this record are listed below. Trials t1 to t5 ran ``make grt``
+in a clone of the working tree with be-15's build folder up to placement
+copied in (t5 from t4's tree), so that every trial starts from the same
+placement.
+
 ========= ============================================== =====================================
 Run       What                                           Databases read here
 ========= ============================================== =====================================
-be-15     ``make final ROUTE_CORES=10`` in a clean clone  ``4_cts``, ``5_1_grt``; routed and
-          of b26c00d, whose flow is release 1.0's         through the ECO stage, stopped at
-          (b26c00d adds only the two 1.1 goals and the    the final stage (section 5)
+be-15     ``make final ROUTE_CORES=10`` in a clean clone  ``4_cts``, ``5_1_grt``, ``6_final``;
+          of b26c00d, whose flow is release 1.0's         a whole ``signoff`` run on
+          (b26c00d adds only the two 1.1 goals and the    ``6_final`` (no ``--record``)
           pending rows)
-t1        be-15's placement; tree and global route with   ``4_cts``, ``5_1_grt``
-          no dummy loads and a buffer of its own for a
+t1        no dummy loads, a buffer of its own for a       ``4_cts``, ``5_1_grt``
           leaf cut into more than two groups
-t2        as t1, with the leaf balance and the scan       ``4_cts``, ``5_1_grt``
-          chains reordered by leaf (the flow of the
-          commit that adds this record)
+t2        t1, the leaf balance and the scan chains        ``4_cts``, ``5_1_grt``
+          reordered by leaf (commit a5b0a0d)
+t3        t2, hold repair with the RVT delay cells        ``4_cts``, ``5_1_grt``
+t4        t3, each gate segment's leaves in the scan      ``4_cts``, ``5_1_grt``
+          chains from the latest clock to the earliest
+t5        t4's tree, the leaf balance again at global     stopped by a crash in global route
+          route
+e1        be-15's routed database, ECO stage with the     ``5_route``, ``6_final``; signoff's
+          leakage recovery                                power, slack, electrical, clocks
+be-16     t3 routed: ``make route ROUTE_CORES=12``, then  running
+          ``make final`` with the leakage recovery
 ========= ============================================== =====================================
 
-Each trial ran ``make grt`` in a clone of the working tree with be-15's build
-folder up to placement copied in, so every trial starts from the same
-placement. be-15's tree and global-route figures equal be-9's to the tenth
-of a picosecond (flop spread 143.3 ps, 3,177 hold buffers, 9,503.3 um2).
+2 Reading of release 1.0 (be-15, routed)
+========================================
 
-2 Reading of release 1.0 (be-15)
-================================
-
-``make clock_report`` (``flow/scripts/report_clock_tree.tcl``) writes the
-figures below from a stage's database: flop arrival spread and histogram,
-dummy loads by tree level, hold buffers by class, and leakage by threshold
-voltage flavour.
+be-15 built release 1.0's flow again to its final database: global route,
+detailed route (26,986, 4,152, 3,357, 161, 13, 4, 4, 3 and 0 violations)
+and the ECO stage's 13 Vt swaps equal be-9's. A whole ``signoff`` run on
+its final database (no ``--record``, 33 minutes) passed every check but
+``goals``, which is open on the two 1.1 goals that ``signoff/pending``
+lists: cell area 9,503.3 um2 and power 66.619 mW, be-9's figures. ``make
+clock_report TREE_STAGE=6_final`` read the figures below with the final
+SPEF.
 
 2.1 Clock arrival
 -----------------
 
-On be-15's tree (``4_cts``, parasitics from placement with the platform's
-clock wire model) the clk flops arrive at SS from 412.0 to 581.4 ps. The
-874 flops of the ungated register tree arrive earliest (mean 428.7 ps), 45 ps
-before the gated flops' mean (473.2 ps). The latest are the ``u_select``
-stage flops ``op_p2[49]`` to ``[60]`` (578 to 581 ps), on the split leaves
-of ``clkbuf_1_0_0_u_select.stage_clk``, whose copies hang on the one input
-net of the original leaf buffer (third closure run's record, section 6).
-The flow's own figures at global route give the same picture: flops 423.0
-to 566.3 ps, spread 143.3 ps.
+The clk flops arrive at SS from 373.9 to 511.9 ps, a spread of 138.0 ps,
+sign-off's figure for be-9. The gated flops' mean is 419.9 ps, the ungated
+register tree's 404.3 ps. The latest flops are the ``u_select`` and
+``u_issue`` stage registers on split leaves (``op_p2[49]`` to ``[60]``,
+490 to 512 ps), the earliest the ``u_tex`` park registers of warp 18
+(373.9 ps).
 
 2.2 Dummy loads
 ---------------
 
 The tree builder left 746 dummy loads (buffers and inverters whose output
-drives nothing) on be-15's tree: 725 on leaf nets below clock gates (tree
-levels 5 to 10, most at 8 and 9, beside 2 to 16 flops), 11 on branch nets
-of gated trees, among them nets of the leaf slew bound's copies, 8 on
-branch nets of the ungated tree (levels 3, 4 and 9) and 5 on its leaf nets.
-Each adds input capacitance to a net with fewer loads than its siblings, so
-that leaves of one level see one load. They are inverters and buffers of all
-three flavours; 297 are SLVT cells (INVx3, INVx4, INVx8 and CKINVDCx5p33 of
-the SL flavour). Trial t1 builds the tree without them
-(``-dont_use_dummy_load``); no dummy load is kept, so none needs a reason.
+drives nothing). 725 hang on leaf nets below clock gates (tree levels 5 to
+10, beside 2 to 16 flops), 11 on branch nets of gated trees, 8 on branch
+nets of the ungated tree and 5 on its leaf nets. Each adds input
+capacitance to a net with fewer loads than its siblings, so that the leaves
+of one level see one load. 297 are SLVT cells. On the workload they take
+0.101 mW (section 2.4). The 1.1 tree is built without them
+(``-dont_use_dummy_load``), so none is kept and none needs a reason.
 
 2.3 Hold buffers
 ----------------
 
-Hold buffers by class, on trial t2's global-route database (2,684 buffers
-on 2,001 endpoints), with the endpoint's worst hold path at FF. The launch
-and capture flops share a leaf buffer, a clock gate (different leaves under
-one gate) or only a higher branch. The figures are means of the class: skew
-is how much later the capture clock arrives than the launch clock with the
-derates set to 1, derate what the 5% derates add after the common path's
-pessimism is removed. The report read the global route's guides in a
-session of its own, from which the tool does not estimate parasitics
-(warning GRT-0008), so its delays are not the global route's: it reads
-slacks below the flow's (the flow's global-route hold WNS at FF is +10.6
-ps). Its classes and counts stand; its picoseconds are indications only.
-The script now estimates from placement where no SPEF is given, and says
-so in the report's first line.
-
-============= ============== ========== ======== ===== ====== ============
-Endpoint      Launch and     Endpoints  Buffers  Skew  Derate Hold time
-              capture share
-============= ============== ========== ======== ===== ====== ============
-D             higher branch  272        436      32.7  18.6   4.9
-D             input port     368        1,202    158.2 7.5    4.3
-D             leaf           17         32       16.6  36.2   4.9
-SI            higher branch  647        891      20.5  22.3   4.8
-SI            clock gate     54         62       27.2  27.7   4.9
-SI            input port     8          35       153.7 7.3    4.3
-macro input   macro          122        366      73.0  17.7   50.0
-============= ============== ========== ======== ===== ====== ============
-
-The 8 ps uncertainty adds to every row. Three paths of each class are in
-the report (``clock_tree_5_1_grt.txt``); for example
-``u_tex.g_warp[21].park_va_q[37]`` to ``u_tex.replay_pick[12]/SI`` (3
-buffers, skew 62.4 ps, derate 17.4 ps) and ``tex_req_va[1]`` to
-``u_tex.g_input[1].va_q[1]/D`` (5 buffers). What they say:
-
-- Input ports take 1,237 buffer counts, 41% of the 3,024, three to five
-  a path:
-  the port budgets count from the mean clock arrival, and these registers
-  capture 150 ps and more after the port's reference. The port budgets stay
-  as released, so this class falls only where the port registers come
-  earlier, which the port-register skew target forbids beyond its bar.
-- Scan inputs take 988 counts. No scan input whose launch flop shares its leaf
-  needs a buffer; 647 step from one clock gate's flops to another's, or
-  between the ungated and a gated tree, where skew and derate add about
-  43 ps, and 54 between leaves of one gate. The
-  chains keep each gate's flops together, and the order of the gate
-  segments decides the sign of each step's skew.
-- The macros' inputs take 366 counts, for their 50 ps hold time.
-
-A buffer counts once for each endpoint that it serves, so the buffer
-column adds up to more than the buffers (3,024 against 2,684 on t2).
-
-The same report on be-15's global-route database, release 1.0's own, ran
-after the script took its parasitics from placement with the platform's
-wire models (its skews and derates are larger than the global route's):
+Hold buffers by class on be-15's final database (3,177 buffers on 2,290
+endpoints), with each endpoint's worst hold path at FF and the final SPEF.
+The launch and capture flops share a leaf buffer, a clock gate (different
+leaves under one gate) or only a higher branch. Skew is how much later the
+capture clock arrives than the launch clock with the derates set to 1,
+derate what the 5% derates add after the common path's pessimism is
+removed, both means of the class in ps. A buffer counts once for each
+endpoint that it serves.
 
 ============= ============== ========== ======== ===== ======
 Endpoint      Launch and     Endpoints  Buffers  Skew  Derate
               capture share
 ============= ============== ========== ======== ===== ======
-D             higher branch  345        909      51.8  40.1
-D             input port     368        1,177    308.9 15.0
-SI            higher branch  665        988      32.4  48.9
-SI            clock gate     136        146      40.6  58.5
-SI            leaf           1          1        41.3  62.3
-SI            input port     8          40       303.4 14.8
-macro input   macro          97         331      54.3  32.1
+D             higher branch  368        969      45.8  33.0
+D             input port     368        1,177    248.5 12.0
+SI            higher branch  665        988      26.6  39.1
+SI            clock gate     136        146      33.2  48.9
+SI            leaf           1          1        37.8  50.1
+SI            input port     8          40       249.6 12.1
+macro input   macro          92         271      56.3  26.0
 ============= ============== ========== ======== ===== ======
 
-Against release 1.0, t2's tree takes 473 fewer buffer counts on functional
-D paths across branches and 187 fewer on scan inputs; the input-port and
-macro classes change little (1,177 to 1,202 and 331 to 366).
+The input ports take three to five BUFx2 cells a path, since the port
+budgets count from the registers' mean clock arrival and these registers
+capture about 250 ps after the port's reference. The scan inputs that step
+between clock gates take one to nine, for about 27 ps of skew and 39 ps of
+derate. The macro inputs need 50 ps of hold time.
 
-2.4 Leakage and the clock network's power
------------------------------------------
+2.4 Power on the workload
+-------------------------
 
-On t2's global-route database, at SS with the tool's default activity (not
-the workload's), the standard cells leak 0.969 mW: LVT 0.581 mW, SLVT
-0.353 mW, RVT 0.035 mW; the macros leak 1.805 mW. SLVT cells are 12.1% of
-the cells and 36% of the standard cells' leakage. The clock network's cells
-(buffers, clock gates and dummy loads of the tree) take 3.885 mW of the
-56.959 mW that the tool gives with its default activity, 6.8%. The clock
-network's share, read with the same parasitics as the hold classes, is an
-indication only; its share of signoff's workload figure was not read: signoff's power
-check was not run in this session.
+Sign-off's power check of be-15 lists each instance's power on the
+workload at SS (``power/instances.tsv`` in the run's folder) and the clock
+network's cells (``GROUP clock`` lines of ``power/clocks.log``). Summed by
+group, with the 1.5 mW that ``power.macro_mw`` states for each of the 14
+macros, they give sign-off's 66.62 mW:
 
-3 Trials
-========
+=============================== ========= =====
+Group                           mW        Share
+=============================== ========= =====
+Macros, Liberty                 37.194    55.8%
+Macros, stated                  21.000    31.5%
+Clock network (2,427 cells)     3.423     5.1%
+Flops and logic                 5.002     7.5%
+Total                           66.619
+=============================== ========= =====
+
+In the clock network, 1,015 BUFx24 cells take 1.599 mW, 271 BUFx8 1.166 mW
+and 277 BUFx12 0.495 mW. The 746 dummy loads take 0.101 mW and the 3,177
+hold buffers 0.088 mW, together less than half of the 0.42 mW by which
+release 1.0 misses the power goal. Leakage at SS is 2.955 mW, 1.805 mW of it
+in the macros. Of the standard cells' 1.151 mW, SLVT cells leak 0.515 mW
+(45%, 17.4% of all leakage), LVT 0.586 mW and RVT 0.050 mW. The 12,218
+scan flops, all LVT, leak 0.304 mW.
+
+3 Trials at global route
+========================
 
 Global-route figures from each run's ``5_1_grt`` log (``figures grt`` and
-``figures clock`` lines, flow SDC, global-route parasitics). Spread is at SS.
+``figures clock`` lines, flow SDC, global-route parasitics) are compared
+below. Spread is at SS.
 
-=================================== ========= ========= =========
-Figure                              be-15     t1        t2
-=================================== ========= ========= =========
-Flop arrival spread at SS (ps)      143.3     159.7     120.7
-Macro group spread at SS (ps)       37.0      55.5      23.1
-Port-register group spread (ps)     37.1      43.7      26.8
-Port-register skew of clk (ps)      24.5      27.3      21.3
-Hold buffers                        3,177     2,827     2,684
-Dummy loads                         746       0         0
-Cell area (um2)                     9,503.3   9,374.2   9,386.6
-Setup WNS at SS (ps)                +17.0     +17.3     +16.4
-Hold WNS at FF (ps)                 +9.8      +11.0     +10.6
-=================================== ========= ========= =========
-
-``make clock_report`` finds one buffer with no load on t2's tree, a BUFx8 on
-a level-11 branch of the ungated tree; its source was not traced.
+=================================== ======= ======= ======= ======= =======
+Figure                              be-15   t1      t2      t3      t4
+=================================== ======= ======= ======= ======= =======
+Flop arrival spread at SS (ps)      143.3   159.7   120.7   125.7   162.8
+Macro group spread at SS (ps)       37.0    55.5    23.1    22.9    35.8
+Port-register group spread (ps)     37.1    43.7    26.8    29.1    44.0
+Port-register skew of clk (ps)      24.5    27.3    21.3    21.4    23.6
+Hold buffers                        3,177   2,827   2,684   1,433   1,543
+Dummy loads                         746     0       0       0       0
+Cell area (um2)                     9,503.3 9,374.2 9,386.6 9,330.3 9,348.7
+Cells                               53,859  52,781  52,847  51,562  51,770
+Setup WNS at SS (ps)                +17.0   +17.3   +16.4   +17.1   +15.9
+Hold WNS at FF (ps)                 +9.8    +11.0   +10.6   +7.0    +11.0
+Global-route demand (% of supply)   30.90   n/r     n/r     30.84   31.67
+=================================== ======= ======= ======= ======= =======
 
 **t1: no dummy loads, a buffer of its own for a leaf cut into more than two
 groups.** The area fell by 129 um2 and the hold buffers by 350, but the
 spread rose to 159.7 ps: the new buffer puts the split leaves' flops one
 level lower, and the ``u_issue`` and ``u_select`` stage leaves, whose flops
-lie 75 to 115 um apart, stayed the latest (``u_issue.op_p1[106]`` 566.5 ps
-on the tree stage's reading with the platform's clock wire model).
+lie 75 to 115 um apart, stayed the latest.
 
-**t2: t1 and the leaf balance and scan chains by leaf** (the flow of this
-commit; ``clock_stages.tcl``, ``scan_restitch.tcl``):
+**t2: t1, the leaf balance and the scan chains by leaf.** The balance
+(``clock_stages.tcl``) delays early leaves by a BUFx4 ahead of the leaf
+buffer, for three rounds, judged with the platform's clock wire model:
 
 .. code-block:: text
 
    cts: balance round 1: flops at SS 410.7 to 571.9 ps, mean 472.8 ps, spread 161.2 ps; 118 early leaves delayed, 42 leaves late
-   cts: balance round 2: flops at SS 433.9 to 571.9 ps, mean 475.3 ps, spread 138.0 ps; 45 early leaves delayed, 24 leaves late
    cts: balance round 3: flops at SS 451.9 to 571.9 ps, mean 476.5 ps, spread 120.0 ps; 16 early leaves delayed, 21 leaves late
-   cts: balance after 3 rounds: flops at SS 452.6 to 571.9 ps, mean 476.8 ps, spread 119.3 ps
    scan restitch: 12214 chain elements, 8899 moved, 7 repair buffers removed, chains in build/kildare_tlb/reports/asap7/kildare_tlb/base/scan_chains.txt
 
-The balance delays 179 early leaves and brought the early end from 410.7 to
-452.6 ps on the tree stage's reading; at global route the spread fell to
-120.7 ps, the macro and port-register groups to 23.1 and 26.8 ps. A first
-run of t2 also hung each late leaf one level up the tree: the longer net of
-the level above made those leaves later still (latest flop 572, then 607,
-653 and 739 ps after three rounds), and that step was taken out. The scan
-chains reordered by leaf brought the hold buffers from 2,827 to 2,684.
+At global route the spread fell to 120.7 ps and the macro and port-register
+groups to 23.1 and 26.8 ps. Hanging each late leaf one level up made those
+leaves later still (572, then 607, 653 and 739 ps in three rounds) and was
+taken out. The scan chains reordered by leaf brought the hold buffers from
+2,827 to 2,684.
 
-4 Where the targets stand
+**t3: t2, hold repair with the RVT delay cells.** The platform bars every
+fractional-drive cell, the delay cells HB1xp67 to HB4xp67 among them, to
+ease congestion. A delay cell has two pins. HB4xp67_R gives about 34 ps at
+FF against BUFx2_R's 13 ps, for 0.102 against 0.073 um2, so the resizer,
+which picks its hold buffer by delay over area, takes HB4xp67_R once the RVT
+delay cells are free (``unset_dont_use`` ahead of hold repair in the tree
+and ECO stages). Hold buffers fell from 2,684 to 1,433 and the area by 56
+um2. t3's tree stage left 1,355 HB4xp67_R and 6 BUFx2_R; the global-route
+stage added 74 BUFx2_R, since ORFS applies the platform's list again after
+the stage's hook script, so the release of the delay cells that t3 also put
+in that hook had no effect and is not in the flow. Hold at FF ended at +7.0
+ps, 4 ps under the repair margin.
+``make clock_report`` on t3's global-route database counts 1,433 buffers
+on 1,527 endpoints: 348 on 305 input-port endpoints (1,177 before), 636 on
+636 scan inputs across branches, 150 on 80 macro inputs.
+
+**t4: t3, leaves from the latest clock to the earliest in each gate
+segment of the scan chains** (the next step that section 2.3 pointed to).
+At the tree stage the hold repair found 1,452 failing endpoints against
+t3's 1,518 and the hold buffers fell from 1,361 to 1,300, but at global
+route t4 had 110 more buffers than t3, 0.8 points more routing demand from
+the longer scan wires, and a later late end (601.4 ps, spread 162.8 ps). It
+was not taken further.
+
+**t5: the leaf balance again at global route, on t4's tree.** Each leaf was
+judged on the global route: a leaf more than 20 ps early gets a delay
+buffer, one more than 30 ps late loses the tree stage's delay buffer above
+it. Its first round found 60 early leaves and 52 late ones, of which only 4
+had a delay buffer above them. ``remove_buffers`` on those 4 then crashed in
+the global router (signal 11 in ``GlobalRouter::removeNet``). The balance
+can raise the early end, but the late end, the ``u_issue`` and ``u_select``
+stage trees 93 ps above the mean in t3, has no delay buffer to take away.
+The step was not taken into the flow.
+
+4 Leakage recovery on the routed database (e1)
+==============================================
+
+R, L and SL flavours of a cell share one footprint, so a swap keeps every
+wire. The ECO stage (``route_eco.tcl``) now swaps, ahead of its setup
+swaps, every cell whose pins keep 40 ps of setup slack at SS from SL to L,
+then every cell that keeps 80 ps from L to R, clock tree cells, clock gates
+and dont_touch cells aside, and cells with an output slew above 150 ps left.
+Each step swaps together and reads the SPEF again; swapped cells on the
+worst path of any endpoint below the setup margin (5 ps at SS) or the hold
+margin (10 ps at FF) go back, for at most three rounds. On be-15's routed
+database:
+
+.. code-block:: text
+
+   figures eco before: setup WNS at SS          -11.0 ps
+   eco: leakage SL to L: 4943 cells with 40 ps of setup slack swapped
+   eco: leakage SL to L round 1: 333 swaps undone, 4610 kept, setup at SS -10.1 ps, hold at FF 3.2 ps
+   eco: leakage SL to L round 2: 5 swaps undone, 4605 kept, setup at SS -10.1 ps, hold at FF 3.2 ps
+   eco: leakage L to R: 15408 cells with 80 ps of setup slack swapped
+   eco: leakage L to R round 1: 118 swaps undone, 15290 kept, setup at SS -10.6 ps, hold at FF 2.9 ps
+   eco: leakage L to R round 2: 8 swaps undone, 15282 kept, setup at SS -10.6 ps, hold at FF 2.9 ps
+   eco: leakage L to R round 3: 5 swaps undone, 15277 kept, setup at SS -10.6 ps, hold at FF 2.9 ps
+   eco: leakage swaps kept: 4605 from SL to L, 15277 from L to R
+   eco: 13 cells swapped to SL, 0 endpoints left short
+   figures eco setup: setup WNS at SS            5.4 ps
+   figures eco setup: hold WNS at FF             2.9 ps
+   figures eco setup: SLVT share                 3.7 %
+
+The setup miss at SS is the routed database's own (-11.0 ps before the
+recovery, as in be-9), which the setup swaps then mend. A first run without
+the slew bound swapped 15,670 cells from L to R, added slew violations and
+undid the whole step. The ECO stage took 21 minutes against about 8
+without the recovery. ``signoff run --only power,slack,electrical,clocks``
+on e1's final database passed those checks. Against be-15's whole run:
+
+=============================== =========== ===========
+Figure (sign-off)               be-15       e1
+=============================== =========== ===========
+Power at SS, workload (mW)      66.619      65.776
+Flops and logic (mW)            5.002       4.166
+Clock network (mW)              3.423       3.416
+Standard-cell leakage (mW)      1.151       0.548
+SLVT, LVT, RVT leakage (mW)     0.515,      0.139,
+                                0.586,      0.311,
+                                0.050       0.098
+Setup at SS, func (ps)          +6.1        +5.4
+Hold at FF, func (ps)           +3.2        +2.9
+=============================== =========== ===========
+
+The recovery alone takes 0.84 mW off release 1.0's power, twice what the
+power goal asks. Hold at FF fell by 0.25 ps; which swap moved it was not
+read.
+
+5 The 1.1 candidate routed (be-16)
+==================================
+
+be-16 routes t3's global-route database with 12 threads, in t3's clone; its
+ECO and final stages then run with the leakage recovery. Its detailed
+route's first pass ended at 26,629 violations (be-15: 26,986).
+
+6 Memory and run time
+=====================
+
+Measured on this machine (15 cores, 47 GiB, no swap):
+
+============================================ ============ ==============
+Step                                         Peak         Time
+============================================ ============ ==============
+Tree stage (8 threads)                       2.0 GB       14 to 15 min
+Global route stage (8 threads)               2.8 GB       28 to 32 min
+Detailed route, be-15 (10 threads)           27.3 GB      4 h 18 min, trials beside
+Detailed route, be-16 (12 threads)           running      running
+Whole ``signoff`` run on be-15               7.9 GB one   33 min, trials
+                                             process,     beside
+                                             about 15 GB
+                                             in all
+ECO route, trial eco-12 (14 threads)         29.5 GB      2 h 18 min in be-14
+============================================ ============ ==============
+
+With the ECO route and a sign-off run side by side the machine is full
+(be-14: 45.7 GiB in use and swap). ``make signoff`` therefore has the ECO
+route and every sign-off run take one lock in turn (``MEMORY_LOCK``), and
+the frozen level's sign-off runs wait for the ECO route or go before it,
+whichever comes first. No run of this record has measured the whole of
+``make signoff`` with the lock.
+
+7 Where the targets stand
 =========================
 
-Against the targets, at global route of t2 (none of these is a routed or
-signed-off figure):
+At global route of t3, the candidate's tree, and on e1 for the leakage
+recovery (neither is a signed-off 1.1 figure):
 
-- Spread: 120.7 ps against at most 75 ps, not met. The late end is the
-  split leaves of the ``u_issue`` and ``u_select`` stage trees (latest
-  ``u_issue.op_p1[106]``, 556.3 ps, behind ``clkbuf_bound_20``).
-- Macro and port-register groups: 23.1 and 26.8 ps against 36.1 and 38.7
-  ps, met.
-- Hold buffers: 2,684 against at most 2,200, not met.
-- Dummy loads: none kept, met.
-- Cell area: 9,386.6 um2 against at most 9,400 um2, met at global route by
-  13.4 um2; be-9's area did not change after global route.
-- Power, slews, IR drop, SLVT share and the sign-off slacks: not read on a
-  1.1 database yet.
+- Spread: 125.7 ps against at most 75 ps, not met by t1, t2 (120.7 ps), t3,
+  t4 or t5. The late end is the ``u_issue`` and ``u_select`` stage trees,
+  about 93 ps above the flops' mean, which no delay buffer holds back.
+- Hold buffers: 1,433 against at most 2,200, met.
+- Dummy loads: none kept (one unloaded BUFx8, ``clkbuf_bound_46``, is left
+  by the slew bound on the ungated tree; its cause was not traced).
+- Cell area: 9,330.3 um2 against at most 9,400 um2, met at global route.
+- Power: release 1.0 with the leakage recovery reads 65.78 mW against at
+  most 66.2 mW.
 
-The next trial, not yet in the flow, orders each chain's gate segments
-and each segment's leaves from the latest clock to the earliest,
-so that every step between gates meets an earlier clock (the 647 scan
-inputs of section 2.3). The late leaves need a cause of their own: every
-structural remedy tried so far (a buffer at the groups' centre, hanging the
-leaf a level up) made them later.
-
-5 What was not done
+8 What was not done
 ===================
 
-- be-15's detailed route ended with no violation, pass for pass as be-9
-  (26,986, 4,152, 3,357, 161, 13, 4, 4, 3 and 0), in 4 h 18 min on 10
-  threads with the trials beside it, peak 27.3 GB; its ECO stage made the
-  same 13 Vt swaps. Its final stage was stopped to leave the machine
-  between runs. The reading of the routed release 1.0 database, asked for
-  before any change, is therefore still open: the arrivals and dummy loads
-  above are read on be-15's tree, and the hold classes on the
-  global-route databases of be-15 and t2.
-- No 1.1 database has been routed; signoff was not run on any database in
-  this session.
-- ``make signoff`` has not been changed for memory: the peaks of its
-  branches have not been measured on this machine type yet.
+- No clean ``make signoff`` of the 1.1 flow has run, so neither level of
+  release 1.1 is signed off and ``signoff/pending`` keeps both goals.
+- ``make signoff`` with the memory lock has not run as a whole.

@@ -90,7 +90,7 @@ reason = "held from the rise of the core's acknowledge level until the next acce
 # with each frozen run.
 [frozen]
 start  = "build/kildare_tlb/results/asap7/kildare_tlb/base/6_final.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = []
 reason = "gates of the frozen logic that the ECO left without a load, removed and not moved"
 

@@ -15,7 +15,7 @@ cts::bound_leaf_slew $block [list [[$block findBTerm clk] getNet] [[$block findB
   $::env(CTS_LEAF_SLEW_PS) $::env(CTS_LEAF_SPAN_UM)
 
 # ---------------------------------------------------------------- leaf balance
-# Early leaves get a delay buffer, late ones are hung a level up
+# Early leaves get a delay buffer and late ones are only counted
 # (clock_stages.tcl gives the reason), before the macro feeds and the port
 # registers read the leaves.
 cts::balance_leaves $block [[$block findBTerm clk] getNet] $::env(CTS_BALANCE_ROUNDS) \
@@ -392,6 +392,15 @@ write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 set_max_fanout 32 [current_design]
 repair_design_helper
 repair_timing_helper -setup
+
+# The platform bars the delay cells HB1xp67 to HB4xp67 with its other
+# fractional-drive cells, to ease congestion. A delay cell has two pins, and
+# HB4xp67 gives about 2.6 times a BUFx2's delay at FF for 1.4 times its area,
+# so hold repair here and in the ECO stage may take the RVT delay cells.
+# Setup and slew repair choose from the strong buffers only. The global
+# route stage bars them again after its hook scripts, so its few hold
+# buffers stay BUFx2.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 
 # Hold repair can end on RSZ-0060 once it has added its quota of buffers,
 # with a few scan inputs left over. The buffers already placed stay, the

@@ -93,6 +93,120 @@ set spef [eco::extract before $::env(OBJECTS_DIR)/5_4_eco_before.odb]
 figures::report "eco before"
 figures::paths $::env(REPORTS_DIR)/5_4_eco_before.rpt
 set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+
+# ---------------------------------------------------------------- leakage by Vt swaps
+# R, L and SL flavours of a cell share one footprint, so a swap to a slower
+# flavour keeps every wire and cuts leakage (SDFHx1 leaks 6.6 times less as R
+# than as L at SS). Cells whose pins all keep ECO_POWER_SL_PS of setup slack
+# at SS go from SL to L, then those that keep ECO_POWER_L_PS go from L to R,
+# clock tree cells and dont_touch cells aside. Each step swaps its cells
+# together and reads the SPEF again, since a swapped cell's nets lose their
+# delays in this session. A swapped cell on the worst path of an endpoint
+# below the setup margin at SS, or of one below the hold margin at FF, goes
+# back, for at most ECO_POWER_ROUNDS rounds. Cells whose output slew at SS
+# exceeds ECO_POWER_SLEW_PS are left, and a step that adds slew violations
+# is undone whole.
+proc eco::clock_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return [regexp {^ICG} [[$inst getMaster] getName]]
+}
+
+proc eco::min_setup_slack {instance} {
+  set worst INF
+  foreach pin [get_pins -of_objects $instance] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc eco::max_output_slew {instance} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $instance -filter "direction == output"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+proc eco::load_spef {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Swapped cells on the worst paths of endpoints below a margin
+proc eco::on_failing_paths {swaps delay scene margin} {
+  set found {}
+  foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $margin] {
+    foreach point [get_property $path points] {
+      set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
+      if {[dict exists $swaps $name]} {
+        dict set found $name 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+proc eco::recover_leakage {block from to slack_ps spef} {
+  set swaps {}
+  foreach instance [get_cells *] {
+    set inst [sta::sta_to_db_inst $instance]
+    set master [[$inst getMaster] getName]
+    if {![regexp "_ASAP7_75t_$from\$" $master] || [$inst isDoNotTouch] || [eco::clock_cell $inst]} continue
+    set slack [eco::min_setup_slack $instance]
+    if {$slack eq "INF" || $slack < $slack_ps} continue
+    if {[eco::max_output_slew $instance] > $::env(ECO_POWER_SLEW_PS)} continue
+    dict set swaps [get_full_name $instance] [list $instance $master]
+  }
+  set slews [sta::max_slew_violation_count]
+  dict for {name entry} $swaps {
+    lassign $entry instance master
+    replace_cell $instance [regsub "_$from\$" $master "_$to"]
+  }
+  eco::load_spef $spef
+  puts [format "eco: leakage %s to %s: %d cells with %.0f ps of setup slack swapped" $from $to [dict size $swaps] $slack_ps]
+  set slews_after [sta::max_slew_violation_count]
+  if {$slews_after > $slews} {
+    dict for {name entry} $swaps {
+      replace_cell {*}$entry
+    }
+    eco::load_spef $spef
+    puts "eco: leakage $from to $to: slew violations rose from $slews to $slews_after, every swap undone"
+    return 0
+  }
+  for {set round 1} {$round <= $::env(ECO_POWER_ROUNDS)} {incr round} {
+    set back [concat [eco::on_failing_paths $swaps max slow $::env(ECO_SETUP_MARGIN)] \
+      [eco::on_failing_paths $swaps min fast $::env(ECO_HOLD_MARGIN)]]
+    if {![llength $back]} break
+    foreach name [lsort -unique $back] {
+      if {![dict exists $swaps $name]} continue
+      replace_cell {*}[dict get $swaps $name]
+      dict unset swaps $name
+    }
+    eco::load_spef $spef
+    puts [format "eco: leakage %s to %s round %d: %d swaps undone, %d kept, setup at SS %.1f ps, hold at FF %.1f ps" \
+      $from $to $round [llength [lsort -unique $back]] [dict size $swaps] \
+      [sta::worst_slack -max -scene slow] [sta::worst_slack -min -scene fast]]
+  }
+  return [dict size $swaps]
+}
+
+if {$::env(ECO_POWER_ROUNDS) > 0} {
+  set kept_sl [eco::recover_leakage $block SL L $::env(ECO_POWER_SL_PS) $spef]
+  set kept_l  [eco::recover_leakage $block L R $::env(ECO_POWER_L_PS) $spef]
+  puts "eco: leakage swaps kept: $kept_sl from SL to L, $kept_l from L to R"
+  figures::report "eco leakage"
+}
 
 # ---------------------------------------------------------------- setup by Vt swaps
 # R, L and SL flavours of a cell share one footprint, so a swap keeps every
