@@ -95,6 +95,9 @@ t5         t4's tree, leaf balance at    global    n/a     n/a    n/a    n/a    
                                          crashed
 e1         be-15's routed database, ECO  ECO       +5.4    0.0    +2.9   n/a      0     9,503     53,859   release_1_1_trials.rst
            stage with leakage recovery   (swaps)
+be-16      t3's global route (5f17d67's  detailed  n/a     n/a    n/a    n/a      2     9,330     51,562   release_1_1_trials.rst
+           tree)                         route,
+                                         stopped
 ========== ============================= ========= ======= ====== ====== ======== ===== ========= ======== ===============================
 
 Run be-10 was stopped by hand in synthesis, to start again with the ECO

@@ -5,8 +5,9 @@ Release 1.1: reading of release 1.0, trials, routing
 Release 1.1 reworks the clock tree to recover area, power and hold buffers
 from release 1.0 (commit d807ac9). This record gives the reading of a routed
 release 1.0 database, the trials judged at global route, the leakage
-recovery on the routed database, and the routed 1.1 candidate. Neither level
-of release 1.1 has been built by one clean ``make signoff`` yet.
+recovery on the routed database, and the detailed route of the 1.1
+candidate. Neither level of release 1.1 has been built by one clean
+``make signoff`` yet.
 
 1 Runs
 ======
@@ -34,8 +35,8 @@ t5        t4's tree, the leaf balance again at global     stopped by a crash in 
           route
 e1        be-15's routed database, ECO stage with the     ``5_route``, ``6_final``; signoff's
           leakage recovery                                power, slack, electrical, clocks
-be-16     t3 routed: ``make route ROUTE_CORES=12``, then  running
-          ``make final`` with the leakage recovery
+be-16     t3 routed: ``make route ROUTE_CORES=12`` in     ``5_2_route`` passes; stopped in
+          t3's clone                                      detailed route (section 5)
 ========= ============================================== =====================================
 
 2 Reading of release 1.0 (be-15, routed)
@@ -266,9 +267,29 @@ read.
 5 The 1.1 candidate routed (be-16)
 ==================================
 
-be-16 routes t3's global-route database with 12 threads, in t3's clone; its
-ECO and final stages then run with the leakage recovery. Its detailed
-route's first pass ended at 26,629 violations (be-15: 26,986).
+be-16 routed t3's global-route database with 12 threads in t3's clone,
+with nothing else running after its first 80 minutes. The router's passes
+followed be-15's closely, and their times set the length of any clean run
+on this machine:
+
+========== =========== ============= ============== ===============
+Pass       be-16       be-15 (be-9)  be-16 time     be-16 peak
+========== =========== ============= ============== ===============
+0          26,629      26,986        43 min         24.3 GB
+1          4,146       4,152         70 min         28.0 GB
+2          3,186       3,357         55 min         28.0 GB
+3          241         161           34 min         28.0 GB
+4, 5, 6    14, 2, 2    13, 4, 4      10, 6, 2 min   28.0 GB
+7          stopped     3 (0 in 8)    over 10 min    28.0 GB
+========== =========== ============= ============== ===============
+
+The first four passes took 3 h 22 min at about 11 cores each (pass 1: 12 h
+48 min of processor time). be-13 and be-14 routed release 1.0 on 10 threads
+in 2 h 05 and 2 h 27 min in all, so the router runs on this machine at
+about 0.6 times their speed. The seventh pass, on two violations, ran for
+over 10 minutes and was stopped, 3 h 56 min after the route began, to land
+between runs. be-16 therefore has no routed database: its ECO stage with the
+leakage recovery, its final stage and sign-off were not run.
 
 6 Memory and run time
 =====================
@@ -281,7 +302,8 @@ Step                                         Peak         Time
 Tree stage (8 threads)                       2.0 GB       14 to 15 min
 Global route stage (8 threads)               2.8 GB       28 to 32 min
 Detailed route, be-15 (10 threads)           27.3 GB      4 h 18 min, trials beside
-Detailed route, be-16 (12 threads)           running      running
+Detailed route, be-16 (12 threads)           28.0 GB      3 h 22 min for passes
+                                                          0 to 3, alone
 Whole ``signoff`` run on be-15               7.9 GB one   33 min, trials
                                              process,     beside
                                              about 15 GB
@@ -306,8 +328,13 @@ recovery (neither is a signed-off 1.1 figure):
   t4 or t5. The late end is the ``u_issue`` and ``u_select`` stage trees,
   about 93 ps above the flops' mean, which no delay buffer holds back.
 - Hold buffers: 1,433 against at most 2,200, met.
-- Dummy loads: none kept (one unloaded BUFx8, ``clkbuf_bound_46``, is left
-  by the slew bound on the ungated tree; its cause was not traced).
+- Dummy loads: none kept. One BUFx8 without a load is left on the ungated
+  tree, ``clkbuf_bound_46``, with the BUFx4 of the leaf balance ahead of
+  it: the slew bound cut ``clknet_leaf_61_clk_regs`` into four groups, and
+  the port-register step then moved all three sinks of ``clknet_bound_46``
+  to ``clknet_port_10`` (``cts: 3 late port registers of clknet_bound_46
+  (3 sinks) moved to clknet_port_10``). The step does not remove a copy
+  that it leaves empty; the two buffers stay in the 1.1 candidate.
 - Cell area: 9,330.3 um2 against at most 9,400 um2, met at global route.
 - Power: release 1.0 with the leakage recovery reads 65.78 mW against at
   most 66.2 mW.
@@ -316,5 +343,17 @@ recovery (neither is a signed-off 1.1 figure):
 ===================
 
 - No clean ``make signoff`` of the 1.1 flow has run, so neither level of
-  release 1.1 is signed off and ``signoff/pending`` keeps both goals.
+  release 1.1 is signed off and ``signoff/pending`` keeps both goals. At
+  be-16's router speed a clean run needs about 1 h to global route, about
+  3 h 40 min of detailed route on 12 threads, the ECO and final stages, and then
+  the ECO level's route (2 h 18 min on 14 threads in be-14), which is more
+  than the six hours that ``make signoff`` is meant to fit.
+- be-16 did not reach its final database: no sign-off check has read a 1.1
+  database, and its power, IR drop, slews and slacks at sign-off are not
+  known.
+- The ECO level has not been applied to a 1.1 database, so its cell-area
+  goal is still 1.01 times release 1.0's area, and the ``clock_tree`` entry
+  of its ``keep`` list has not been judged.
 - ``make signoff`` with the memory lock has not run as a whole.
+- The unloaded ``clkbuf_bound_46`` and the balance buffer ahead of it stay
+  in the candidate (section 7).
