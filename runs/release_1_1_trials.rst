@@ -37,6 +37,8 @@ e1        be-15's routed database, ECO stage with the     ``5_route``, ``6_final
           leakage recovery                                power, slack, electrical, clocks
 be-16     t3 routed: ``make route ROUTE_CORES=12`` in     ``5_2_route`` passes; stopped in
           t3's clone                                      detailed route (section 5)
+A0 to J1  the router on copies of t3's ``5_1_grt``, 7     router's lines of pass 0 (section 6)
+          threads each, two at a time
 ========= ============================================== =====================================
 
 2 Reading of release 1.0 (be-15, routed)
@@ -291,7 +293,54 @@ over 10 minutes and was stopped, 3 h 56 min after the route began, to land
 between runs. be-16 therefore has no routed database: its ECO stage with the
 leakage recovery, its final stage and sign-off were not run.
 
-6 Memory and run time
+6 The router's speed on this machine
+====================================
+
+The same router passes cost this machine about twice the processor time
+that they cost when release 1.0 was closed. The third closure run's route of
+release 1.0 took 18 h 25 min of processor time (2 h 04 min on 10 threads);
+be-15 repeated it pass for pass in 38 h 45 min of user time (4 h 25 min,
+``/usr/bin/time`` of the step), and be-16's pass 1 alone took 12 h 48 min.
+The trials below ran the router on copies of t3's global-route database,
+two at a time on 7 threads each, with ``flow/scripts`` as committed and a
+trial script outside the project (``detailed_route`` as the flow calls it,
+stopped within pass 0). Times are the router's own lines; memory is its
+resident size at each step.
+
+=========== ===================================== ============ ===================================
+Trial       Change                                Pin access   Pass 0: elapsed and memory at 10,
+                                                               20 and 30% (violations at 30%)
+=========== ===================================== ============ ===================================
+A0          none (beside A1, then B1)             8 min 49 s   3:19, 6:07, 9:21; 8.5, 14.6,
+                                                               16.6 GB (6,038)
+A1          fill and decap placed after routing   8 min 32 s   3:24, 6:08, 9:10; 8.0, 13.8,
+            (beside A0)                                        15.6 GB (6,050)
+A2          none (beside J1)                      8 min 06 s   4:02, 7:17, stopped; 8.5, 14.6 GB
+J1          OpenROAD with jemalloc (beside A2)    5 min 47 s   3:25, 6:33, 9:54; 8.1, 13.7,
+                                                               5.4 GB (6,038)
+=========== ===================================== ============ ===================================
+
+- A1: the fill and decap cells (72,598) that ``detail_route_pre.tcl`` places
+  ahead of routing cost the router nothing measurable, so they stay there.
+- B1 ran a new global route with larger capacity adjustments (M2 0.65, M3
+  0.6, M4 0.55, M5 to M7 0.25), to move wires from M2 to M4, which carry
+  half their capacity, to M5 to M7 (18, 25 and 1.3%). Its 2D routing
+  overflowed and was still in its 18th extra iteration, about a minute
+  each, when it was stopped; the router never ran on it. The hot spots
+  hold more than those capacities give, so the adjustments stay as they are.
+- J1 against A2, side by side: jemalloc gave the same violations at every
+  step and about one tenth more speed in pass 0, pin access 1.4 times as
+  fast, and gave memory back as workers ended (5.4 GB at three tenths of
+  pass 0, where A0 held 16.6 GB). The flow's router steps (detailed route,
+  the ECO stage, the parity ECO's netlist step and route) now run OpenROAD
+  through ``flow/scripts/openroad_jemalloc.sh``, which preloads Debian's
+  libjemalloc2 and stops if it is missing.
+
+Neither change halves the router's time. At this speed the detailed route
+alone takes over three hours on 14 threads, so the whole ``make signoff``
+still cannot end within six hours here (section 9).
+
+7 Memory and run time
 =====================
 
 Measured on this machine (15 cores, 47 GiB, no swap):
@@ -318,7 +367,7 @@ the frozen level's sign-off runs wait for the ECO route or go before it,
 whichever comes first. No run of this record has measured the whole of
 ``make signoff`` with the lock.
 
-7 Where the targets stand
+8 Where the targets stand
 =========================
 
 At global route of t3, the candidate's tree, and on e1 for the leakage
@@ -339,7 +388,7 @@ recovery (neither is a signed-off 1.1 figure):
 - Power: release 1.0 with the leakage recovery reads 65.78 mW against at
   most 66.2 mW.
 
-8 What was not done
+9 What was not done
 ===================
 
 - No clean ``make signoff`` of the 1.1 flow has run, so neither level of
@@ -356,4 +405,4 @@ recovery (neither is a signed-off 1.1 figure):
   of its ``keep`` list has not been judged.
 - ``make signoff`` with the memory lock has not run as a whole.
 - The unloaded ``clkbuf_bound_46`` and the balance buffer ahead of it stay
-  in the candidate (section 7).
+  in the candidate (section 8).
