@@ -39,6 +39,7 @@ be-16     t3 routed: ``make route ROUTE_CORES=12`` in     ``5_2_route`` passes; 
           t3's clone                                      detailed route (section 5)
 A0 to J1  the router on copies of t3's ``5_1_grt``, 7     router's lines of pass 0 (section 6)
           threads each, two at a time
+P1        t3 with cell padding, from t3's floorplan       ``4_cts`` (section 6)
 ========= ============================================== =====================================
 
 2 Reading of release 1.0 (be-15, routed)
@@ -335,6 +336,14 @@ J1          OpenROAD with jemalloc (beside A2)    5 min 47 s   3:25, 6:33, 9:54;
   the ECO stage, the parity ECO's netlist step and route) now run OpenROAD
   through ``flow/scripts/openroad_jemalloc.sh``, which preloads Debian's
   libjemalloc2 and stops if it is missing.
+
+- P1 tried the usual cure for crowded pin access, cell padding (2 sites
+  each side in global placement, 1 in detailed placement), from t3's
+  floorplan. At the tree stage it had 776 more cells than t3 (52,219) and
+  9,440.2 against 9,312.3 um2 of cell area, already above the area goal;
+  setup at SS read -297.8 against -129.4 ps before repair, hold at FF -14.1
+  ps after it, and the flop spread 96.9 against 86.2 ps. It was stopped in
+  global route, and the router never ran on it.
 
 Neither change halves the router's time. At this speed the detailed route
 alone takes over three hours on 14 threads, so the whole ``make signoff``
