@@ -113,7 +113,7 @@ derate. The macro inputs need 50 ps of hold time.
 Sign-off's power check of be-15 lists each instance's power on the
 workload at SS (``power/instances.tsv`` in the run's folder) and the clock
 network's cells (``GROUP clock`` lines of ``power/clocks.log``). Summed by
-group, with the 1.5 mW that ``power.macro_mw`` states for each of the 14
+group (``flow/scripts/power_split.py``), with the 1.5 mW that ``power.macro_mw`` states for each of the 14
 macros, they give sign-off's 66.62 mW:
 
 =============================== ========= =====
