@@ -201,7 +201,7 @@ clock_report:
 	  TREE_REPORT=$(abspath $(WORK))/clock_tree_$(TREE_STAGE).txt
 
 # ---------------------------------------------------------------- sign-off
-# A clean build of both levels from the committed files: the frozen block to
+# A build of both levels from the committed files: the frozen block to
 # GDS, then, side by side, its views, sign-off and own checks, and the ECO
 # level's synthesis, netlist change and route on the frozen database, GDS,
 # views, sign-off and own checks. Each level's sign-off run writes its
@@ -210,6 +210,16 @@ clock_report:
 # output is printed whole once its branch has ended. PROJECT_CHECKS and
 # ECO_CHECKS name the make targets of the project's checks; each runs after
 # its level's sign-off run, whatever the verdict.
+#
+# The frozen block's stages are redone where their inputs' content differs
+# from their stamps, as every make target's are, so that from an empty
+# build folder the run is a clean one, and a run stopped at the end of a
+# session goes on from its last finished stage when make signoff is started
+# again on the same commit (runs/signoff.csv, which a record run of the
+# first part may have rewritten, is the one file allowed to differ). The
+# ECO level's folders, the views and every sign-off run start over each
+# time. At this machine's router speed a clean
+# run takes longer than one session (runs/release_1_1_trials.rst, section 9).
 SIGNOFF_WORK   := build/kildare_tlb
 PROJECT_CHECKS ?= check_floorplan check_floorplan_bad check_routed check_scan check_scan_bad \
                   check_x check_x_bad check_vt check_vt_bad check_views check_views_bad
@@ -227,11 +237,11 @@ SIGNOFF_RUN     = $(SIGNOFF_LOCKS) signoff run --record
 .PHONY: signoff_frozen signoff_eco write_views
 
 signoff:
-	@if [ -n "$$(git status --porcelain)" ]; then \
+	@if [ -n "$$(git status --porcelain -- . ':!runs/signoff.csv')" ]; then \
 	  echo "signoff: the checkout differs from its commit; sign-off builds from committed files only" >&2; \
 	  false; \
 	fi
-	rm -rf $(SIGNOFF_WORK) $(ECO_WORK) $(ECO_SYNTH_WORK) build/eco build/signoff
+	rm -rf $(ECO_WORK) $(ECO_SYNTH_WORK) build/eco build/signoff
 	mkdir -p build/signoff
 	$(MAKE) final WORK=$(SIGNOFF_WORK)
 	$(MAKE) -k -j2 --output-sync=target signoff_frozen signoff_eco
