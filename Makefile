@@ -33,7 +33,7 @@ CTS_INPUTS       := $(STAMPS)/place $(CONFIG)\#cts flow/constraints/kildare_tlb_
 GRT_INPUTS       := $(STAMPS)/cts $(CONFIG)\#route flow/scripts/global_route_pre.tcl \
                     flow/scripts/global_route_post.tcl flow/scripts/clock_stages.tcl
 ROUTE_INPUTS     := $(STAMPS)/grt flow/scripts/detail_route_pre.tcl flow/scripts/openroad_jemalloc.sh
-ECO_INPUTS       := $(STAMPS)/route $(CONFIG)\#eco flow/scripts/route_eco.tcl flow/scripts/openroad_jemalloc.sh \
+ECO_INPUTS       := $(STAMPS)/route $(CONFIG)\#eco flow/scripts/route_eco.tcl \
                     flow/scripts/global_route_pre.tcl flow/scripts/stage_figures.tcl
 FINAL_INPUTS     := $(STAMPS)/eco $(CONFIG)\#final flow/scripts/final_report_pre.tcl \
                     flow/scripts/final_report_post.tcl
@@ -85,7 +85,11 @@ route: $(RESULTS)/5_3_fillcell.odb
 # the count is fixed here so that the run repeats.
 ROUTE_CORES ?= 12
 
-# The router's steps run OpenROAD with jemalloc (flow/scripts/openroad_jemalloc.sh).
+# The detailed route runs OpenROAD with jemalloc (flow/scripts/openroad_jemalloc.sh).
+# The ECO stage does not: under jemalloc its session stopped on signal 11
+# after the first round of the leakage recovery on be-17's routed database,
+# and with the C library's allocator the same step went on
+# (runs/release_1_1_trials.rst, section 5.1).
 ROUTE_OPENROAD := $(abspath flow/scripts/openroad_jemalloc.sh)
 
 $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route
@@ -98,7 +102,7 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route
 eco: $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) OPENROAD_EXE=$(ROUTE_OPENROAD) run RUN_SCRIPT=flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco
 
 # ---------------------------------------------------------------- final reports and GDS
 final: $(RESULTS)/6_final.gds
@@ -435,10 +439,10 @@ eco_parity:
 	mkdir -p $(ECO_WORK)/reports/asap7/kildare_tlb/base
 	cp $(ECO_FROZEN_WORK)/reports/asap7/kildare_tlb/base/scan_chains.txt $(ECO_WORK)/reports/asap7/kildare_tlb/base/
 	$(ECO_ORFS) WORK_HOME=$(ECO_WORK) NUM_CORES=$(ECO_CORES) ECO_SPARE_REACH=$(ECO_SPARE_REACH) \
-	  OPENROAD_EXE=$(ROUTE_OPENROAD) run RUN_SCRIPT=flow/scripts/eco_parity.tcl RUN_LOG_NAME_STEM=5_4_eco_parity
+	  run RUN_SCRIPT=flow/scripts/eco_parity.tcl RUN_LOG_NAME_STEM=5_4_eco_parity
 	mkdir -p $(dir $(MEMORY_LOCK))
 	flock $(MEMORY_LOCK) flow/scripts/eco_route.sh $(ECO_RESULTS) $(ECO_PARITY_ROUTE_ROUNDS) $(ECO_PARITY_TIMING_STEPS) \
-	  $(ECO_ORFS) WORK_HOME=$(ECO_WORK) NUM_CORES=$(ECO_CORES) OPENROAD_EXE=$(ROUTE_OPENROAD) run
+	  $(ECO_ORFS) WORK_HOME=$(ECO_WORK) NUM_CORES=$(ECO_CORES) run
 
 # The final stage's reports, netlist, SPEF and GDS of the ECO database.
 eco_gds:

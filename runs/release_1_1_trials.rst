@@ -37,6 +37,9 @@ e1        be-15's routed database, ECO stage with the     ``5_route``, ``6_final
           leakage recovery                                power, slack, electrical, clocks
 be-16     t3 routed: ``make route ROUTE_CORES=12`` in     ``5_2_route`` passes; stopped in
           t3's clone                                      detailed route (section 5)
+be-17     t3 routed again: ``make final                   ``5_2_route`` to ``6_final``
+          ROUTE_CORES=14`` in t3's clone, the router's    (section 5.1)
+          steps under jemalloc
 A0 to J1  the router on copies of t3's ``5_1_grt``, 7     router's lines of pass 0 (section 6)
           threads each, two at a time
 P1        t3 with cell padding, from t3's floorplan       ``4_cts`` (section 6)
@@ -294,6 +297,44 @@ over 10 minutes and was stopped, 3 h 56 min after the route began, to land
 between runs. be-16 therefore has no routed database: its ECO stage with the
 leakage recovery, its final stage and sign-off were not run.
 
+5.1 The candidate routed again (be-17)
+--------------------------------------
+
+be-17 ran ``make final ROUTE_CORES=14`` in t3's clone on t3's global-route
+database, with the flow scripts of commit 4f63b0d (the router's steps under
+jemalloc, section 6); trial P1 ran beside it on 2 cores for its first
+hour, and nothing after that. The router passed the same
+counts as be-16 and came clean in pass 7:
+
+========== =========== ============= ============== ==============
+Pass       be-17       be-16         be-17 time     be-16 time
+========== =========== ============= ============== ==============
+0          26,629      26,629        42 min         43 min
+1          4,146       4,146         52 min         70 min
+2          3,186       3,186         44 min         55 min
+3          241         241           27 min         34 min
+4          14          14            8 min          10 min
+5, 6       2, 2        2, 2          4, 1 min       6, 2 min
+7          0           stopped       10 min         over 10 min
+========== =========== ============= ============== ==============
+
+The step took 3 h 14 min (``/usr/bin/time``), 39 h 20 min of user time
+and 24.1 GB at most (be-16: 28.0 GB); the router's own peak was 23.5 GB.
+
+The ECO stage read the extracted routed database at setup -16.5 ps at SS
+(TNS -106.5 ps) and hold -1.7 ps at FF, with 51,562 cells, 9,330.3 um2,
+1,433 hold buffers, an SLVT share of 12.3% and a port-register skew of clk
+of 26.2 ps at SS; the clk flops arrived at SS from 386.6 to 508.3 ps, a
+spread of 121.7 ps, the macro group's 33.0 ps and the port registers'
+37.7 ps (the stage's ``figures`` lines, flow extraction). Under jemalloc
+the session stopped on signal 11 after the leakage recovery's first round
+from SL to L (4,828 swaps kept), and hung in its stack trace until it was
+stopped. Run again with the C library's allocator, the same step went on
+with the same figures and kept 4,828 swaps from SL to L and 15,546 from L
+to R (setup at SS -16.8 ps, hold at FF -1.8 ps), then began its setup
+swaps. The ECO stage and the parity ECO therefore run OpenROAD without
+jemalloc; only the detailed route keeps it.
+
 6 The router's speed on this machine
 ====================================
 
@@ -362,6 +403,8 @@ Global route stage (8 threads)               2.8 GB       28 to 32 min
 Detailed route, be-15 (10 threads)           27.3 GB      4 h 18 min, trials beside
 Detailed route, be-16 (12 threads)           28.0 GB      3 h 22 min for passes
                                                           0 to 3, alone
+Detailed route, be-17 (14 threads,           24.1 GB      3 h 14 min, alone
+jemalloc)                                                 after its first hour
 Whole ``signoff`` run on be-15               7.9 GB one   33 min, trials
                                              process,     beside
                                              about 15 GB
@@ -374,7 +417,7 @@ With the ECO route and a sign-off run side by side the machine is full
 route and every sign-off run take one lock in turn (``MEMORY_LOCK``), and
 the frozen level's sign-off runs wait for the ECO route or go before it,
 whichever comes first. No run of this record has measured the whole of
-``make signoff`` with the lock.
+``make signoff`` with the lock, nor the ECO route under jemalloc.
 
 8 Where the targets stand
 =========================
