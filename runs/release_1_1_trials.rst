@@ -444,17 +444,26 @@ recovery (neither is a signed-off 1.1 figure):
 ===================
 
 - No clean ``make signoff`` of the 1.1 flow has run, so neither level of
-  release 1.1 is signed off and ``signoff/pending`` keeps both goals. At
-  be-16's router speed a clean run needs about 1 h to global route, about
-  3 h 40 min of detailed route on 12 threads, the ECO and final stages, and then
-  the ECO level's route (2 h 18 min on 14 threads in be-14), which is more
-  than the six hours that ``make signoff`` is meant to fit.
-- be-16 did not reach its final database: no sign-off check has read a 1.1
+  release 1.1 is signed off and ``signoff/pending`` keeps both goals. On
+  this machine as it runs now, the router needs about twice the processor
+  time it needed when release 1.0 was closed (section 6). A clean run then
+  needs about 1 h to global route, 3 h 14 min of detailed route on 14
+  threads (be-17), the ECO stage (over 25 minutes with the leakage recovery
+  and any hold buffers' route) and the final stage, then the ECO level's
+  netlist step and route (2 h 18 min in be-14 at release 1.0's router
+  speed) and four sign-off runs of about half an hour each: about ten
+  hours, more than the six that ``make signoff`` is meant to fit, and more
+  than one session. ``make signoff`` therefore no longer empties the frozen
+  block's folder: started again on the same commit, it goes on from the
+  frozen block's last finished stage.
+- be-17 did not reach a sign-off run: no sign-off check has read a 1.1
   database, and its power, IR drop, slews and slacks at sign-off are not
   known.
 - The ECO level has not been applied to a 1.1 database, so its cell-area
   goal is still 1.01 times release 1.0's area, and the ``clock_tree`` entry
   of its ``keep`` list has not been judged.
-- ``make signoff`` with the memory lock has not run as a whole.
+- ``make signoff`` with the memory lock has not run as a whole, and the
+  ECO route's memory under jemalloc was not measured (it now runs without
+  it).
 - The unloaded ``clkbuf_bound_46`` and the balance buffer ahead of it stay
   in the candidate (section 8).
