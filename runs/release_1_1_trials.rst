@@ -331,8 +331,21 @@ the session stopped on signal 11 after the leakage recovery's first round
 from SL to L (4,828 swaps kept), and hung in its stack trace until it was
 stopped. Run again with the C library's allocator, the same step went on
 with the same figures and kept 4,828 swaps from SL to L and 15,546 from L
-to R (setup at SS -16.8 ps, hold at FF -1.8 ps), then began its setup
-swaps. The ECO stage and the parity ECO therefore run OpenROAD without
+to R (setup at SS -16.8 ps, hold at FF -1.8 ps). Eleven swaps to SL then
+mended setup and five hold buffers mended hold:
+
+.. code-block:: text
+
+   eco: leakage swaps kept: 4828 from SL to L, 15546 from L to R
+   eco: 11 cells swapped to SL, 0 endpoints left short
+   figures eco setup: setup WNS at SS            5.1 ps
+   figures eco setup: SLVT share                 3.0 %
+   figures eco hold: hold WNS at FF             10.2 ps
+   figures eco hold: cells                    51567
+   figures eco hold: cell area               9330.8 um2
+   figures eco hold: hold buffers              1438
+
+The hold figure is the flow's, before the route of the five buffers. The ECO stage and the parity ECO therefore run OpenROAD without
 jemalloc; only the detailed route keeps it.
 
 6 The router's speed on this machine
