@@ -345,7 +345,12 @@ mended setup and five hold buffers mended hold:
    figures eco hold: cell area               9330.8 um2
    figures eco hold: hold buffers              1438
 
-The hold figure is the flow's, before the route of the five buffers. The ECO stage and the parity ECO therefore run OpenROAD without
+The hold figure is the flow's, before the route of the five buffers. That
+route (13 nets routed again, the router's passes on the whole database)
+was at four tenths of its first pass, 608 violations, after 15 min 43 s,
+with the session at 30.9 GB (32.9 GB in use on the machine), when it was
+stopped to land between runs. be-17 therefore has no ECO-stage database,
+no final database and no sign-off run. The ECO stage and the parity ECO therefore run OpenROAD without
 jemalloc; only the detailed route keeps it.
 
 6 The router's speed on this machine
@@ -461,17 +466,22 @@ recovery (neither is a signed-off 1.1 figure):
   this machine as it runs now, the router needs about twice the processor
   time it needed when release 1.0 was closed (section 6). A clean run then
   needs about 1 h to global route, 3 h 14 min of detailed route on 14
-  threads (be-17), the ECO stage (over 25 minutes with the leakage recovery
-  and any hold buffers' route) and the final stage, then the ECO level's
+  threads (be-17), the ECO stage (25 minutes to its hold buffers, and then
+  a route of the whole database, which be-17's had not ended after 16
+  minutes) and the final stage, then the ECO level's
   netlist step and route (2 h 18 min in be-14 at release 1.0's router
   speed) and four sign-off runs of about half an hour each: about ten
   hours, more than the six that ``make signoff`` is meant to fit, and more
   than one session. ``make signoff`` therefore no longer empties the frozen
   block's folder: started again on the same commit, it goes on from the
   frozen block's last finished stage.
-- be-17 did not reach a sign-off run: no sign-off check has read a 1.1
-  database, and its power, IR drop, slews and slacks at sign-off are not
-  known.
+- be-17 was stopped in its ECO stage's route of five hold buffers (section
+  5.1): no sign-off check has read a 1.1 database, and its power, IR drop,
+  slews and slacks at sign-off are not known. Its routed database
+  (``5_3_fillcell``) is kept outside the project, so that the stage can be
+  run again from it.
+- The ECO stage's route session reached 30.9 GB, more than the detailed
+  route's 24.1 GB; a sign-off run beside it would not fit the machine.
 - The ECO level has not been applied to a 1.1 database, so its cell-area
   goal is still 1.01 times release 1.0's area, and the ``clock_tree`` entry
   of its ``keep`` list has not been judged.
