@@ -904,6 +904,7 @@ module kildare_tlb
   tlb_cfg_front u_cfg (
     .cfg_clk     (cfg_clk),
     .reset_n     (cfg_reset_n),
+    .core_rst_n  (rst_n),
     .scan_enable (scan_enable),
     .test_mode   (test_mode),
     .cfg_req     (cfg_req),

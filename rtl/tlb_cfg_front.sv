@@ -6,6 +6,7 @@ module tlb_cfg_front
 (
   input  logic        cfg_clk,
   input  logic        reset_n,
+  input  logic        core_rst_n,
   input  logic        scan_enable,
   input  logic        test_mode,
   input  logic        cfg_req,
@@ -53,15 +54,36 @@ module tlb_cfg_front
   end
 
   // --------------------------------------------------------------------------
+  // Core reset seen on cfg_clk
+  // --------------------------------------------------------------------------
+  // The core reset pin, asserted here at once and released on the second
+  // cfg_clk edge after the pin, which is after the core's own release. While
+  // it is seen, the request level is held low, the acknowledge synchronizer
+  // is cleared and cfg_ack is held low at the port. An access in progress
+  // thus stays pending across a core reset and, if cfg_req is still high at
+  // the release, is passed to the core again; an access already ended by the
+  // requester is not, since its request pin has fallen by the release.
+  logic core_up;
+
+  tlb_reset_sync u_core_reset (
+    .clk           (cfg_clk),
+    .async_reset_n (core_rst_n),
+    .test_mode     (test_mode),
+    .reset_n       (core_up)
+  );
+
+  // --------------------------------------------------------------------------
   // Acknowledge crossing
   // --------------------------------------------------------------------------
   logic ack_sync;
+  logic ack_q;
 
   // The synchronizer stays out of the cfg reset, so that right after a reset
-  // it still shows an acknowledge that the core has not dropped yet.
+  // it still shows an acknowledge that the core has not dropped yet. The core
+  // reset clears it, since the core clears its acknowledge level then.
   tlb_sync u_ack_sync (
     .clk       (cfg_clk),
-    .reset_n   (1'b1),
+    .reset_n   (core_up),
     .test_mode (test_mode),
     .async_in  (ack_level),
     .sync_out  (ack_sync)
@@ -76,20 +98,22 @@ module tlb_cfg_front
   // the core serves again a request still high as its reset ends, and after
   // a cfg reset the core can still be acknowledging the abandoned access.
   always_ff @(posedge cfg_clk) begin
-    if (!reset_n)
+    if (!reset_n || !core_up)
       req_level <= 1'b0;
     else
       req_level <= request_pin & (req_level | ~ack_sync);
   end
 
   always_ff @(posedge cfg_clk) begin
-    if (!reset_n)
-      cfg_ack <= 1'b0;
+    if (!reset_n || !core_up)
+      ack_q <= 1'b0;
     else if (req_level)
-      cfg_ack <= cfg_ack | ack_sync;
+      ack_q <= ack_q | ack_sync;
     else
-      cfg_ack <= cfg_ack & ack_sync;
+      ack_q <= ack_q & ack_sync;
   end
+
+  assign cfg_ack = ack_q & core_up;
 
   // --------------------------------------------------------------------------
   // Read data
@@ -97,7 +121,7 @@ module tlb_cfg_front
   logic ack_rise;
   logic rdata_clk;
 
-  assign ack_rise = req_level & ack_sync & ~cfg_ack;
+  assign ack_rise = req_level & ack_sync & ~ack_q;
 
   tlb_clock_gate u_rdata_gate (
     .clk         (cfg_clk),

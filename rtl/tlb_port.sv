@@ -339,7 +339,7 @@ module tlb_port
   // --------------------------------------------------------------------------
   // F: source select and filter compare
   // --------------------------------------------------------------------------
-  // A woken warp goes ahead of the input buffer, lowest warp number first.
+  // A woken warp goes ahead of the input buffer, in rotating warp order.
   logic                    replay_pending;
   logic [WARPS-1:0]        replay_pick;
   logic [WARPS-1:0]        source_select;
@@ -372,19 +372,47 @@ module tlb_port
 
   // The pick is registered, made a cycle ahead for both outcomes of this
   // cycle, so that the priority encoder stays off the F compare path.
+  // Woken warps replay in rotating order: the first woken warp above the one
+  // last taken, else the lowest woken warp. after_pick marks the warps above
+  // the pick (those above the last warp taken while none is pending), and
+  // after_taken those above the last warp taken.
   logic [WARPS-1:0] pick_if_held;
   logic [WARPS-1:0] pick_if_taken;
+  logic [WARPS-1:0] after_taken;
+  logic [WARPS-1:0] after_pick;
+  logic [WARPS-1:0] woken_if_held;
+  logic [WARPS-1:0] woken_if_taken;
 
-  assign pick_if_held  = lowest(woken | woken_arrive);
-  assign pick_if_taken = lowest((woken & ~replay_pick) | woken_arrive);
+  // Bits above the lowest set bit, from a log-depth prefix OR.
+  function automatic logic [WARPS-1:0] above(input logic [WARPS-1:0] bits);
+    logic [WARPS-1:0] up;
+    up = bits << 1;
+    for (int step = 1; step < WARPS; step = step * 2)
+      up = up | (up << step);
+    return up;
+  endfunction
+
+  function automatic logic [WARPS-1:0] rotate_pick(input logic [WARPS-1:0] bits,
+                                                   input logic [WARPS-1:0] after);
+    return (|(bits & after)) ? lowest(bits & after) : lowest(bits);
+  endfunction
+
+  assign after_pick     = replay_pending ? above(replay_pick) : after_taken;
+  assign woken_if_held  = woken | woken_arrive;
+  assign woken_if_taken = (woken & ~replay_pick) | woken_arrive;
+  assign pick_if_held   = rotate_pick(woken_if_held, after_taken);
+  assign pick_if_taken  = rotate_pick(woken_if_taken, after_pick);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       replay_pick    <= '0;
       replay_pending <= 1'b0;
+      after_taken    <= '0;
     end else if (f_advance) begin
       replay_pick    <= pick_if_taken;
       replay_pending <= |pick_if_taken;
+      if (replay_pending)
+        after_taken <= after_pick;
     end else begin
       replay_pick    <= pick_if_held;
       replay_pending <= |pick_if_held;
