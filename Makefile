@@ -227,7 +227,8 @@ clock_report:
 SIGNOFF_WORK   := build/kildare_tlb
 PROJECT_CHECKS ?= check_floorplan check_floorplan_bad check_routed check_scan check_scan_bad \
                   check_x check_x_bad check_vt check_vt_bad check_views check_views_bad
-ECO_CHECKS     ?= check_routed check_scan check_vt check_views check_views_bad
+ECO_CHECKS     ?= check_routed check_scan check_vt check_eco_area check_eco_area_bad check_views \
+                  check_views_bad
 
 # The ECO's route sessions peak near 29.5 GB (trial eco-12) and a whole
 # sign-off run near 15 GB (on run be-15's database), and with both side by
@@ -330,7 +331,7 @@ CHECK_DB    = $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/6_final.od
 REPORTS    := $(WORK)/reports/asap7/kildare_tlb/base
 CHECK_OUT  := $(WORK)/checks
 
-.PHONY: $(OWN_CHECKS) check_scan_bad check_x_bad check_vt_bad
+.PHONY: $(OWN_CHECKS) check_scan_bad check_x_bad check_vt_bad check_eco_area check_eco_area_bad
 
 check_scan:
 	signoff/scripts/scan_shift.sh "$(CHECK_DB)" $(REPORTS)/scan_chains.txt $(CHECK_OUT)/scan_shift
@@ -340,6 +341,13 @@ check_x:
 
 check_vt:
 	DATABASE="$(CHECK_DB)" openroad -no_init -no_splash -threads 4 -exit signoff/scripts/vt_share.tcl
+
+# The ECO may grow the frozen database's cell area by at most 1%.
+ECO_AREA_FROZEN ?= $(ECO_FROZEN)/6_final.odb
+ECO_AREA_DB     ?= $(ECO_RESULTS)/6_final.odb
+
+check_eco_area:
+	signoff/scripts/eco_area.sh $(ECO_AREA_FROZEN) $(ECO_AREA_DB)
 
 # Each check must fail on its bad case, and for that reason alone. Without
 # the lockup latch chain 0 shifts in phase and loses a stage once cfg_clk is
@@ -357,6 +365,12 @@ check_x_bad:
 	if signoff/scripts/xcheck.sh $(CHECK_OUT)/xcheck_bad tests/cases/xcheck_reset_lost.sv \
 	    > $(CHECK_OUT)/xcheck_bad.log 2>&1; then false; fi
 	grep "^XCHECK FAIL unknown control outputs" $(CHECK_OUT)/xcheck_bad.log
+
+check_eco_area_bad:
+	@mkdir -p $(CHECK_OUT)
+	if signoff/scripts/eco_area.sh $(ECO_AREA_FROZEN) $(ECO_AREA_DB) tests/cases/eco_area_grow.tcl \
+	    > $(CHECK_OUT)/eco_area_bad.log 2>&1; then false; fi
+	grep "^MISS  ECO cell area .* more than 1.0%" $(CHECK_OUT)/eco_area_bad.log
 
 check_vt_bad:
 	@mkdir -p $(CHECK_OUT)
@@ -400,6 +414,7 @@ ECO_WORK          := build/kildare_tlb_eco
 ECO_FROZEN_WORK   := build/kildare_tlb
 ECO_FROZEN        := $(ECO_FROZEN_WORK)/results/asap7/kildare_tlb/base
 ECO_RESULTS       := $(ECO_WORK)/results/asap7/kildare_tlb/base
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_WORK)/results/asap7/kildare_tlb/base/1_2_yosys.v
 
 # Threads of the incremental route, and how far a new gate may be from the
 # spare gate that takes its place, in um. The P1 to P3 registers lie 31 um
@@ -420,6 +435,12 @@ ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: eco_synth eco_parity eco_gds
 
 eco_synth: eco_src
+	$(MAKE) eco_netlist
+
+# The patched RTL as it stands in build/eco/src, without copying it afresh,
+# so that CI can synthesise it while the function checks read the copy.
+.PHONY: eco_netlist
+eco_netlist:
 	rm -rf $(ECO_SYNTH_WORK)
 	$(ECO_ORFS) WORK_HOME=$(ECO_SYNTH_WORK) \
 	  VERILOG_FILES="$(abspath $(ECO_SRC))/rtl/kildare_tlb_pkg.sv \
@@ -459,16 +480,22 @@ CI_CHECKS := lock,design,bench,mutants,coverage
 
 test:
 	@mkdir -p build/ci
-	rm -f build/ci/function.rc build/ci/eco_function.rc
+	rm -f build/ci/function.rc build/ci/eco_function.rc build/ci/eco_early.rc
 	( signoff run signoff/kildare_tlb.toml --only $(CI_CHECKS) --out build/ci/function; \
 	  echo $$? > build/ci/function.rc ) > build/ci/function.log 2>&1 &
 	$(MAKE) eco_src
 	( signoff run signoff/kildare_tlb_eco.toml --only $(CI_CHECKS) --out build/ci/eco_function; \
 	  echo $$? > build/ci/eco_function.rc ) > build/ci/eco_function.log 2>&1 &
+	( $(MAKE) eco_netlist && \
+	  signoff run signoff/kildare_tlb_eco.toml --early $(ECO_SYNTH_NETLIST) --out build/ci/eco_early; \
+	  echo $$? > build/ci/eco_early.rc ) > build/ci/eco_early.log 2>&1 &
 	$(MAKE) place
 	$(MAKE) check_floorplan
 	$(MAKE) check_floorplan_bad
 	signoff run signoff/kildare_tlb.toml --early $(RESULTS)/3_place.odb --out build/ci/early
+	@while [ ! -f build/ci/eco_early.rc ]; do sleep 10; done
+	cat build/ci/eco_early.log
+	test "$$(cat build/ci/eco_early.rc)" = 0
 	@while [ ! -f build/ci/function.rc ] || [ ! -f build/ci/eco_function.rc ]; do sleep 10; done
 	cat build/ci/function.log build/ci/eco_function.log
 	test "$$(cat build/ci/function.rc)" = 0

@@ -55,7 +55,7 @@ reason = "no register field lies above bit 11; the port keeps the 32-bit data wi
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "core reset pin, asserted asynchronously and released through u_core_reset"
+reason = "core reset pin, asserted asynchronously and released through u_core_reset on clk and u_cfg.u_core_reset on cfg_clk"
 
 [[crossing]]
 scheme = "reset"
