@@ -22,7 +22,8 @@ Pin             Connection
 =============== =========================================================================
 ``clk``         The shader core clock, 937.5 MHz. It must run while ``rst_n`` is asserted
 ``cfg_clk``     The configuration clock, 250 MHz, with no phase relation to ``clk``. It
-                must run while ``cfg_rst_n`` is asserted
+                must run while ``cfg_rst_n`` is asserted. It may stop while ``cfg_req``
+                and ``cfg_ack`` are low
 ``rst_n``       The shader core reset, active low. It may be asserted and released at any
                 time, and is synchronized inside. It must also reach the MMU (section 3)
 ``cfg_rst_n``   The configuration reset, active low, asserted and released as ``rst_n``

@@ -108,7 +108,7 @@ Name                 Dir   Width Meaning
 ``mmu_fill_ppn``     in    28    Physical page, PA[39:12]. Bits below the page
                                  size are ignored
 ``mmu_fill_size``    in    2     Page size, 0 for 4 KB, 1 for 64 KB, 2 for 2 MB.
-                                 Size 3 is taken as an MMU error
+                                 Size 3 with status 0 is taken as an MMU error
 ``mmu_fill_perm``    in    3     Permissions, bit 0 read, bit 1 write, bit 2
                                  execute
 ``mmu_fill_status``  in    2     0 ok, 1 not mapped, 2 MMU error. Status 3 is
@@ -204,8 +204,9 @@ all     Every translation
 ======= ======================================================================
 
 By the cycle in which ``mmu_inv_ready`` is high the block holds none of these
-translations. Any translation that it caches afterwards comes from a fill
-that answers a miss request presented after that cycle.
+translations, and no response after that cycle uses one of them. Any
+translation that it caches afterwards comes from a fill that answers a miss
+request presented after that cycle.
 
 3.5 Register port
 -----------------
@@ -276,7 +277,7 @@ Code Meaning
 1    Translated, read only (perm bit 0 set, bit 1 clear). The load-store unit
      faults a store
 2    Not mapped (fill status 1)
-3    MMU error (fill status 2 or 3, or fill size 3)
+3    MMU error (fill status 2 or 3, or fill size 3 with status 0)
 4    L1 parity error (section 7.10). At the ECO level only to a replay woken
      by a good fill whose probe reads a parity error
 5    Translated, no read permission (perm bit 0 clear)
@@ -577,10 +578,11 @@ overtake an earlier request of another warp that missed.
 --------------------------
 
 The two ports are independent and can both hit the same L0 entry in one
-cycle. When both miss on one page, their L1 probes are taken one after the
+cycle. When both miss on one VPN, their L1 probes are taken one after the
 other. If the page is in the L1, both hit. If it is not, the first miss
 allocates a miss queue entry and the second merges into it. One miss request
-is sent, and its fill wakes both. The two responses come in any order.
+is sent, and its fill wakes both. Misses on two VPNs of one larger page take
+an entry each (section 7.5). The two responses come in any order.
 
 7.3 A lookup and a fill of the same page
 ----------------------------------------
@@ -629,6 +631,9 @@ Entry stale, any status              Written nowhere. The entry's waiting reques
                                      again
 No sent entry matches                Taken and written nowhere
 ==================================== ========================================================
+
+A good fill is one of the first row: status ok, size not 3, own entry not
+stale.
 
 An entry that is presented on ``mmu_req`` counts as sent, and a fill does not
 withdraw a presented request. When no free entry is left, a miss is marked for
