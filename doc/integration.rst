@@ -31,8 +31,9 @@ Pin             Connection
 
 Each reset must stay asserted for at least 4 cycles of its own clock. Either
 reset may be used alone. A reset of the register port leaves translation
-traffic undisturbed, and a core reset leaves the register port's requester
-free to start an access, which completes after the core reset ends.
+traffic undisturbed. A register access not yet acknowledged at a core reset,
+or one started during it, stays pending and is performed after the reset, so
+a write can take effect twice (*Kildare-TLB interface*, section 7.12).
 
 In scan shift the tester drives ``clk`` and ``cfg_clk`` from one 100 MHz
 shift clock, with their rising edges in phase at the pins, and holds

@@ -228,7 +228,9 @@ While the core is out of reset, ``cfg_ack`` rises at most 8 ``cfg_clk`` cycles
 after the edge at which ``cfg_req`` is first sampled high, and falls at most 8
 cycles after the edge at which it is first sampled low. All register
 accesses complete in that time, including a write to ``L1_SELECT``, whose
-readback continues in the background (section 5.5).
+readback continues in the background (section 5.5). An access that has not
+been acknowledged when the core reset is asserted stays pending, with
+``cfg_ack`` low, and is performed after the reset (section 7.12).
 
 4 Translations
 ==============
@@ -788,12 +790,17 @@ transferred before the reset. When ``rst_n`` is asserted, each ``ready`` and
 ``valid`` output on ``clk`` falls at once, and no port takes a transfer from
 that moment. These outputs stay low until the reset is released and, for the
 ready outputs, until the L1 walk ends (section 6.4). An invalidation held on
-``mmu_inv_valid`` across the reset is taken after it. A register access that
-is in progress stays pending, and ``cfg_ack`` does not rise before the core
-reset is released. An access that the core had already performed when the
-core reset was asserted is performed once more after the reset if ``cfg_req``
-is still high then. A write can thus take effect twice, before and after the
-reset.
+``mmu_inv_valid`` across the reset is taken after it.
+
+The register port sees the core reset from the moment ``rst_n`` is asserted
+until the second ``cfg_clk`` edge after ``rst_n`` rises. Meanwhile
+``cfg_ack`` is held low, and a register access in progress, or one started
+during the reset, stays pending. It is performed after the reset if
+``cfg_req`` is still high at that edge, whether or not the core had
+performed or acknowledged it before the reset, so a write can take effect
+twice. It is then acknowledged at most 8 ``cfg_clk`` cycles after the
+release of ``rst_n``. An access whose ``cfg_req`` has fallen by that edge is
+not performed again.
 
 A register port reset (``cfg_rst_n``) resets only the register port front end
 on ``cfg_clk``. The core keeps its state, registers and counters, and its

@@ -416,10 +416,11 @@ The register file and counters are in the ``clk`` domain. The front end on
 ``cfg_clk`` holds about 80 flops: a register of ``cfg_req``, the held command
 (``cfg_write``, ``cfg_addr``, ``cfg_wdata``), the request level passed to the
 core, a two-flop synchronizer of the core's acknowledge level, the ``cfg_ack``
-register and the ``cfg_rdata`` register. The core side holds a two-flop
-synchronizer of the request level, the acknowledge level and a read-data
-register. Neither read-data register has a reset, and the acknowledge
-synchronizer is not reset by ``cfg_rst_n``.
+register, the ``cfg_rdata`` register and a reset synchronizer of ``rst_n``
+(``u_cfg.u_core_reset``). The core side holds a two-flop synchronizer of the
+request level, the acknowledge level and a read-data register. Neither
+read-data register has a reset. The acknowledge synchronizer is reset by the
+core reset through ``u_cfg.u_core_reset``, not by ``cfg_rst_n``.
 
 An access runs as the following table shows.
 
@@ -446,8 +447,19 @@ is synchronized is never served. A register port reset lowers the request
 level, and the core drops its acknowledge. Because the acknowledge
 synchronizer keeps running through that reset and a new request waits until
 it shows the acknowledge low, an acknowledge left from an abandoned access is
-never taken for a new one. After a core reset the core serves again a request
-that is still high, which is why an access in progress may be performed twice.
+never taken for a new one.
+
+The front end sees the core reset through ``u_cfg.u_core_reset``, which is
+asserted at once with ``rst_n`` and released on the second ``cfg_clk`` edge
+after ``rst_n`` rises, after the core's own release. While it is asserted,
+the request level is held low, the acknowledge synchronizer is cleared and
+``cfg_ack`` is held low. The register of ``cfg_req`` and the held command
+are not reset by it, so an access in progress stays pending. The core clears its
+acknowledge level in its own reset, and the request level stays low until the
+release, so no acknowledge from before the reset reaches the front end. At
+the release the request level rises again if ``cfg_req`` is still high, and
+the core performs the access, even if it had performed it before the reset.
+An access whose ``cfg_req`` has fallen by then is not performed again.
 
 9 Clocks, resets and modes
 ==========================
@@ -456,12 +468,14 @@ that is still high, which is why an access in progress may be performed twice.
 ----------
 
 Each domain has a reset synchronizer of two flops that asserts asynchronously
-and releases on the second edge of its clock. All other flops reset
+and releases on the second edge of its clock, and the register port front end
+has a third, of ``rst_n`` on ``cfg_clk`` (section 8). All other flops reset
 synchronously, because the ASAP7 scan flops have no asynchronous reset. Every
 ``ready`` and ``valid`` output and ``cfg_ack`` is the AND of its register and
 the synchronized reset of its domain, so it falls in the instant the reset is
-asserted. After a core reset the reset walk of section 6.2 runs and the ready
-outputs stay low until it ends.
+asserted. ``cfg_ack`` is also ANDed with the front end's synchronized core
+reset, so it falls as ``rst_n`` is asserted too. After a core reset the reset
+walk of section 6.2 runs and the ready outputs stay low until it ends.
 
 With ``test_mode`` high the reset synchronizers are bypassed, and each reset
 pin drives the reset of its domain directly. The control outputs still fall as
