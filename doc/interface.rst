@@ -639,7 +639,8 @@ stale.
 
 An entry that is presented on ``mmu_req`` counts as sent, and a fill does not
 withdraw a presented request. When no free entry is left, a miss is marked for
-retry, and the next entry to be freed wakes all requests so marked.
+retry, and the next entry to be freed wakes all requests so marked. Woken
+requests replay in the order of section 7.8.
 
 7.6 A fill and an invalidation
 ------------------------------
@@ -676,9 +677,10 @@ lookup reaches the written entry through an old pointer.
 
 A request that missed is parked and later replayed in its own port pipeline.
 A replay enters the pipeline ahead of new requests waiting in the input buffer.
-When several warps of a port are woken together, they enter one per cycle,
-lowest warp number first. A replay and a new request of different warps are
-answered in any order.
+Woken warps of a port enter one per cycle, in rotating order. The next to
+enter is the lowest-numbered woken warp above the warp whose replay that port
+took last, or else the lowest-numbered woken warp. A replay and a new request
+of different warps are answered in any order.
 
 7.9 Register accesses and traffic
 ---------------------------------

@@ -123,11 +123,15 @@ and ``force_l1``, in arrival order. The parked table holds, for each warp, the
 marked for retry, or woken with a kind). The kinds are a replay with
 ``force_l1``, a plain replay, and a fault replay with its code.
 
-A wake from P3 is registered in the parked table at the end of P3. In the next
-cycle the lowest-numbered woken warp is chosen and enters F ahead of the input
-buffer head, one per cycle. A replay with ``force_l1`` probes the L1 on an L0
-miss whatever ``l1_enable`` says. A fault replay does not search the L0 and
-writes its fault code with PA 0 in the L stage.
+A wake from P3 is registered in the parked table at the end of P3. From the
+next cycle the woken warps enter F ahead of the input buffer head, one per
+cycle, in rotating order: the lowest-numbered woken warp above the warp whose
+replay F took last, or else the lowest-numbered woken warp. The choice is
+registered, made a cycle ahead for both outcomes of that cycle (F moving or
+held), which keeps the priority encoder off the F compare path. A register
+holds the mask of warps above the last one taken. A replay with ``force_l1``
+probes the L1 on an L0 miss whatever ``l1_enable`` says. A fault replay does
+not search the L0 and writes its fault code with PA 0 in the L stage.
 
 3.4 Last-page registers
 -----------------------
@@ -328,7 +332,8 @@ A lookup that misses at P3 is compared with every valid entry on ctx and exact
 VPN, whatever the entry's state. On a match its bit is added to the waiters.
 Otherwise the lowest free entry is allocated. If none is free, the warp is
 marked for retry in its parked table, and the next entry to be freed wakes every
-request marked for retry as a plain replay.
+request marked for retry as a plain replay. These replays enter their port in
+the rotating order of section 3.3.
 
 7.2 Miss requests
 -----------------
