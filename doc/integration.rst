@@ -22,7 +22,8 @@ Pin             Connection
 =============== =========================================================================
 ``clk``         The shader core clock, 937.5 MHz. It must run while ``rst_n`` is asserted
 ``cfg_clk``     The configuration clock, 250 MHz, with no phase relation to ``clk``. It
-                must run while ``cfg_rst_n`` is asserted
+                must run while ``cfg_rst_n`` is asserted. It may stop while ``cfg_req``
+                and ``cfg_ack`` are low
 ``rst_n``       The shader core reset, active low. It may be asserted and released at any
                 time, and is synchronized inside. It must also reach the MMU (section 3)
 ``cfg_rst_n``   The configuration reset, active low, asserted and released as ``rst_n``
@@ -30,8 +31,9 @@ Pin             Connection
 
 Each reset must stay asserted for at least 4 cycles of its own clock. Either
 reset may be used alone. A reset of the register port leaves translation
-traffic undisturbed, and a core reset leaves the register port's requester
-free to start an access, which completes after the core reset ends.
+traffic undisturbed. A register access not yet acknowledged at a core reset,
+or one started during it, stays pending and is performed after the reset, so
+a write can take effect twice (*Kildare-TLB interface*, section 7.12).
 
 In scan shift the tester drives ``clk`` and ``cfg_clk`` from one 100 MHz
 shift clock, with their rising edges in phase at the pins, and holds

@@ -108,7 +108,7 @@ Name                 Dir   Width Meaning
 ``mmu_fill_ppn``     in    28    Physical page, PA[39:12]. Bits below the page
                                  size are ignored
 ``mmu_fill_size``    in    2     Page size, 0 for 4 KB, 1 for 64 KB, 2 for 2 MB.
-                                 Size 3 is taken as an MMU error
+                                 Size 3 with status 0 is taken as an MMU error
 ``mmu_fill_perm``    in    3     Permissions, bit 0 read, bit 1 write, bit 2
                                  execute
 ``mmu_fill_status``  in    2     0 ok, 1 not mapped, 2 MMU error. Status 3 is
@@ -204,8 +204,9 @@ all     Every translation
 ======= ======================================================================
 
 By the cycle in which ``mmu_inv_ready`` is high the block holds none of these
-translations. Any translation that it caches afterwards comes from a fill
-that answers a miss request presented after that cycle.
+translations, and no response after that cycle uses one of them. Any
+translation that it caches afterwards comes from a fill that answers a miss
+request presented after that cycle.
 
 3.5 Register port
 -----------------
@@ -227,7 +228,9 @@ While the core is out of reset, ``cfg_ack`` rises at most 8 ``cfg_clk`` cycles
 after the edge at which ``cfg_req`` is first sampled high, and falls at most 8
 cycles after the edge at which it is first sampled low. All register
 accesses complete in that time, including a write to ``L1_SELECT``, whose
-readback continues in the background (section 5.5).
+readback continues in the background (section 5.5). An access that has not
+been acknowledged when the core reset is asserted stays pending, with
+``cfg_ack`` low, and is performed after the reset (section 7.12).
 
 4 Translations
 ==============
@@ -276,7 +279,7 @@ Code Meaning
 1    Translated, read only (perm bit 0 set, bit 1 clear). The load-store unit
      faults a store
 2    Not mapped (fill status 1)
-3    MMU error (fill status 2 or 3, or fill size 3)
+3    MMU error (fill status 2 or 3, or fill size 3 with status 0)
 4    L1 parity error (section 7.10). At the ECO level only to a replay woken
      by a good fill whose probe reads a parity error
 5    Translated, no read permission (perm bit 0 clear)
@@ -577,10 +580,11 @@ overtake an earlier request of another warp that missed.
 --------------------------
 
 The two ports are independent and can both hit the same L0 entry in one
-cycle. When both miss on one page, their L1 probes are taken one after the
+cycle. When both miss on one VPN, their L1 probes are taken one after the
 other. If the page is in the L1, both hit. If it is not, the first miss
 allocates a miss queue entry and the second merges into it. One miss request
-is sent, and its fill wakes both. The two responses come in any order.
+is sent, and its fill wakes both. Misses on two VPNs of one larger page take
+an entry each (section 7.5). The two responses come in any order.
 
 7.3 A lookup and a fill of the same page
 ----------------------------------------
@@ -630,9 +634,13 @@ Entry stale, any status              Written nowhere. The entry's waiting reques
 No sent entry matches                Taken and written nowhere
 ==================================== ========================================================
 
+A good fill is one of the first row: status ok, size not 3, own entry not
+stale.
+
 An entry that is presented on ``mmu_req`` counts as sent, and a fill does not
 withdraw a presented request. When no free entry is left, a miss is marked for
-retry, and the next entry to be freed wakes all requests so marked.
+retry, and the next entry to be freed wakes all requests so marked. Woken
+requests replay in the order of section 7.8.
 
 7.6 A fill and an invalidation
 ------------------------------
@@ -669,9 +677,10 @@ lookup reaches the written entry through an old pointer.
 
 A request that missed is parked and later replayed in its own port pipeline.
 A replay enters the pipeline ahead of new requests waiting in the input buffer.
-When several warps of a port are woken together, they enter one per cycle,
-lowest warp number first. A replay and a new request of different warps are
-answered in any order.
+Woken warps of a port enter one per cycle, in rotating order. The next to
+enter is the lowest-numbered woken warp above the warp whose replay that port
+took last, or else the lowest-numbered woken warp. A replay and a new request
+of different warps are answered in any order.
 
 7.9 Register accesses and traffic
 ---------------------------------
@@ -783,12 +792,17 @@ transferred before the reset. When ``rst_n`` is asserted, each ``ready`` and
 ``valid`` output on ``clk`` falls at once, and no port takes a transfer from
 that moment. These outputs stay low until the reset is released and, for the
 ready outputs, until the L1 walk ends (section 6.4). An invalidation held on
-``mmu_inv_valid`` across the reset is taken after it. A register access that
-is in progress stays pending, and ``cfg_ack`` does not rise before the core
-reset is released. An access that the core had already performed when the
-core reset was asserted is performed once more after the reset if ``cfg_req``
-is still high then. A write can thus take effect twice, before and after the
-reset.
+``mmu_inv_valid`` across the reset is taken after it.
+
+The register port sees the core reset from the moment ``rst_n`` is asserted
+until the second ``cfg_clk`` edge after ``rst_n`` rises. Meanwhile
+``cfg_ack`` is held low, and a register access in progress, or one started
+during the reset, stays pending. It is performed after the reset if
+``cfg_req`` is still high at that edge, whether or not the core had
+performed or acknowledged it before the reset, so a write can take effect
+twice. It is then acknowledged at most 8 ``cfg_clk`` cycles after the
+release of ``rst_n``. An access whose ``cfg_req`` has fallen by that edge is
+not performed again.
 
 A register port reset (``cfg_rst_n``) resets only the register port front end
 on ``cfg_clk``. The core keeps its state, registers and counters, and its

@@ -123,11 +123,15 @@ and ``force_l1``, in arrival order. The parked table holds, for each warp, the
 marked for retry, or woken with a kind). The kinds are a replay with
 ``force_l1``, a plain replay, and a fault replay with its code.
 
-A wake from P3 is registered in the parked table at the end of P3. In the next
-cycle the lowest-numbered woken warp is chosen and enters F ahead of the input
-buffer head, one per cycle. A replay with ``force_l1`` probes the L1 on an L0
-miss whatever ``l1_enable`` says. A fault replay does not search the L0 and
-writes its fault code with PA 0 in the L stage.
+A wake from P3 is registered in the parked table at the end of P3. From the
+next cycle the woken warps enter F ahead of the input buffer head, one per
+cycle, in rotating order: the lowest-numbered woken warp above the warp whose
+replay F took last, or else the lowest-numbered woken warp. The choice is
+registered, made a cycle ahead for both outcomes of that cycle (F moving or
+held), which keeps the priority encoder off the F compare path. A register
+holds the mask of warps above the last one taken. A replay with ``force_l1``
+probes the L1 on an L0 miss whatever ``l1_enable`` says. A fault replay does
+not search the L0 and writes its fault code with PA 0 in the L stage.
 
 3.4 Last-page registers
 -----------------------
@@ -328,7 +332,8 @@ A lookup that misses at P3 is compared with every valid entry on ctx and exact
 VPN, whatever the entry's state. On a match its bit is added to the waiters.
 Otherwise the lowest free entry is allocated. If none is free, the warp is
 marked for retry in its parked table, and the next entry to be freed wakes every
-request marked for retry as a plain replay.
+request marked for retry as a plain replay. These replays enter their port in
+the rotating order of section 3.3.
 
 7.2 Miss requests
 -----------------
@@ -416,10 +421,11 @@ The register file and counters are in the ``clk`` domain. The front end on
 ``cfg_clk`` holds about 80 flops: a register of ``cfg_req``, the held command
 (``cfg_write``, ``cfg_addr``, ``cfg_wdata``), the request level passed to the
 core, a two-flop synchronizer of the core's acknowledge level, the ``cfg_ack``
-register and the ``cfg_rdata`` register. The core side holds a two-flop
-synchronizer of the request level, the acknowledge level and a read-data
-register. Neither read-data register has a reset, and the acknowledge
-synchronizer is not reset by ``cfg_rst_n``.
+register, the ``cfg_rdata`` register and a reset synchronizer of ``rst_n``
+(``u_cfg.u_core_reset``). The core side holds a two-flop synchronizer of the
+request level, the acknowledge level and a read-data register. Neither
+read-data register has a reset. The acknowledge synchronizer is reset by the
+core reset through ``u_cfg.u_core_reset``, not by ``cfg_rst_n``.
 
 An access runs as the following table shows.
 
@@ -446,8 +452,19 @@ is synchronized is never served. A register port reset lowers the request
 level, and the core drops its acknowledge. Because the acknowledge
 synchronizer keeps running through that reset and a new request waits until
 it shows the acknowledge low, an acknowledge left from an abandoned access is
-never taken for a new one. After a core reset the core serves again a request
-that is still high, which is why an access in progress may be performed twice.
+never taken for a new one.
+
+The front end sees the core reset through ``u_cfg.u_core_reset``, which is
+asserted at once with ``rst_n`` and released on the second ``cfg_clk`` edge
+after ``rst_n`` rises, after the core's own release. While it is asserted,
+the request level is held low, the acknowledge synchronizer is cleared and
+``cfg_ack`` is held low. The register of ``cfg_req`` and the held command
+are not reset by it, so an access in progress stays pending. The core clears its
+acknowledge level in its own reset, and the request level stays low until the
+release, so no acknowledge from before the reset reaches the front end. At
+the release the request level rises again if ``cfg_req`` is still high, and
+the core performs the access, even if it had performed it before the reset.
+An access whose ``cfg_req`` has fallen by then is not performed again.
 
 9 Clocks, resets and modes
 ==========================
@@ -456,12 +473,14 @@ that is still high, which is why an access in progress may be performed twice.
 ----------
 
 Each domain has a reset synchronizer of two flops that asserts asynchronously
-and releases on the second edge of its clock. All other flops reset
+and releases on the second edge of its clock, and the register port front end
+has a third, of ``rst_n`` on ``cfg_clk`` (section 8). All other flops reset
 synchronously, because the ASAP7 scan flops have no asynchronous reset. Every
 ``ready`` and ``valid`` output and ``cfg_ack`` is the AND of its register and
 the synchronized reset of its domain, so it falls in the instant the reset is
-asserted. After a core reset the reset walk of section 6.2 runs and the ready
-outputs stay low until it ends.
+asserted. ``cfg_ack`` is also ANDed with the front end's synchronized core
+reset, so it falls as ``rst_n`` is asserted too. After a core reset the reset
+walk of section 6.2 runs and the ready outputs stay low until it ends.
 
 With ``test_mode`` high the reset synchronizers are bypassed, and each reset
 pin drives the reset of its domain directly. The control outputs still fall as
