@@ -699,7 +699,7 @@ entry costs about 320 cells at synthesis (44,589 cells at 16 entries and
 placement before the clock tree adds few cells, so even 20 entries stay below
 the 48,000 of the estimate. The largest accepted value, 20, is therefore the
 one nearest it. The reference model gives an L0 hit rate of 0.948 on the
-mixed workload at 20 entries, against 0.878 at 16. The units came out larger
+mixed workload at 20 entries, against 0.876 at 16. The units came out larger
 than their estimates below at synthesis, mostly the port pipelines, so the
 hold buffers, clock tree and repair will take the final count above 48,000.
 

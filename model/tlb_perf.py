@@ -117,6 +117,7 @@ class Port:
         self.miss_buffer = []
         self.reserved = set()
         self.advanced = False
+        self.last_replay = -1
 
 
 class Block:
@@ -287,10 +288,12 @@ class Block:
                 continue
             port.f_stage = None
 
-            # woken replays go ahead of the A buffer
+            # woken replays go ahead of the A buffer, in rotating warp order
             woken = tlb.woken(number)
             if woken:
-                warp = min(woken)
+                later = [w for w in woken if w > port.last_replay]
+                warp = min(later) if later else min(woken)
+                port.last_replay = warp
                 ctx, va, kind = tlb.take_replay(number, warp)
                 original = self.drivers[number].outstanding[warp]
                 request = Request(number, warp, ctx, va, original.accepted, False, kind)
