@@ -88,7 +88,7 @@ Part                   Contents
 ====================== ==================================================================================
 Port stages            Two-entry input buffer with registered ``ready``, F register with filter hit and
                        L0 index, L stage, two-entry miss buffer. A woken replay enters F ahead of the
-                       input buffer. The L stage holds an L0 hit or a fault replay when an L1 result of
+                       input buffer, in rotating warp order. The L stage holds an L0 hit or a fault replay when an L1 result of
                        its port is in P2, and holds a miss only when the miss buffer stays full
 Last-page registers    One register per warp with page and L0 index. It is written by an L0 search hit
                        and cleared in the cycle that its entry is written or cleared. An update that
@@ -169,14 +169,16 @@ deadlocks show as liveness failures.
 5 Results
 =========
 
-The runs measured on the development machine with 4 threads are given in the
-following table. The times are the range over several runs.
+The runs measured on the development machine are given in the following
+table. The message model's times are the range over several runs with 4
+threads. The pipeline model was last run once with 2 threads, beside a layout
+run, after the rotating replay order was added.
 
 ================ ========== ========= =========== ============ ============
 Model            State bits States    Rules fired Time         Memory
 ================ ========== ========= =========== ============ ============
 ``tlb_messages`` 183        5,584,020 18,479,069  130 to 150 s about 290 MB
-``tlb_pipeline`` 288        2,421,268 3,290,000   125 to 140 s about 170 MB
+``tlb_pipeline`` 292        2,966,566 4,024,700   160 s        not measured
 ================ ========== ========= =========== ============ ============
 
 Both report ``No error found`` with every cover hit. The pipeline count

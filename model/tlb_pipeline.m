@@ -157,6 +157,7 @@ var
   -- Port pipelines
   a_buffer       : array[port_t] of array[buffer_t] of warp_t;
   a_count        : array[port_t] of depth_t;
+  last_replay    : array[port_t] of warp_t;
   ready          : array[port_t] of boolean;
   f_reg          : array[port_t] of f_register_t;
   miss_buffer    : array[port_t] of array[buffer_t] of warp_t;
@@ -412,7 +413,8 @@ begin
   end;
 end;
 
--- Lowest woken warp of a port, taken into F ahead of the A buffer
+-- Woken warp of a port taken into F ahead of the A buffer: the lowest woken
+-- warp above the one last taken, else the lowest woken warp
 function woken_found(p : port_t) : boolean;
 begin
   return exists w : warp_t do warp_port[w] = p & warp[w].woken end;
@@ -423,6 +425,12 @@ var pick : warp_t;
     found : boolean;
 begin
   found := false;
+  for w : warp_t do
+    if !found & warp_port[w] = p & warp[w].woken & w > last_replay[p] then
+      pick := w;
+      found := true;
+    end;
+  end;
   for w : warp_t do
     if !found & warp_port[w] = p & warp[w].woken then
       pick := w;
@@ -443,6 +451,9 @@ startstate "configuration"
   l0_enable := enables;
   filter_enable := enables;
   l1_enable := enables;
+  for p : port_t do
+    last_replay[p] := WARPS - 1;
+  end;
 
   for w : warp_t do
     warp[w].busy := false;
@@ -741,6 +752,7 @@ begin
         f_from_replay[port] := true;
         f_next[port].valid := true;
         f_next[port].warp := woken_pick(port);
+        last_replay[port] := f_next[port].warp;
       elsif a_count[port] > 0 then
         f_next[port].valid := true;
         f_next[port].warp := a_buffer[port][0];
