@@ -1233,6 +1233,89 @@
     endtask
 
     // ==========================================================================
+    // Replay order of warps woken together
+    // ==========================================================================
+    static task automatic replay_round(int round);
+      int          p;
+      int          lead;
+      int          group[4];
+      int          order[4];
+      int          seen[4];
+      int          key;
+      int          x;
+      logic [35:0] vpn;
+      string       want_text;
+      string       seen_text;
+      p     = (round == 4) ? 1 : 0;
+      group = (round == 4) ? '{5, 19, 21, 30} : '{9, 0, 7, 14};
+      case (round)
+        0:       lead = 10;
+        1:       lead = 31;
+        2:       lead = 3;
+        3:       lead = 9;
+        default: lead = 20;
+      endcase
+      vpn = 36'h3777 + 36'(round) * 36'h10;
+
+      // the lead warp replays alone
+      request(p, lead, 4'd1, {vpn + 36'h8, 12'h0});
+      wait_mmu_request(4'd1, vpn + 36'h8);
+      mmu_send_fill(4'd1, vpn + 36'h8);
+      expect_any(p, lead);
+
+      // the group merges into one entry and is woken by one fill
+      foreach (group[k])
+        post_request(p, group[k], 4'd1, {vpn, 12'(k * 16)});
+      wait_mmu_request(4'd1, vpn);
+      wait_cycles(30);
+      mmu_send_fill(4'd1, vpn);
+      drain(5000, 1'b0);
+
+      // expected order: by distance above the lead warp, modulo 32
+      order = group;
+      for (int i = 1; i < 4; i++)
+        for (int j = i; j > 0; j--) begin
+          key = (order[j] - lead + WARPS - 1) % WARPS;
+          if (key < (order[j - 1] - lead + WARPS - 1) % WARPS) begin
+            x            = order[j];
+            order[j]     = order[j - 1];
+            order[j - 1] = x;
+          end
+        end
+
+      // observed order, by response cycle
+      seen = group;
+      for (int i = 1; i < 4; i++)
+        for (int j = i; j > 0; j--)
+          if (rsp_buf[p * WARPS + seen[j]].size() != 0 && rsp_buf[p * WARPS + seen[j - 1]].size() != 0
+              && rsp_buf[p * WARPS + seen[j]][0].t < rsp_buf[p * WARPS + seen[j - 1]][0].t) begin
+            x           = seen[j];
+            seen[j]     = seen[j - 1];
+            seen[j - 1] = x;
+          end
+
+      want_text = "";
+      seen_text = "";
+      foreach (order[k]) begin
+        want_text = {want_text, $sformatf(" %0d", order[k])};
+        seen_text = {seen_text, $sformatf(" %0d", seen[k])};
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (rsp_buf[p * WARPS + order[k]].size() != 1) begin
+          fail($sformatf("%s warp %0d of a woken group: %0d responses, expected 1", port_name(p), order[k],
+                         rsp_buf[p * WARPS + order[k]].size()));
+          return;
+        end
+        if (k > 0 && rsp_buf[p * WARPS + order[k]][0].t <= rsp_buf[p * WARPS + order[k - 1]][0].t) begin
+          fail($sformatf("%s warps woken together after warp %0d replayed answered in order%s, expected%s",
+                         port_name(p), lead, seen_text, want_text));
+          break;
+        end
+      end
+      clear_responses();
+    endtask
+
+    // ==========================================================================
     // Merge storm: a full miss queue, retries, then merges under load
     // ==========================================================================
     static task automatic test_merge_storm();
@@ -1242,7 +1325,6 @@
       int          waited;
       int          pick;
       int          first_requests;
-      int          prior_t;
       max_cycles = 60000;
 
       // 64 requests on 24 pages with the MMU holding every request
@@ -1325,23 +1407,13 @@
       end
       age_pairs();
 
-      // warps woken together replay one per cycle, lowest warp first
+      // Warps woken together replay one per cycle in rotating order, from the
+      // first woken warp above the warp that last replayed on the port. A
+      // lone miss of the lead warp sets that warp before each group.
       rsp_keep = 1'b1;
       clear_responses();
-      for (int k = 0; k < 4; k++)
-        post_request(0, (k * 7 + 9) % 16, 4'd1, {36'h3777, 12'(k * 16)});
-      wait_mmu_request(4'd1, 36'h3777);
-      wait_cycles(30);
-      mmu_send_fill(4'd1, 36'h3777);
-      drain(5000, 1'b0);
-      prior_t = 0;
-      for (int w = 0; w < 16; w++)
-        if (rsp_buf[w].size() != 0) begin
-          if (rsp_buf[w][0].t <= prior_t)
-            fail($sformatf("lsu warp %0d woken with lower warps answered at %0d, not after %0d",
-                           w, rsp_buf[w][0].t, prior_t));
-          prior_t = rsp_buf[w][0].t;
-        end
+      for (int round = 0; round < 5; round++)
+        replay_round(round);
       rsp_keep = 1'b0;
       clear_responses();
 
