@@ -64,12 +64,12 @@
       "+test=random +seed=1",
       "+test=backpressure +seed=2",
       "+test=inval_race +seed=3",
-      "+test=merge_storm +seed=4",
+      "+test=merge_storm,retry_fairness +seed=4",
       "+test=large_pages +seed=5",
       "+test=fault_fill +seed=6",
       "+test=parity +seed=7",
       "+test=registers",
-      "+test=core_reset +seed=8",
+      "+test=core_reset,cfg_core_reset +seed=8",
       "+test=cfg_reset +seed=9",
       "+test=scenarios"
     ],

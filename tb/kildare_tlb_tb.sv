@@ -1374,10 +1374,24 @@ module kildare_tlb_tb;
   // Sequencer steps and tests are static methods of a class, so that Verilator
   // compiles each once instead of inlining it at every call.
   `include "kildare_tlb_tb_tests.svh"
+  `include "kildare_tlb_tb_stress.svh"
+
+  // A run may name several tests, separated by commas, which run in turn
+  function automatic void split_tests(string list, ref string names[$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list.getc(i) == ",") begin
+        names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
 
   // ==========================================================================
   // Run
   // ==========================================================================
+  string test_list[$];
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1400,21 +1414,27 @@ module kildare_tlb_tb;
     cfg_release_time  = $realtime;
     Sequencer::wait_core_ready();
 
-    case (test_name)
-      "workload":     Sequencer::test_workload();
-      "random":       Sequencer::test_random();
-      "backpressure": Sequencer::test_backpressure();
-      "inval_race":   Sequencer::test_inval_race();
-      "merge_storm":  Sequencer::test_merge_storm();
-      "large_pages":  Sequencer::test_large_pages();
-      "fault_fill":   Sequencer::test_fault_fill();
-      "parity":       Sequencer::test_parity();
-      "registers":    Sequencer::test_registers();
-      "core_reset":   Sequencer::test_core_reset();
-      "cfg_reset":    Sequencer::test_cfg_reset();
-      "scenarios":    Sequencer::test_scenarios();
-      default:        fail({"unknown test ", test_name});
-    endcase
+    split_tests(test_name, test_list);
+    foreach (test_list[i]) begin
+      test_name = test_list[i];
+      case (test_name)
+        "workload":       Sequencer::test_workload();
+        "random":         Sequencer::test_random();
+        "backpressure":   Sequencer::test_backpressure();
+        "inval_race":     Sequencer::test_inval_race();
+        "merge_storm":    Sequencer::test_merge_storm();
+        "large_pages":    Sequencer::test_large_pages();
+        "fault_fill":     Sequencer::test_fault_fill();
+        "parity":         Sequencer::test_parity();
+        "registers":      Sequencer::test_registers();
+        "core_reset":     Sequencer::test_core_reset();
+        "cfg_reset":      Sequencer::test_cfg_reset();
+        "scenarios":      Sequencer::test_scenarios();
+        "cfg_core_reset": StressSequencer::test_cfg_core_reset();
+        "retry_fairness": StressSequencer::test_retry_fairness();
+        default:          fail({"unknown test ", test_name});
+      endcase
+    end
     $display("cycles %0d, responses lsu %0d tex %0d, miss requests %0d, fills %0d, invalidations %0d, register accesses %0d",
              cycle, rsp_count[0], rsp_count[1], mmu_requests, mmu_fills, inv_done, cfg_accesses);
     finish_run();
