@@ -682,6 +682,15 @@ enter is the lowest-numbered woken warp above the warp whose replay that port
 took last, or else the lowest-numbered woken warp. A replay and a new request
 of different warps are answered in any order.
 
+The rotating order shares the entries that are freed under sustained miss
+load among the retried warps, but it does not bound the wait of a retried
+request. A freed entry goes to the first miss that reaches P3, and that can
+be a new miss. With every warp of both ports missing on a new page in the
+cycle of its previous response and an MMU that answers each miss request
+after a fixed 40 to 80 cycles, the longest wait in simulation was 1,101
+cycles over runs of 100,000 cycles, and it did not grow with the length of
+the run.
+
 7.9 Register accesses and traffic
 ---------------------------------
 
@@ -795,8 +804,8 @@ ready outputs, until the L1 walk ends (section 6.4). An invalidation held on
 ``mmu_inv_valid`` across the reset is taken after it.
 
 The register port sees the core reset from the moment ``rst_n`` is asserted
-until the second ``cfg_clk`` edge after ``rst_n`` rises. Meanwhile
-``cfg_ack`` is held low, and a register access in progress, or one started
+until the second ``cfg_clk`` edge after ``rst_n`` rises. ``cfg_ack`` falls
+at once when ``rst_n`` is asserted and is held low meanwhile, and a register access in progress, or one started
 during the reset, stays pending. It is performed after the reset if
 ``cfg_req`` is still high at that edge, whether or not the core had
 performed or acknowledged it before the reset, so a write can take effect
