@@ -3,50 +3,60 @@
 # ----------------------------------------------------------------------------
 --- a/rtl/kildare_tlb.sv
 +++ b/rtl/kildare_tlb.sv
-@@ -155,7 +155,6 @@
-     .open                (walk_done),
-     .l0_enable           (l0_enable),
-     .filter_enable       (filter_enable),
--    .l1_enable           (l1_enable),
-     .req_valid           (lsu_req_valid),
-     .req_ready           (lsu_ready_q),
-     .req_va              (lsu_req_va),
-@@ -208,7 +207,6 @@
-     .open                (walk_done),
-     .l0_enable           (l0_enable),
-     .filter_enable       (filter_enable),
--    .l1_enable           (l1_enable),
-     .req_valid           (tex_req_valid),
-     .req_ready           (tex_ready_q),
-     .req_va              (tex_req_va),
-@@ -388,6 +386,7 @@
+@@ -131,6 +131,7 @@
+ 
+   logic [1:0]               retry_valid;
+   logic [WARP_W-1:0]        retry_warp;
++  logic [1:0]               refetch_mark;
+   logic                     retry_wake;
+   logic [1:0][WARPS-1:0]    wake_mask;
+   logic                     wake_force_l1;
+@@ -188,6 +189,7 @@
+     .l1_rsp_warp         (l1_rsp_warp),
+     .retry_valid         (retry_valid[0]),
+     .retry_warp          (retry_warp),
++    .refetch_mark        (refetch_mark[0]),
+     .retry_wake          (retry_wake),
+     .wake_mask           (wake_mask[0]),
+     .wake_force_l1       (wake_force_l1),
+@@ -241,6 +243,7 @@
+     .l1_rsp_warp         (l1_rsp_warp),
+     .retry_valid         (retry_valid[1]),
+     .retry_warp          (retry_warp),
++    .refetch_mark        (refetch_mark[1]),
+     .retry_wake          (retry_wake),
+     .wake_mask           (wake_mask[1]),
+     .wake_force_l1       (wake_force_l1),
+@@ -388,6 +391,8 @@
    logic                  event_invalidation;
    logic                  inv_match_valid;
    logic [WAYS-1:0]       inv_match;
 +  logic [15:0]           clear_vpn;
++  logic                  clear_pending;
  
    logic                  l1_readback_start;
    logic [3:0]            l1_readback_macro;
-@@ -442,6 +441,7 @@
+@@ -442,6 +447,8 @@
      .inv_ready          (inv_ready_q),
      .inv_match_valid    (inv_match_valid),
      .inv_match          (inv_match),
 +    .clear_vpn          (clear_vpn),
++    .clear_pending      (clear_pending),
      .l0_inv_valid       (l0_inv_valid),
      .l0_inv_scope       (l0_inv_scope),
      .l0_inv_ctx         (l0_inv_ctx),
-@@ -479,7 +479,9 @@
+@@ -479,7 +486,9 @@
    logic [WAYS-1:0][PERM_W-1:0] way_perm;
    logic [MACROS-1:0][63:0]     macro_read;
  
 -  assign compare_lookup = op_p1.valid && (op_p1.kind == OP_LOOKUP) && op_p1.lookup_l1;
-+  // op_p1.lookup_l1 marks only a replay woken by a good fill, so l1_enable
-+  // is applied here
++  // op_p1.lookup_l1 carries the miss buffer's replay mark, so l1_enable is
++  // applied here
 +  assign compare_lookup = op_p1.valid && (op_p1.kind == OP_LOOKUP) && (op_p1.lookup_l1 || l1_enable);
    assign compare_inv    = op_p1.valid && (op_p1.kind == OP_INV_READ);
  
    tlb_l1_way4k u_way4k_0 (
-@@ -747,6 +749,7 @@
+@@ -747,6 +756,7 @@
      .clk              (clk),
      .reset_n          (core_reset_n),
      .scan_enable      (scan_enable),
@@ -54,7 +64,7 @@
      .op_p1            (op_p1),
      .way_hit          (way_hit),
      .way_parity_error (way_parity_error),
-@@ -822,6 +825,7 @@
+@@ -822,6 +832,7 @@
      .l0_write_perm       (l0_write_perm),
      .l0_next_ctx         (l0_next_ctx),
      .l0_next_vpn         (l0_next_vpn),
@@ -62,17 +72,29 @@
      .mq_miss_valid       (mq_miss_valid),
      .mq_miss_port        (mq_miss_port),
      .mq_miss_warp        (mq_miss_warp),
+@@ -845,6 +856,10 @@
+     .event_merge         (event_merge)
+   );
+ 
++  // A miss at P3 that read a parity error marks its warp for one refetch
++  assign refetch_mark[0] = mq_miss_valid && !mq_miss_port && clear_pending;
++  assign refetch_mark[1] = mq_miss_valid && mq_miss_port && clear_pending;
++
+   tlb_miss_queue u_miss_queue (
+     .clk               (clk),
+     .reset_n           (core_reset_n),
 --- a/rtl/tlb_l1_issue.sv
 +++ b/rtl/tlb_l1_issue.sv
-@@ -38,6 +38,7 @@
+@@ -38,6 +38,8 @@
    output logic                   inv_ready,
    input  logic                   inv_match_valid,
    input  logic [WAYS-1:0]        inv_match,
 +  input  logic [15:0]            clear_vpn,
++  output logic                   clear_pending,
    output logic                   l0_inv_valid,
    output logic [1:0]             l0_inv_scope,
    output logic [CTX_W-1:0]       l0_inv_ctx,
-@@ -76,6 +77,8 @@
+@@ -76,6 +78,8 @@
    logic       occupied_p2;
    logic       occupied_p3;
    logic       prefer_tex;
@@ -81,7 +103,7 @@
  
    // --------------------------------------------------------------------------
    // Invalidation request
-@@ -95,7 +98,7 @@
+@@ -95,7 +99,7 @@
    logic [VPN_W-1:0] request_vpn;
  
    // The ready cycle is excluded because the MMU drops valid only after it.
@@ -90,7 +112,7 @@
  
    tlb_clock_gate u_request_gate (
      .clk         (clk),
-@@ -148,6 +151,10 @@
+@@ -148,6 +152,10 @@
    // one set behind the reads. The 128-set macros are read only for the
    // first 128 sets of a context walk, so their matches above that are stale
    // words and are dropped at capture.
@@ -101,7 +123,7 @@
    logic            reads_left;
    logic            probe_read;
    logic            probe_write;
-@@ -159,6 +166,7 @@
+@@ -159,6 +167,7 @@
    logic [WAYS-1:0] match_q;
    logic [7:0]      write_set;
    logic            write_pending;
@@ -109,7 +131,7 @@
  
    assign probe_read  = reads_left && !phase;
    assign probe_write = write_pending;
-@@ -166,7 +174,7 @@
+@@ -166,7 +175,7 @@
    assign large_read  = page_scope || !set_count[7];
  
    assign captured_set   = set_count[7:0] - 8'd1;
@@ -118,16 +140,20 @@
  
    tlb_clock_gate u_capture_gate (
      .clk         (clk),
-@@ -180,6 +188,8 @@
+@@ -180,6 +189,12 @@
      write_set <= captured_set;
    end
  
 +  assign clear_due = inv_match_valid && (|captured_match);
 +
++  // Outside an invalidation probe, set while the lookup that read the error
++  // is in P3
++  assign clear_pending = write_pending;
++
    // --------------------------------------------------------------------------
    // Sequencer
    // --------------------------------------------------------------------------
-@@ -189,6 +199,12 @@
+@@ -189,6 +204,12 @@
    assign last_set = (set_count[7:0] == 8'hff);
    assign walk_end = seq_sweep && last_set;
  
@@ -140,7 +166,7 @@
    always_ff @(posedge clk) begin
      if (!reset_n) begin
        seq_idle      <= 1'b0;
-@@ -203,7 +219,7 @@
+@@ -203,7 +224,7 @@
        walk_done     <= 1'b0;
        ready_q       <= 1'b0;
      end else begin
@@ -149,7 +175,7 @@
        seq_drain    <= accept || (seq_drain && !drained);
        seq_clear_l0 <= seq_drain && drained;
        seq_probe    <= (seq_clear_l0 && !all_scope) || (seq_probe && !probe_done);
-@@ -221,7 +237,7 @@
+@@ -221,7 +242,7 @@
          reads_left <= 1'b1;
        else if (probe_read && (page_scope || last_set))
          reads_left <= 1'b0;
@@ -158,7 +184,7 @@
  
        // completion
        if (walk_end)
-@@ -232,7 +248,8 @@
+@@ -232,7 +253,8 @@
  
    assign inv_ready          = ready_q;
    assign event_invalidation = ready_q;
@@ -168,7 +194,7 @@
  
    // L0 clear
    assign l0_inv_valid = seq_clear_l0;
-@@ -271,7 +288,7 @@
+@@ -271,7 +293,7 @@
    // Arbitration
    // --------------------------------------------------------------------------
    // Fills and lookups enter only while the sequencer is idle, which also
@@ -177,7 +203,7 @@
    logic inv_step;
    logic traffic_open;
    logic fill_take;
-@@ -339,6 +356,8 @@
+@@ -339,6 +361,8 @@
    logic [7:0]        probe_4k;
    logic [6:0]        probe_64k;
    logic [6:0]        probe_2m;
@@ -186,7 +212,7 @@
  
    assign probe_slot   = probe_read || probe_write;
    assign fill_writes  = fill_take && fill_write;
-@@ -368,7 +387,7 @@
+@@ -368,7 +392,7 @@
                        | ({MACROS{probe_write}} & clear_macros)
                        | ({MACROS{fill_writes}} & fill_macros)
                        | ({MACROS{readback_take}} & readback_macros)
@@ -195,7 +221,7 @@
  
    assign macro_write = {MACROS{seq_sweep}}
                       | ({MACROS{probe_write}} & clear_macros)
-@@ -380,22 +399,30 @@
+@@ -380,22 +404,30 @@
    assign probe_64k = page_scope ? vpn_q[10:4] : probe_set[6:0];
    assign probe_2m  = page_scope ? vpn_q[15:9] : probe_set[6:0];
  
@@ -264,7 +290,7 @@
    // op_p1 is all zero when no operation is in P1. The lookup decode is
    // registered beside it to keep it off the P2 select path.
 +  //
-+  // op_p1.lookup_l1 marks a replay woken by a good fill, and l1_enable is
++  // op_p1.lookup_l1 carries the miss buffer's replay mark, and l1_enable is
 +  // applied here. The mark goes on to P2 in fill_write, a flop that no
 +  // lookup uses, so that it costs no flop.
    logic lookup_read;
@@ -285,12 +311,13 @@
      end
    end
  
-@@ -95,9 +104,13 @@
+@@ -95,9 +104,14 @@
    // --------------------------------------------------------------------------
    // A lookup that read no macro sees the previous results still held in
    // the way registers, so every lookup result is qualified by lookup_read.
-+  // A parity error is answered with a fault only on a replay woken by a good
-+  // fill, since a refetch has then already failed to mend it.
++  // A parity error is answered with a fault only on a replay that the miss
++  // buffer marked: one already refetched once for a parity error, or while
++  // l1_enable is clear any replay woken by a good fill.
    logic parity;
 +  logic parity_fault;
  
@@ -300,7 +327,7 @@
  
    // --------------------------------------------------------------------------
    // Way select
-@@ -157,11 +170,11 @@
+@@ -157,11 +171,11 @@
    // Response to the port
    // --------------------------------------------------------------------------
    assign rsp_pa    = {frame, op_p2.va[11:0] & {12{hit}}};
@@ -315,7 +342,7 @@
  
    assign event_l1_hit[0] = hit && !op_p2.port;
    assign event_l1_hit[1] = hit && op_p2.port;
-@@ -172,18 +185,25 @@
+@@ -172,18 +186,25 @@
    // Result to P3
    // --------------------------------------------------------------------------
    assign p2_hit        = hit;
@@ -370,37 +397,107 @@
  
 --- a/rtl/tlb_port.sv
 +++ b/rtl/tlb_port.sv
-@@ -14,7 +14,6 @@
-   input  logic                  open,
-   input  logic                  l0_enable,
-   input  logic                  filter_enable,
--  input  logic                  l1_enable,
-   input  logic                  req_valid,
-   output logic                  req_ready,
-   input  logic [VA_W-1:0]       req_va,
-@@ -532,7 +531,8 @@
+@@ -47,6 +47,7 @@
+   input  logic [WARP_W-1:0]     l1_rsp_warp,
+   input  logic                  retry_valid,
+   input  logic [WARP_W-1:0]     retry_warp,
++  input  logic                  refetch_mark,
+   input  logic                  retry_wake,
+   input  logic [WARPS-1:0]      wake_mask,
+   input  logic                  wake_force_l1,
+@@ -78,6 +79,9 @@
+     return warp;
+   endfunction
+ 
++  // Wake kind of a replay woken by a good fill, beside fault codes 2 and 3
++  localparam logic [FAULT_W-1:0] WOKEN_GOOD = 3'd1;
++
+   // --------------------------------------------------------------------------
+   // Stage signals
+   // --------------------------------------------------------------------------
+@@ -269,19 +273,33 @@
+   end
+ 
+   // Wake kind, read only while the warp is woken
+-  // An invalidation turns every fault still waiting to be replayed into a
+-  // plain replay, so that no fault read before it is answered after it.
++  // park_fault holds fault code 2 or 3, or WOKEN_GOOD for a replay woken by
++  // a good fill. An invalidation turns every wake kind still waiting to be
++  // replayed into a plain replay, so that no fault read before it is
++  // answered after it.
+   always_ff @(posedge clk) begin
+     for (int w = 0; w < WARPS; w++) begin
+-      if (wake_mask[w]) begin
+-        park_force_l1[w] <= wake_force_l1;
+-        park_fault[w]    <= wake_fault_valid ? wake_fault : FAULT_NONE;
+-      end else if (retry_fire[w]) begin
++      if (wake_mask[w])
++        park_fault[w] <= wake_fault_valid ? wake_fault : (wake_force_l1 ? WOKEN_GOOD : FAULT_NONE);
++      else if (retry_fire[w] || fault_replay_clear)
++        park_fault[w] <= FAULT_NONE;
++    end
++  end
++
++  // Refetch mark
++  // park_force_l1 keeps its frozen name and now marks a warp whose L1 miss
++  // read a parity error. It is set at P3 by that miss and cleared when the
++  // warp's next pass is in L, after F has taken it.
++  logic [WARPS-1:0] refetch_set;
++
++  assign refetch_set = refetch_mark ? (WARPS'(1) << retry_warp) : '0;
++
++  always_ff @(posedge clk) begin
++    for (int w = 0; w < WARPS; w++) begin
++      if (refetch_set[w])
++        park_force_l1[w] <= 1'b1;
++      else if (park_load[w])
+         park_force_l1[w] <= 1'b0;
+-        park_fault[w]    <= FAULT_NONE;
+-      end else if (fault_replay_clear) begin
+-        park_fault[w]    <= FAULT_NONE;
+-      end
+     end
+   end
+ 
+@@ -492,7 +510,7 @@
+   // --------------------------------------------------------------------------
+   // L: L0 search, answer or miss
+   // --------------------------------------------------------------------------
+-  assign l_fault = f_fault != FAULT_NONE;
++  assign l_fault = f_fault[1];
+ 
+   assign search_valid        = f_valid && !l_fault && l0_enable;
+   assign search_vpn          = f_va[VA_W-1:12];
+@@ -560,7 +578,15 @@
    // Miss buffer
    // --------------------------------------------------------------------------
    // Slot 0 is the head that the L1 issue stage sees, and slot 1 moves up on
 -  // a grant.
-+  // a grant. The L1 bit holds force_l1 alone, and the L1 pipeline applies
++  // a grant. The L1 bit marks a replay woken by the good fill of a refetch
++  // for a parity error, which is answered with fault code 4 if it reads one
++  // again. While l1_enable is clear it marks every replay woken by a good
++  // fill, the only lookups that then read the L1. The L1 pipeline applies
 +  // l1_enable at P1.
++  logic replay_mark;
++
++  assign replay_mark = f_fault == WOKEN_GOOD && (f_force_l1 || !l1_enable);
++
    logic [1:0]              miss_slot_load;
    logic [1:0][VA_W-1:0]    miss_slot_va;
    logic [1:0][CTX_W-1:0]   miss_slot_ctx;
-@@ -552,13 +552,13 @@
+@@ -580,13 +606,13 @@
        miss_slot_va[0]   <= miss_shift ? miss_slot_va[1]   : f_va;
        miss_slot_ctx[0]  <= miss_shift ? miss_slot_ctx[1]  : f_ctx;
        miss_slot_warp[0] <= miss_shift ? miss_slot_warp[1] : f_warp;
 -      miss_slot_l1[0]   <= miss_shift ? miss_slot_l1[1]   : (l1_enable || f_force_l1);
-+      miss_slot_l1[0]   <= miss_shift ? miss_slot_l1[1]   : f_force_l1;
++      miss_slot_l1[0]   <= miss_shift ? miss_slot_l1[1]   : replay_mark;
      end
      if (miss_slot_load[1]) begin
        miss_slot_va[1]   <= f_va;
        miss_slot_ctx[1]  <= f_ctx;
        miss_slot_warp[1] <= f_warp;
 -      miss_slot_l1[1]   <= l1_enable || f_force_l1;
-+      miss_slot_l1[1]   <= f_force_l1;
++      miss_slot_l1[1]   <= replay_mark;
      end
    end
  
