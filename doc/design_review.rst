@@ -373,14 +373,17 @@ The faults found in the late change are given in the following table.
        reads a parity error again is answered with code 4, which then marks
        a fault that refetching cannot mend.
 
-       Done with that rule in sections 15.2 and 15.4 of the specification,
-       sections 4.3, 5.6, 7.10 and 7.11 of the interface and the RTL patch. Any
-       replay woken by a good fill whose probe reads a parity error is answered
-       with code 4, so a request waits for at most one refetch. The replay mark
-       reaches P2 in existing flops, and ``l1_enable`` is applied at P1.
-     - Not covered
+       Done in sections 15.2 and 15.4 of the specification, sections 4.3,
+       5.6, 7.10 and 7.11 of the interface and the RTL patch. A miss that
+       read a parity error marks its request for one refetch, and only the
+       replay woken by that refetch's good fill is answered with code 4 when
+       it reads a parity error again, so a request waits for at most one
+       refetch. With ``l1_enable`` clear every replay woken by a good fill is
+       answered so. The marks reach P2 in existing flops, and ``l1_enable``
+       is applied at P1.
+     - Injection into a fill and into its refetch (``+test=parity``)
 
-       The testbench is still to take the rule.
+       No test holds a stuck bit.
    * - R7
      - The testbench of the ECO level leaves out the latency bound of the
        interface (section 6.3) from the first stored error to the next core

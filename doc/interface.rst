@@ -277,8 +277,10 @@ Code Meaning
      faults a store
 2    Not mapped (fill status 1)
 3    MMU error (fill status 2 or 3, or fill size 3)
-4    L1 parity error (section 7.10). At the ECO level only to a replay woken
-     by a good fill whose probe reads a parity error
+4    L1 parity error (section 7.10). At the ECO level only to a request
+     refetched once for a parity error whose replay reads one again, and
+     while ``l1_enable`` is clear to any replay woken by a good fill that
+     reads one
 5    Translated, no read permission (perm bit 0 clear)
 6, 7 Never produced
 ==== ========================================================================
@@ -365,9 +367,9 @@ Register     Bits   Field            Meaning
 When a 4 KB fill is injected, the parity bit of its tag word is inverted. For
 64 KB and 2 MB fills the parity bit of the one word is inverted. Fills that
 write nothing (section 7.5) leave the injection armed. At the ECO level the
-injected word is cleared by the first lookup that reads it, as section 7.10
-describes, and the translation is then fetched again, unless that lookup is a
-replay woken by the injected fill itself.
+injected word is cleared by the first lookup that reads it, and that lookup's
+translation is fetched again (section 7.10). This holds also for the replay
+woken by the injected fill, unless ``l1_enable`` is clear.
 
 5.4 L0 readback
 ---------------
@@ -697,8 +699,8 @@ with fault code 4 until then. A lookup that treats the L1 as missing
 parity. This is the behaviour of the frozen level.
 
 At the ECO level a lookup whose probe reads a parity error in any word is a
-miss, whether or not another way hits, unless it is a replay woken by a good
-fill, as given below. Its translation is not copied into the L0. It merges
+miss, whether or not another way hits, unless its request has already been
+refetched for a parity error, as given below. Its translation is not copied into the L0. It merges
 into a miss queue entry or allocates one, or is marked for retry, as any miss
 does, and is answered after the fill (sections 7.4 and 7.5). Every word that
 it read with a parity error is cleared to zero, both words of a 4 KB way, by
@@ -739,14 +741,23 @@ in ``PARITY_ERRORS`` and once in ``MISSES``, sends a miss request (or merges),
 and is answered from the new fill, whose parity is good unless ``INJECT`` was
 armed again.
 
-A replay woken by a good fill, which probes the L1 whatever ``l1_enable``
-says (section 7.11), is answered with fault code 4 when its probe reads a
-parity error in any word. It sends no miss request, counts in
+A request whose L1 miss read a parity error is marked for one refetch. When
+the good fill of that refetch wakes it and its replay probes the L1 (it
+misses the L0) and reads a parity error in any word again, the replay is
+answered with fault code 4. It sends no miss request, counts in
 ``PARITY_ERRORS`` and not in ``MISSES``, and its words are cleared as for any
 other lookup. A request therefore waits for at most one refetch for a parity
-error. An error that a clear cannot remove, such as a stuck bit, is answered
-in this way after one refetch, and so is an error injected into the fill that
-wakes the replay, when the replay misses the L0.
+error, and an error that a clear cannot remove, such as a stuck bit, is
+answered with code 4 after that refetch. Every other lookup and replay that
+reads a parity error is a miss, including the replay woken by an injected
+fill and a replay that reads the error in the word of another page.
+
+The mark belongs to the request's last miss. A replay that misses the L1
+without an error, or is replayed without a good fill (a full miss queue, a
+stale fill, or an invalidation taken while it waits to be replayed), takes
+the next parity error that it reads as a first one. While ``l1_enable`` is
+clear only replays woken by a good fill probe the L1, and every such replay
+that reads a parity error is answered with code 4.
 
 7.11 Rules from the review of the plan
 --------------------------------------
@@ -767,7 +778,9 @@ The following rules settle cases that the architecture plan left open.
 5. A replay woken by a good fill probes the L1 even when ``l1_enable`` is
    clear. With both ``l0_enable`` and ``l1_enable`` clear, all requests are
    still answered, through such a replay. At the ECO level such a replay that
-   reads a parity error is answered with fault code 4 (section 7.10).
+   reads a parity error is answered with fault code 4 while ``l1_enable`` is
+   clear, and otherwise only after a refetch for a parity error
+   (section 7.10).
 6. A miss leaves the L stage for the miss buffer even at an edge at which an
    L1 result is due in the port's response register. Only a response waits for
    the register, so one port alone sustains one L1 probe per cycle.

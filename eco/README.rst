@@ -24,11 +24,15 @@ Patch           Contents
                 backdoor in the macro models that flips one bit of a stored
                 word when the testbench defines ``FAKERAM7_BACKDOOR``
 ``rtl.patch``   Parity error marked in each way's match register at P1, taken
-                as a miss at P2, or as fault code 4 on a replay woken by a good
-                fill, and passed to the invalidation sequencer, which holds
-                ``seq_idle`` low for one cycle and clears the ways at the sets
-                held in P3. The miss buffer's L1 bit carries ``force_l1``
-                alone, and ``l1_enable`` is applied at P1
+                as a miss at P2, or as fault code 4 on a replay that carries
+                the replay mark, and passed to the invalidation sequencer,
+                which holds ``seq_idle`` low for one cycle and clears the ways
+                at the sets held in P3. A miss that read an error sets its
+                warp's refetch mark in ``park_force_l1``, a good fill wakes
+                as ``park_fault`` value 1, and the miss buffer's L1 bit
+                carries the replay mark of a woken replay with the refetch
+                mark (every woken replay while ``l1_enable`` is clear).
+                ``l1_enable`` is applied at P1
 =============== ===============================================================
 
 The testbench runs from the project's root, so a file that it opens by a
@@ -103,12 +107,26 @@ macro pins that the hunk changes, every gate that reads the register's
 register. A gate of that cone that also feeds other endpoints is copied, and
 the copy serves the changed endpoints, so that the rest of the logic is left
 as it was. Three hunks add a term to a register input, and get one gate
-between the pin and its net. The edits are listed in the following table.
+between the pin and its net. The refetch mark gives each ``park_force_l1``
+a new input, and the frozen gates of its old input are swept. The ENA pins
+of the park clock gates (``u_lsu.g_warp[w].u_park_gate.u_icg``) are found
+by instance name. The edits are listed in the following table.
 
 ======================= ========================================================= ==================
 Hunk                    Edit                                                      Endpoints
 ======================= ========================================================= ==================
-Miss slot L1 bit        ``l1_enable`` taken as 0                                  4 slot registers
+Wake kind               In bit 0 of each ``park_fault``, ``wake_fault_valid``      64 registers
+                        taken as ``wake_fault_valid || wake_force_l1`` and
+                        ``wake_fault[0]`` as ``wake_fault_valid ? wake_fault[0]
+                        : wake_force_l1``
+``f_fault[0]``          Taken as ``f_fault[0] && f_fault[1]``, so that value 1    Each port's L
+                        is no fault                                               stage
+Refetch mark            ``park_force_l1`` takes a new input: a P3 miss of its     64 registers
+                        warp with ``write_pending``, or itself while its warp's
+                        park gate enable is low
+Miss slot L1 bit        ``l1_enable`` taken as 0, then ``f_force_l1`` as the      4 slot registers
+                        replay mark ``f_fault == 1 && (f_force_l1 ||
+                        !l1_enable)``
 Macro enables           Each port's ``miss_slot_l1[0]`` taken as 1                14 ``ce_in``
 ``compare_lookup``      ``op_p1.lookup_l1`` taken as ``lookup_l1 || l1_enable``   every way and
                                                                                   ``lookup_read``
@@ -217,6 +235,14 @@ named as many nets as the round had routed and over the whole die took
 
 State on the frozen database of run be-9
 ----------------------------------------
+
+These trials ran the earlier ``rtl.patch``, which answered fault code 4 to
+every replay woken by a good fill that read a parity error, and the script
+of that change. The refetch mark of the current patch has been run only up
+to the sweep, on a copy of the clock-tree database (``4_cts.odb``) of frozen
+run be-18: 195 new cells and 92 frozen cells left without a load and
+removed. Its spare choice, placement, timing, route and sign-off have not
+been run.
 
 Trial eco-8 ran these targets of commit 1ffda5b, with every neighbour held
 as special wires, on a copy of be-9's final database (``runs/eco_runs.rst``,

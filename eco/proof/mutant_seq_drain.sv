@@ -104,6 +104,7 @@ module mutant_seq_drain_proof
   logic                  walk_done_``TAG;                                      \
   logic                  inv_busy_``TAG;                                       \
   logic                  event_invalidation_``TAG;                             \
+  logic                  clear_pending_``TAG;                                  \
   ISSUE u_issue_``TAG (                                                        \
     .clk(clk), .reset_n(reset_n), .scan_enable(scan_enable),                   \
     .lookup_valid(lookup_valid), .lookup_va(lookup_va),                        \
@@ -120,7 +121,7 @@ module mutant_seq_drain_proof
     .inv_valid(inv_valid), .inv_scope(inv_scope), .inv_ctx(inv_ctx),          \
     .inv_vpn(inv_vpn), .inv_ready(inv_ready_``TAG),                            \
     .inv_match_valid(inv_match_valid_``TAG), .inv_match(inv_match_``TAG),      \
-    .clear_vpn(clear_vpn),                                                     \
+    .clear_vpn(clear_vpn), .clear_pending(clear_pending_``TAG),                \
     .l0_inv_valid(l0_inv_valid_``TAG), .l0_inv_scope(l0_inv_scope_``TAG),      \
     .l0_inv_ctx(l0_inv_ctx_``TAG), .l0_inv_vpn(l0_inv_vpn_``TAG),              \
     .stale_mark_valid(stale_mark_valid_``TAG),                                 \
@@ -293,6 +294,7 @@ module mutant_seq_drain_proof
       assert (walk_done_a          == walk_done_b);
       assert (inv_busy_a           == inv_busy_b);
       assert (event_invalidation_a == event_invalidation_b);
+      assert (clear_pending_a      == clear_pending_b);
     end
   end
 

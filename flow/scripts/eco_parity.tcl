@@ -83,9 +83,106 @@ set seq_probe   u_issue.seq_probe
 set seq_sweep   u_issue.seq_sweep
 set write_pending [eco::first {u_issue.write_pending u_issue.probe_write}]
 set seq_clear_l0  [eco::first {u_issue.seq_clear_l0 u_issue.l0_inv_valid}]
+set miss_p3       [eco::first {u_resolve.miss_p3 u_resolve.mq_miss_valid}]
+set port_p3       [eco::first {u_resolve.port_p3 u_resolve.mq_miss_port}]
+set warp_p3 {}
+for {set bit 0} {$bit < 5} {incr bit} {
+  lappend warp_p3 [eco::first [list u_resolve.warp_p3\[$bit\] u_resolve.mq_miss_warp\[$bit\] \
+    u_resolve.retry_warp\[$bit\]]]
+}
+
+# ---------------------------------------------------------------- wake kind
+# A good fill wakes its requests as park_fault value 1, so that
+# park_force_l1 is free for the refetch mark. Within bit 0 of every parked
+# fault, wake_fault_valid is taken as wake_fault_valid || wake_force_l1 and
+# wake_fault[0] as wake_fault_valid ? wake_fault[0] : wake_force_l1.
+set kind_bits {}
+foreach port {u_lsu u_tex} {
+  for {set warp 0} {$warp < 32} {incr warp} {
+    lappend kind_bits [eco_d $port.park_fault\[[expr {3 * $warp}]\]]
+  }
+}
+set fault_low [eco::qn u_miss_queue.wake_fault_valid]
+set good_low  [eco::qn u_miss_queue.wake_force_l1]
+set code_low  [eco::qn u_miss_queue.wake_fault\[0\]]
+set fault_high [eco::gate INVx1_ASAP7_75t_R [list A $fault_low]]
+set code_replacement [eco::gate AO22x1_ASAP7_75t_R [list A1 $fault_high A2 $code_low \
+  B1 $fault_low B2 $good_low]]
+eco::substitute "wake kind, fault valid" $fault_low \
+  [eco::gate AND2x2_ASAP7_75t_R [list A $fault_low B $good_low]] $kind_bits
+eco::substitute "wake kind, code bit 0" $code_low $code_replacement $kind_bits
+
+# ---------------------------------------------------------------- L fault
+# A parked fault is bit 1 of f_fault. Every gate that reads f_fault[0]
+# reads f_fault[0] && f_fault[1] instead, and the raw bit marks the replay
+# of a good fill.
+foreach port {u_lsu u_tex} {
+  set code_low [eco::qn $port.f_fault\[0\]]
+  set fault_low [eco::qn $port.f_fault\[1\]]
+  eco::substitute "$port f_fault\[0\]" $code_low \
+    [eco::gate OR2x2_ASAP7_75t_R [list A $code_low B $fault_low]] [eco_endpoints $code_low *]
+}
+
+# ---------------------------------------------------------------- refetch mark
+# park_force_l1 of a warp is set by a P3 miss of the warp that read a
+# parity error (write_pending) and cleared while the warp's next pass is in
+# L, which the ENA net of its park gate shows. Its D input becomes one OAI22
+# on the inverted P3 decode: low_select, per port, holds the miss, its port,
+# warp bits 1..0 and write_pending, and high_select warp bits 4..2. The
+# frozen logic that loaded the register from the wake is swept.
+set warp_low {}
+set warp_high {}
+foreach name $warp_p3 {
+  set low [eco::qn $name]
+  lappend warp_low $low
+  lappend warp_high [eco::gate INVx1_ASAP7_75t_R [list A $low]]
+}
+set port_low  [eco::qn $port_p3]
+set port_high [eco::gate INVx1_ASAP7_75t_R [list A $port_low]]
+
+# Each decode term is low when its field equals the value, so that the
+# OR of the terms is the inverted decode.
+proc eco_unequal {highs lows value} {
+  set terms {}
+  for {set bit 0} {$bit < [llength $highs]} {incr bit} {
+    if {($value >> $bit) & 1} {
+      lappend terms [lindex $lows $bit]
+    } else {
+      lappend terms [lindex $highs $bit]
+    }
+  }
+  return $terms
+}
+
+set high_select {}
+for {set value 0} {$value < 8} {incr value} {
+  lassign [eco_unequal [lrange $warp_high 2 4] [lrange $warp_low 2 4] $value] a b c
+  lappend high_select [eco::gate OR3x1_ASAP7_75t_R [list A $a B $b C $c]]
+}
+set index 0
+foreach port {u_lsu u_tex} {
+  set port_term [expr {$index ? $port_low : $port_high}]
+  set low_select {}
+  for {set value 0} {$value < 4} {incr value} {
+    lassign [eco_unequal [lrange $warp_high 0 1] [lrange $warp_low 0 1] $value] a b
+    lappend low_select [eco::gate OR5x1_ASAP7_75t_R [list A [eco::qn $miss_p3] B $port_term \
+      C $a D $b E [eco::qn $write_pending]]]
+  }
+  for {set warp 0} {$warp < 32} {incr warp} {
+    set mark $port.park_force_l1\[$warp\]
+    set load [[eco::iterm [eco::instance $port.g_warp\[$warp\].u_park_gate.u_icg] ENA] getNet]
+    set next [eco::gate OAI22x1_ASAP7_75t_R [list A1 [lindex $low_select [expr {$warp & 3}]] \
+      A2 [lindex $high_select [expr {$warp >> 2}]] B1 [eco::qn $mark] B2 $load]]
+    eco::connect [eco_d $mark] $next
+  }
+  puts $report "refetch mark  $port  32 registers"
+  incr index
+}
 
 # ---------------------------------------------------------------- miss buffer
-# The L1 bit of each miss slot holds force_l1 alone.
+# The L1 bit of each miss slot holds the replay mark: f_fault == 1 &&
+# (f_force_l1 || !l1_enable). l1_enable is first taken as 0, then
+# f_force_l1 as the mark.
 set slots {}
 foreach port {u_lsu u_tex} {
   foreach slot {0 1} {
@@ -93,6 +190,17 @@ foreach port {u_lsu u_tex} {
   }
 }
 eco::substitute "miss slot L1 bit" [eco::qn $l1_enable] [eco::tie 1] $slots
+set enable_high [eco::gate INVx1_ASAP7_75t_R [list A [eco::qn $l1_enable]]]
+foreach port {u_lsu u_tex} {
+  set slots {}
+  foreach slot {0 1} {
+    lappend slots [eco_d $port.miss_slot_l1\[$slot\]]
+  }
+  set either [eco::gate NAND2x1_ASAP7_75t_R [list A [eco::qn $port.f_force_l1] B $enable_high]]
+  set woken [eco::gate INVx1_ASAP7_75t_R [list A [eco::qn $port.f_fault\[0\]]]]
+  set mark_low [eco::gate NAND3x1_ASAP7_75t_R [list A $woken B [eco::qn $port.f_fault\[1\]] C $either]]
+  eco::substitute "$port miss slot mark" [eco::qn $port.f_force_l1] $mark_low $slots
+}
 
 # ---------------------------------------------------------------- macro enables
 # Every granted lookup reads the macros.
