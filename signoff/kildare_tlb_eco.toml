@@ -85,9 +85,10 @@ reason = "held from the rise of the core's acknowledge level until the next acce
 # ---------------------------------------------------------------- frozen database
 # The ECO starts from the frozen block's final database. The cells under
 # except are the frozen gates that eco_parity.tcl left without a load and
-# removed, as it lists them in 5_4_eco_frozen.toml in the ECO's results. On
-# the final database of run be-9 it removed none, and the list is renewed
-# with each frozen run.
+# removed, as it lists them in 5_4_eco_frozen.toml in the ECO's results. The
+# refetch mark replaces the input logic of the 64 park_force_l1 registers,
+# so the list is no longer empty; it is renewed with each frozen run and has
+# not been taken from a final database yet.
 [frozen]
 start  = "build/kildare_tlb/results/asap7/kildare_tlb/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
