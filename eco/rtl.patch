@@ -3,31 +3,37 @@
 # ----------------------------------------------------------------------------
 --- a/rtl/kildare_tlb.sv
 +++ b/rtl/kildare_tlb.sv
-@@ -131,6 +131,7 @@
+@@ -131,6 +131,9 @@
  
    logic [1:0]               retry_valid;
    logic [WARP_W-1:0]        retry_warp;
 +  logic [1:0]               refetch_mark;
++  logic [WARP_W-1:0]        refetch_warp;
++  logic [1:0]               refetch_read;
    logic                     retry_wake;
    logic [1:0][WARPS-1:0]    wake_mask;
    logic                     wake_force_l1;
-@@ -188,6 +189,7 @@
+@@ -188,6 +191,9 @@
      .l1_rsp_warp         (l1_rsp_warp),
      .retry_valid         (retry_valid[0]),
      .retry_warp          (retry_warp),
 +    .refetch_mark        (refetch_mark[0]),
++    .refetch_warp        (refetch_warp),
++    .refetch_read        (refetch_read[0]),
      .retry_wake          (retry_wake),
      .wake_mask           (wake_mask[0]),
      .wake_force_l1       (wake_force_l1),
-@@ -241,6 +243,7 @@
+@@ -241,6 +247,9 @@
      .l1_rsp_warp         (l1_rsp_warp),
      .retry_valid         (retry_valid[1]),
      .retry_warp          (retry_warp),
 +    .refetch_mark        (refetch_mark[1]),
++    .refetch_warp        (refetch_warp),
++    .refetch_read        (refetch_read[1]),
      .retry_wake          (retry_wake),
      .wake_mask           (wake_mask[1]),
      .wake_force_l1       (wake_force_l1),
-@@ -388,6 +391,8 @@
+@@ -388,6 +397,8 @@
    logic                  event_invalidation;
    logic                  inv_match_valid;
    logic [WAYS-1:0]       inv_match;
@@ -36,7 +42,7 @@
  
    logic                  l1_readback_start;
    logic [3:0]            l1_readback_macro;
-@@ -442,6 +447,8 @@
+@@ -442,6 +453,8 @@
      .inv_ready          (inv_ready_q),
      .inv_match_valid    (inv_match_valid),
      .inv_match          (inv_match),
@@ -45,26 +51,32 @@
      .l0_inv_valid       (l0_inv_valid),
      .l0_inv_scope       (l0_inv_scope),
      .l0_inv_ctx         (l0_inv_ctx),
-@@ -479,7 +486,9 @@
-   logic [WAYS-1:0][PERM_W-1:0] way_perm;
-   logic [MACROS-1:0][63:0]     macro_read;
+@@ -734,6 +747,7 @@
+   // L1 select (P2)
+   // --------------------------------------------------------------------------
+   l1_op_t                op_p2;
++  logic                  refetch_p1;
+   logic                  p2_hit;
+   logic                  p2_parity;
+   logic [1:0]            p2_size;
+@@ -743,11 +757,16 @@
+   logic [1:0]            event_l1_hit;
+   logic [1:0]            event_parity;
  
--  assign compare_lookup = op_p1.valid && (op_p1.kind == OP_LOOKUP) && op_p1.lookup_l1;
-+  // op_p1.lookup_l1 carries the miss buffer's replay mark, so l1_enable is
-+  // applied here
-+  assign compare_lookup = op_p1.valid && (op_p1.kind == OP_LOOKUP) && (op_p1.lookup_l1 || l1_enable);
-   assign compare_inv    = op_p1.valid && (op_p1.kind == OP_INV_READ);
- 
-   tlb_l1_way4k u_way4k_0 (
-@@ -747,6 +756,7 @@
++  // Refetch mark of the lookup in P1, read from its port by warp
++  assign refetch_warp = op_p1.warp;
++  assign refetch_p1   = op_p1.port ? refetch_read[1] : refetch_read[0];
++
+   tlb_l1_select u_select (
      .clk              (clk),
      .reset_n          (core_reset_n),
      .scan_enable      (scan_enable),
-+    .l1_enable        (l1_enable),
      .op_p1            (op_p1),
++    .refetch_p1       (refetch_p1),
      .way_hit          (way_hit),
      .way_parity_error (way_parity_error),
-@@ -822,6 +832,7 @@
+     .way_entry_valid  (way_entry_valid),
+@@ -822,6 +841,7 @@
      .l0_write_perm       (l0_write_perm),
      .l0_next_ctx         (l0_next_ctx),
      .l0_next_vpn         (l0_next_vpn),
@@ -72,7 +84,7 @@
      .mq_miss_valid       (mq_miss_valid),
      .mq_miss_port        (mq_miss_port),
      .mq_miss_warp        (mq_miss_warp),
-@@ -845,6 +856,10 @@
+@@ -845,6 +865,10 @@
      .event_merge         (event_merge)
    );
  
@@ -212,15 +224,6 @@
  
    assign probe_slot   = probe_read || probe_write;
    assign fill_writes  = fill_take && fill_write;
-@@ -368,7 +392,7 @@
-                       | ({MACROS{probe_write}} & clear_macros)
-                       | ({MACROS{fill_writes}} & fill_macros)
-                       | ({MACROS{readback_take}} & readback_macros)
--                      | {MACROS{|(lookup_grant & lookup_l1)}};
-+                      | {MACROS{|lookup_grant}};
- 
-   assign macro_write = {MACROS{seq_sweep}}
-                      | ({MACROS{probe_write}} & clear_macros)
 @@ -380,22 +404,30 @@
    assign probe_64k = page_scope ? vpn_q[10:4] : probe_set[6:0];
    assign probe_2m  = page_scope ? vpn_q[15:9] : probe_set[6:0];
@@ -277,27 +280,27 @@
    // --------------------------------------------------------------------------
 --- a/rtl/tlb_l1_select.sv
 +++ b/rtl/tlb_l1_select.sv
-@@ -7,6 +7,7 @@
-   input  logic                        clk,
+@@ -8,6 +8,7 @@
    input  logic                        reset_n,
    input  logic                        scan_enable,
-+  input  logic                        l1_enable,
    input  l1_op_t                      op_p1,
++  input  logic                        refetch_p1,
    input  logic [WAYS-1:0]             way_hit,
    input  logic [WAYS-1:0]             way_parity_error,
+   input  logic [WAYS-1:0]             way_entry_valid,
 @@ -48,15 +49,23 @@
  
    // op_p1 is all zero when no operation is in P1. The lookup decode is
    // registered beside it to keep it off the P2 select path.
 +  //
-+  // op_p1.lookup_l1 carries the miss buffer's replay mark, and l1_enable is
-+  // applied here. The mark goes on to P2 in fill_write, a flop that no
-+  // lookup uses, so that it costs no flop.
++  // A lookup that reads the L1 with its warp's refetch mark goes on to P2
++  // with fill_write set, a flop that no lookup uses, so that the mark costs
++  // no flop.
++  logic lookup_p1;
    logic lookup_read;
-+  logic replay_p1;
-+
-+  assign replay_p1 = op_p1.valid && (op_p1.kind == OP_LOOKUP) && op_p1.lookup_l1;
  
++  assign lookup_p1 = op_p1.valid && (op_p1.kind == OP_LOOKUP) && op_p1.lookup_l1;
++
    always_ff @(posedge stage_clk) begin
      if (!reset_n) begin
        op_p2       <= '0;
@@ -306,18 +309,17 @@
 -      op_p2       <= op_p1;
 -      lookup_read <= op_p1.valid && (op_p1.kind == OP_LOOKUP) && op_p1.lookup_l1;
 +      op_p2            <= op_p1;
-+      op_p2.fill_write <= op_p1.fill_write || replay_p1;
-+      lookup_read      <= op_p1.valid && (op_p1.kind == OP_LOOKUP) && (op_p1.lookup_l1 || l1_enable);
++      op_p2.fill_write <= op_p1.fill_write || (lookup_p1 && refetch_p1);
++      lookup_read      <= lookup_p1;
      end
    end
  
-@@ -95,9 +104,14 @@
+@@ -95,9 +104,13 @@
    // --------------------------------------------------------------------------
    // A lookup that read no macro sees the previous results still held in
    // the way registers, so every lookup result is qualified by lookup_read.
-+  // A parity error is answered with a fault only on a replay that the miss
-+  // buffer marked: one already refetched once for a parity error, or while
-+  // l1_enable is clear any replay woken by a good fill.
++  // A parity error is answered with a fault only on a lookup that carries
++  // the refetch mark, one already refetched once for a parity error.
    logic parity;
 +  logic parity_fault;
  
@@ -327,7 +329,7 @@
  
    // --------------------------------------------------------------------------
    // Way select
-@@ -157,11 +171,11 @@
+@@ -157,11 +170,11 @@
    // Response to the port
    // --------------------------------------------------------------------------
    assign rsp_pa    = {frame, op_p2.va[11:0] & {12{hit}}};
@@ -342,7 +344,7 @@
  
    assign event_l1_hit[0] = hit && !op_p2.port;
    assign event_l1_hit[1] = hit && op_p2.port;
-@@ -172,18 +186,25 @@
+@@ -172,18 +185,25 @@
    // Result to P3
    // --------------------------------------------------------------------------
    assign p2_hit        = hit;
@@ -397,15 +399,17 @@
  
 --- a/rtl/tlb_port.sv
 +++ b/rtl/tlb_port.sv
-@@ -47,6 +47,7 @@
+@@ -47,6 +47,9 @@
    input  logic [WARP_W-1:0]     l1_rsp_warp,
    input  logic                  retry_valid,
    input  logic [WARP_W-1:0]     retry_warp,
 +  input  logic                  refetch_mark,
++  input  logic [WARP_W-1:0]     refetch_warp,
++  output logic                  refetch_read,
    input  logic                  retry_wake,
    input  logic [WARPS-1:0]      wake_mask,
    input  logic                  wake_force_l1,
-@@ -78,6 +79,9 @@
+@@ -78,6 +81,9 @@
      return warp;
    endfunction
  
@@ -415,7 +419,7 @@
    // --------------------------------------------------------------------------
    // Stage signals
    // --------------------------------------------------------------------------
-@@ -269,19 +273,33 @@
+@@ -269,22 +275,41 @@
    end
  
    // Wake kind, read only while the warp is woken
@@ -425,12 +429,8 @@
 +  // a good fill. An invalidation turns every wake kind still waiting to be
 +  // replayed into a plain replay, so that no fault read before it is
 +  // answered after it.
-   always_ff @(posedge clk) begin
-     for (int w = 0; w < WARPS; w++) begin
--      if (wake_mask[w]) begin
--        park_force_l1[w] <= wake_force_l1;
--        park_fault[w]    <= wake_fault_valid ? wake_fault : FAULT_NONE;
--      end else if (retry_fire[w]) begin
++  always_ff @(posedge clk) begin
++    for (int w = 0; w < WARPS; w++) begin
 +      if (wake_mask[w])
 +        park_fault[w] <= wake_fault_valid ? wake_fault : (wake_force_l1 ? WOKEN_GOOD : FAULT_NONE);
 +      else if (retry_fire[w] || fault_replay_clear)
@@ -440,17 +440,24 @@
 +
 +  // Refetch mark
 +  // park_force_l1 keeps its frozen name and now marks a warp whose L1 miss
-+  // read a parity error. It is set at P3 by that miss and cleared when the
-+  // warp's next pass is in L, after F has taken it.
++  // read a parity error. It is set at P3 by that miss. A pass of the warp
++  // in L clears it, except the replay woken by the refetch's good fill,
++  // which keeps it until P1 reads it by warp.
 +  logic [WARPS-1:0] refetch_set;
++  logic             refetch_keep;
 +
-+  assign refetch_set = refetch_mark ? (WARPS'(1) << retry_warp) : '0;
++  assign refetch_set  = refetch_mark ? (WARPS'(1) << retry_warp) : '0;
++  assign refetch_keep = f_force_l1 && f_fault == WOKEN_GOOD;
 +
-+  always_ff @(posedge clk) begin
-+    for (int w = 0; w < WARPS; w++) begin
+   always_ff @(posedge clk) begin
+     for (int w = 0; w < WARPS; w++) begin
+-      if (wake_mask[w]) begin
+-        park_force_l1[w] <= wake_force_l1;
+-        park_fault[w]    <= wake_fault_valid ? wake_fault : FAULT_NONE;
+-      end else if (retry_fire[w]) begin
 +      if (refetch_set[w])
 +        park_force_l1[w] <= 1'b1;
-+      else if (park_load[w])
++      else if (park_load[w] && !refetch_keep)
          park_force_l1[w] <= 1'b0;
 -        park_fault[w]    <= FAULT_NONE;
 -      end else if (fault_replay_clear) begin
@@ -459,7 +466,12 @@
      end
    end
  
-@@ -492,7 +510,7 @@
++  assign refetch_read = park_force_l1[refetch_warp];
++
+   // Landing pointer check
+   // A pointer that lands at the edge where the L0 rewrites or clears its
+   // entry is dropped one cycle later, which keeps the encoded search index
+@@ -492,7 +517,7 @@
    // --------------------------------------------------------------------------
    // L: L0 search, answer or miss
    // --------------------------------------------------------------------------
@@ -468,36 +480,33 @@
  
    assign search_valid        = f_valid && !l_fault && l0_enable;
    assign search_vpn          = f_va[VA_W-1:12];
-@@ -560,7 +578,15 @@
+@@ -560,7 +585,12 @@
    // Miss buffer
    // --------------------------------------------------------------------------
    // Slot 0 is the head that the L1 issue stage sees, and slot 1 moves up on
 -  // a grant.
-+  // a grant. The L1 bit marks a replay woken by the good fill of a refetch
-+  // for a parity error, which is answered with fault code 4 if it reads one
-+  // again. While l1_enable is clear it marks every replay woken by a good
-+  // fill, the only lookups that then read the L1. The L1 pipeline applies
-+  // l1_enable at P1.
-+  logic replay_mark;
++  // a grant. A replay woken by a good fill reads the L1 also while
++  // l1_enable is clear.
++  logic read_l1;
 +
-+  assign replay_mark = f_fault == WOKEN_GOOD && (f_force_l1 || !l1_enable);
++  assign read_l1 = l1_enable || f_fault == WOKEN_GOOD;
 +
    logic [1:0]              miss_slot_load;
    logic [1:0][VA_W-1:0]    miss_slot_va;
    logic [1:0][CTX_W-1:0]   miss_slot_ctx;
-@@ -580,13 +606,13 @@
+@@ -580,13 +610,13 @@
        miss_slot_va[0]   <= miss_shift ? miss_slot_va[1]   : f_va;
        miss_slot_ctx[0]  <= miss_shift ? miss_slot_ctx[1]  : f_ctx;
        miss_slot_warp[0] <= miss_shift ? miss_slot_warp[1] : f_warp;
 -      miss_slot_l1[0]   <= miss_shift ? miss_slot_l1[1]   : (l1_enable || f_force_l1);
-+      miss_slot_l1[0]   <= miss_shift ? miss_slot_l1[1]   : replay_mark;
++      miss_slot_l1[0]   <= miss_shift ? miss_slot_l1[1]   : read_l1;
      end
      if (miss_slot_load[1]) begin
        miss_slot_va[1]   <= f_va;
        miss_slot_ctx[1]  <= f_ctx;
        miss_slot_warp[1] <= f_warp;
 -      miss_slot_l1[1]   <= l1_enable || f_force_l1;
-+      miss_slot_l1[1]   <= replay_mark;
++      miss_slot_l1[1]   <= read_l1;
      end
    end
  
