@@ -71,12 +71,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Register fields used below: l1_enable is bit 2 of the control register,
-# and op_p1 and op_p2 hold l1_op_t, whose lookup_l1 is bit 48 and
-# fill_write bit 12.
-set l1_enable   u_regs.control\[2\]
-set lookup_l1   u_issue.op_p1\[48\]
+# Register fields used below: op_p1 and op_p2 hold l1_op_t, whose
+# fill_write is bit 12, warp bits 105 to 101 and port bit 106.
 set fill_write  u_select.op_p2\[12\]
+set op_warp {}
+for {set bit 0} {$bit < 5} {incr bit} {
+  lappend op_warp u_issue.op_p1\[[expr {101 + $bit}]\]
+}
+set op_port u_issue.op_p1\[106\]
 set seq_idle    u_issue.seq_idle
 set seq_drain   u_issue.seq_drain
 set seq_probe   u_issue.seq_probe
@@ -125,11 +127,13 @@ foreach port {u_lsu u_tex} {
 
 # ---------------------------------------------------------------- refetch mark
 # park_force_l1 of a warp is set by a P3 miss of the warp that read a
-# parity error (write_pending) and cleared while the warp's next pass is in
-# L, which the ENA net of its park gate shows. Its D input becomes one OAI22
-# on the inverted P3 decode: low_select, per port, holds the miss, its port,
-# warp bits 1..0 and write_pending, and high_select warp bits 4..2. The
-# frozen logic that loaded the register from the wake is swept.
+# parity error (write_pending). A pass of the warp in L, which the ENA net
+# of its park gate shows, clears it unless the pass keeps it: f_force_l1
+# with f_fault == 1, the replay of a good fill that carries the mark. Its D
+# input becomes one OAI222 on the inverted P3 decode: low_select, per port,
+# holds the miss, its port, warp bits 1..0 and write_pending, and
+# high_select warp bits 4..2. The frozen logic that loaded the register
+# from the wake is swept.
 set warp_low {}
 set warp_high {}
 foreach name $warp_p3 {
@@ -162,6 +166,9 @@ for {set value 0} {$value < 8} {incr value} {
 set index 0
 foreach port {u_lsu u_tex} {
   set port_term [expr {$index ? $port_low : $port_high}]
+  set woken($port) [eco::gate INVx1_ASAP7_75t_R [list A [eco::qn $port.f_fault\[0\]]]]
+  set marked [eco::gate INVx1_ASAP7_75t_R [list A [eco::qn $port.f_force_l1]]]
+  set keep_low [eco::gate NAND3x1_ASAP7_75t_R [list A $woken($port) B [eco::qn $port.f_fault\[1\]] C $marked]]
   set low_select {}
   for {set value 0} {$value < 4} {incr value} {
     lassign [eco_unequal [lrange $warp_high 0 1] [lrange $warp_low 0 1] $value] a b
@@ -171,8 +178,9 @@ foreach port {u_lsu u_tex} {
   for {set warp 0} {$warp < 32} {incr warp} {
     set mark $port.park_force_l1\[$warp\]
     set load [[eco::iterm [eco::instance $port.g_warp\[$warp\].u_park_gate.u_icg] ENA] getNet]
-    set next [eco::gate OAI22x1_ASAP7_75t_R [list A1 [lindex $low_select [expr {$warp & 3}]] \
-      A2 [lindex $high_select [expr {$warp >> 2}]] B1 [eco::qn $mark] B2 $load]]
+    set next [eco::gate OAI222xp33_ASAP7_75t_R [list A1 [lindex $low_select [expr {$warp & 3}]] \
+      A2 [lindex $high_select [expr {$warp >> 2}]] B1 [eco::qn $mark] B2 $load \
+      C1 [eco::qn $mark] C2 $keep_low]]
     eco::connect [eco_d $mark] $next
   }
   puts $report "refetch mark  $port  32 registers"
@@ -180,49 +188,69 @@ foreach port {u_lsu u_tex} {
 }
 
 # ---------------------------------------------------------------- miss buffer
-# The L1 bit of each miss slot holds the replay mark: f_fault == 1 &&
-# (f_force_l1 || !l1_enable). l1_enable is first taken as 0, then
-# f_force_l1 as the mark.
-set slots {}
-foreach port {u_lsu u_tex} {
-  foreach slot {0 1} {
-    lappend slots [eco_d $port.miss_slot_l1\[$slot\]]
-  }
-}
-eco::substitute "miss slot L1 bit" [eco::qn $l1_enable] [eco::tie 1] $slots
-set enable_high [eco::gate INVx1_ASAP7_75t_R [list A [eco::qn $l1_enable]]]
+# The L1 bit of each miss slot takes f_fault == 1, a replay woken by a good
+# fill, in place of f_force_l1.
 foreach port {u_lsu u_tex} {
   set slots {}
   foreach slot {0 1} {
     lappend slots [eco_d $port.miss_slot_l1\[$slot\]]
   }
-  set either [eco::gate NAND2x1_ASAP7_75t_R [list A [eco::qn $port.f_force_l1] B $enable_high]]
-  set woken [eco::gate INVx1_ASAP7_75t_R [list A [eco::qn $port.f_fault\[0\]]]]
-  set mark_low [eco::gate NAND3x1_ASAP7_75t_R [list A $woken B [eco::qn $port.f_fault\[1\]] C $either]]
-  eco::substitute "$port miss slot mark" [eco::qn $port.f_force_l1] $mark_low $slots
+  set good_low [eco::gate NAND2x1_ASAP7_75t_R [list A $woken($port) B [eco::qn $port.f_fault\[1\]]]]
+  eco::substitute "$port miss slot L1 bit" [eco::qn $port.f_force_l1] $good_low $slots
 }
 
-# ---------------------------------------------------------------- macro enables
-# Every granted lookup reads the macros.
-set enables {}
-foreach macro $macros {
-  lappend enables [eco::iterm $macro ce_in]
+# ---------------------------------------------------------------- P1 refetch mark
+# P1 reads park_force_l1 of the lookup's port and warp, and a lookup that
+# reads the L1 with the mark goes on to P2 in op_p2.fill_write. The mux is
+# built on the marks' QN nets. For each port and group of four warps,
+# group_low is low when warp bits 1..0 select a marked warp of the group,
+# and unselect is low when the port and warp bits 4..2 select the group.
+# Each OA22 of two groups is low when one of them is both, and the NAND4
+# pair and OR2 give the selected mark.
+set warp_low {}
+set warp_high {}
+foreach name $op_warp {
+  set low [eco::qn $name]
+  lappend warp_low $low
+  lappend warp_high [eco::gate INVx1_ASAP7_75t_R [list A $low]]
 }
+set port_low  [eco::qn $op_port]
+set port_high [eco::gate INVx1_ASAP7_75t_R [list A $port_low]]
+
+set low_unselect {}
+for {set value 0} {$value < 4} {incr value} {
+  lassign [eco_unequal [lrange $warp_high 0 1] [lrange $warp_low 0 1] $value] a b
+  lappend low_unselect [eco::gate OR2x2_ASAP7_75t_R [list A $a B $b]]
+}
+set pairs {}
+set index 0
 foreach port {u_lsu u_tex} {
-  eco::substitute "macro enable, $port lookup" [eco::qn $port.miss_slot_l1\[0\]] [eco::tie 0] $enables
+  set port_term [expr {$index ? $port_low : $port_high}]
+  set terms {}
+  for {set group 0} {$group < 8} {incr group} {
+    set marks {}
+    for {set value 0} {$value < 4} {incr value} {
+      lappend marks [eco::qn $port.park_force_l1\[[expr {4 * $group + $value}]\]]
+    }
+    set half [eco::gate OA22x2_ASAP7_75t_R [list A1 [lindex $low_unselect 2] A2 [lindex $marks 2] \
+      B1 [lindex $low_unselect 3] B2 [lindex $marks 3]]]
+    set group_low [eco::gate OA221x2_ASAP7_75t_R [list A1 [lindex $low_unselect 0] A2 [lindex $marks 0] \
+      B1 [lindex $low_unselect 1] B2 [lindex $marks 1] C $half]]
+    lassign [eco_unequal [lrange $warp_high 2 4] [lrange $warp_low 2 4] $group] a b c
+    set unselect [eco::gate OR4x1_ASAP7_75t_R [list A $port_term B $a C $b D $c]]
+    lappend terms $unselect $group_low
+  }
+  foreach {a_unselect a_low b_unselect b_low} $terms {
+    lappend pairs [eco::gate OA22x2_ASAP7_75t_R [list A1 $a_unselect A2 $a_low B1 $b_unselect B2 $b_low]]
+  }
+  incr index
 }
+set refetch [eco::gate OR2x2_ASAP7_75t_R [list \
+  A [eco::gate NAND4xp75_ASAP7_75t_R [list A [lindex $pairs 0] B [lindex $pairs 1] C [lindex $pairs 2] D [lindex $pairs 3]]] \
+  B [eco::gate NAND4xp75_ASAP7_75t_R [list A [lindex $pairs 4] B [lindex $pairs 5] C [lindex $pairs 6] D [lindex $pairs 7]]]]]
 
-# ---------------------------------------------------------------- P1 compare
-# compare_lookup and lookup_read take l1_enable beside op_p1.lookup_l1.
-set lookup_l1_net [eco::qn $lookup_l1]
-set either_low [eco::gate AND2x2_ASAP7_75t_R [list A $lookup_l1_net B [eco::qn $l1_enable]]]
-eco::substitute "compare_lookup" $lookup_l1_net $either_low \
-  [eco_endpoints $lookup_l1_net * [list u_select.op_p2*]]
-
-# A replay woken by a good fill goes on to P2 in op_p2.fill_write.
 set lookup_read_d [[eco_d u_select.lookup_read] getNet]
-eco::insert [eco_d $fill_write] AO21x1_ASAP7_75t_R B \
-  [list A1 $lookup_read_d A2 [eco_true $lookup_l1]]
+eco::insert [eco_d $fill_write] AO21x1_ASAP7_75t_R B [list A1 $lookup_read_d A2 $refetch]
 
 # ---------------------------------------------------------------- way registers
 # A parity error is also marked in the way's match register.
