@@ -29,7 +29,7 @@ module mutant_seq_drain_proof
 (
   input  logic                        reset_n,
   input  logic                        scan_enable,
-  input  logic                        l1_enable,
+  input  logic                        refetch_p1,
   input  logic [1:0]                  lookup_valid,
   input  logic [1:0][VA_W-1:0]        lookup_va,
   input  logic [1:0][CTX_W-1:0]       lookup_ctx,
@@ -137,7 +137,7 @@ module mutant_seq_drain_proof
     .event_invalidation(event_invalidation_``TAG));                           \
   tlb_l1_select u_select_``TAG (                                               \
     .clk(clk), .reset_n(reset_n), .scan_enable(scan_enable),                   \
-    .l1_enable(l1_enable), .op_p1(op_p1_``TAG), .way_hit(way_hit),             \
+    .op_p1(op_p1_``TAG), .refetch_p1(refetch_p1), .way_hit(way_hit),           \
     .way_parity_error(way_parity_error), .way_entry_valid(way_entry_valid),    \
     .way_inv_match(way_inv_match), .way_ppn(way_ppn), .way_perm(way_perm),     \
     .macro_read(macro_read), .op_p2(op_p2_``TAG),                              \
