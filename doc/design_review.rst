@@ -378,9 +378,9 @@ The faults found in the late change are given in the following table.
        read a parity error marks its request for one refetch, and only the
        replay woken by that refetch's good fill is answered with code 4 when
        it reads a parity error again, so a request waits for at most one
-       refetch. With ``l1_enable`` clear every replay woken by a good fill is
-       answered so. The marks reach P2 in existing flops, and ``l1_enable``
-       is applied at P1.
+       refetch, with ``l1_enable`` set or clear. P1 reads the mark from the
+       port's flop of the lookup's warp and takes it to P2 in an existing
+       flop.
      - Injection into a fill and into its refetch (``+test=parity``)
 
        No test holds a stuck bit.

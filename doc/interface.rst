@@ -281,9 +281,7 @@ Code Meaning
 2    Not mapped (fill status 1)
 3    MMU error (fill status 2 or 3, or fill size 3 with status 0)
 4    L1 parity error (section 7.10). At the ECO level only to a request
-     refetched once for a parity error whose replay reads one again, and
-     while ``l1_enable`` is clear to any replay woken by a good fill that
-     reads one
+     refetched once for a parity error whose replay reads one again
 5    Translated, no read permission (perm bit 0 clear)
 6, 7 Never produced
 ==== ========================================================================
@@ -346,9 +344,7 @@ Bit Field             Effect when clear
 === ================= ========================================================
 
 Invalidations clear the L0, the last-page registers and the L1 whatever the
-enables say, so that no enable change can expose a removed translation. At the
-ECO level ``l1_enable`` is applied as a lookup's probe reaches the L1 compare,
-so that a write can also change lookups that wait in the miss buffer.
+enables say, so that no enable change can expose a removed translation.
 
 5.3 Status and injection
 ------------------------
@@ -372,7 +368,7 @@ When a 4 KB fill is injected, the parity bit of its tag word is inverted. For
 write nothing (section 7.5) leave the injection armed. At the ECO level the
 injected word is cleared by the first lookup that reads it, and that lookup's
 translation is fetched again (section 7.10). This holds also for the replay
-woken by the injected fill, unless ``l1_enable`` is clear.
+woken by the injected fill.
 
 5.4 L0 readback
 ---------------
@@ -770,12 +766,14 @@ answered with code 4 after that refetch. Every other lookup and replay that
 reads a parity error is a miss, including the replay woken by an injected
 fill and a replay that reads the error in the word of another page.
 
-The mark belongs to the request's last miss. A replay that misses the L1
-without an error, or is replayed without a good fill (a full miss queue, a
-stale fill, or an invalidation taken while it waits to be replayed), takes
-the next parity error that it reads as a first one. While ``l1_enable`` is
-clear only replays woken by a good fill probe the L1, and every such replay
-that reads a parity error is answered with code 4.
+The mark stays with the request through every replay woken by a good fill,
+also one that misses the L1 without an error, until the request is answered.
+A request replayed without a good fill (a full miss queue, a stale fill, or
+an invalidation taken while it waits to be replayed) loses the mark and takes
+the next parity error that it reads as a first one. The rule is the same
+whatever ``l1_enable`` says. While it is clear only replays woken by a good
+fill probe the L1, and such a replay without the mark that reads a parity
+error is a miss and refetches.
 
 7.11 Rules from the review of the plan
 --------------------------------------
@@ -796,9 +794,8 @@ The following rules settle cases that the architecture plan left open.
 5. A replay woken by a good fill probes the L1 even when ``l1_enable`` is
    clear. With both ``l0_enable`` and ``l1_enable`` clear, all requests are
    still answered, through such a replay. At the ECO level such a replay that
-   reads a parity error is answered with fault code 4 while ``l1_enable`` is
-   clear, and otherwise only after a refetch for a parity error
-   (section 7.10).
+   reads a parity error is answered with fault code 4 only after a refetch
+   for a parity error (section 7.10).
 6. A miss leaves the L stage for the miss buffer even at an edge at which an
    L1 result is due in the port's response register. Only a response waits for
    the register, so one port alone sustains one L1 probe per cycle.

@@ -959,38 +959,39 @@ A request that has been refetched once for a parity error is the exception.
 When the replay that the refetch's good fill wakes reads a parity error
 again, in any way, it is answered with fault code 4 and makes no miss, since
 the error is one that a refetch does not mend, such as a stuck bit. Every
-request thus waits for at most one refetch for an error, with the L0 enabled
-or not. The mark of that refetch travels with the request in flops that it
-already has, as the following table gives, and no flop is added.
+request thus waits for at most one refetch for an error, with the L0 and the
+L1 enabled or not. The mark is held in flops that the frozen design already
+has, as the following table gives, and no flop is added.
 
 ================== =================================================================
 Flop               Content at the ECO level
 ================== =================================================================
 ``park_force_l1``  Per port and warp, the refetch mark. Set at P3 by a miss of the
                    warp whose probe read a parity error (the miss's port and warp
-                   with the sequencer's ``write_pending``), and cleared while the
-                   warp's next pass is in L, after F has taken the mark
+                   with the sequencer's ``write_pending``). Cleared while a pass of
+                   the warp is in L, unless that pass is a replay woken by a good
+                   fill that carries the mark
 ``park_fault``     Wake kind: fault code 2 or 3, or value 1 for a replay woken by a
                    good fill (from ``wake_force_l1``). ``l_fault`` reads bit 1 alone
-``f_force_l1``     The refetch mark of the request in F
-Miss buffer L1 bit The replay mark: a replay woken by a good fill whose request
-                   carries the refetch mark, or while ``l1_enable`` is clear any
-                   replay woken by a good fill
-``op.lookup_l1``   The replay mark from P0 to P1
-``op.fill_write``  The replay mark from P1 to P2, a flop that a lookup does not
+``f_force_l1``     The refetch mark of the replay in F, which L uses to keep it
+Miss buffer L1 bit As at the frozen level, ``l1_enable`` or a replay woken by a good
+                   fill, now read from ``park_fault`` value 1
+``op.fill_write``  The refetch mark from P1 to P2, a flop that a lookup does not
                    otherwise use
 ================== =================================================================
 
-A marked replay reads the L1 whatever ``l1_enable`` says, as ``force_l1``
-did, and ``l1_enable`` is applied at P1 to the compare and to
-``lookup_read``. With ``l1_enable`` clear the mark cannot also carry the
-refetch mark, so every replay woken by a good fill is then answered with
-code 4 on a parity error. A replay that misses without an error, a retry
-replay and the replay of a stale fill clear the refetch mark at L and take
-their next error as a first one, and so does a replay whose wake kind an
-invalidation clears before F takes it. Every lookup reads the macros at P0
-whatever ``l1_enable`` says, and a lookup that does not read the L1
-(``l1_enable`` clear and no mark) checks no parity, as at the frozen level.
+P1 reads the mark of its lookup from ``park_force_l1`` of ``op_p1.port`` and
+``op_p1.warp``, a 64-input mux that has the whole P1 cycle, and a lookup that
+reads the L1 with the mark sets ``op_p2.fill_write``. The P2 select path
+gains only the AND of the fault term. A replay woken by a good fill reads the
+L1 whatever ``l1_enable`` says, as ``force_l1`` did, so the rule is the same
+with ``l1_enable`` clear. The mark survives a replay that misses without an
+error, since the request's next replay is again woken by a good fill. A retry
+replay, the replay of a stale fill and a replay whose wake kind an
+invalidation clears before F takes it clear the mark at L and take their next
+error as a first one. A lookup that does not read the L1 (``l1_enable`` clear
+and no good fill) reads no macro and checks no parity, as at the frozen
+level.
 
 In the same cycle P2 passes the match registers of every lookup that read
 the L1 to the invalidation sequencer, on the input that takes an
@@ -1032,7 +1033,7 @@ P0 in *c* + 1 or *c* + 2        the lookup's P3, so the lookup merges into that 
 Fill waiting in *c* + 3         It enters P0 one cycle later, after the clear
 Replay woken by a good fill     Reads the words as the fill left them. If any word read has a
                                 parity error, it is answered with code 4 when it carries the
-                                replay mark and is a miss otherwise. Its clear is issued as
+                                refetch mark and is a miss otherwise. Its clear is issued as
                                 for any other lookup
 Merge                           The lookup's miss merges at P3 in pipeline order, as any miss
                                 does, into an entry of the same ctx and VPN in any state
@@ -1057,20 +1058,20 @@ fill of the lookup's own miss.
 ----------------------------------------
 
 At the ECO level fault code 4 is returned only to a replay that carries the
-replay mark and whose probe reads a parity error (section 15.2). ``PARITY_ERRORS``
-counts, on the lookup's port, each lookup whose probe read a parity error,
-once however many ways showed one. Such a lookup also counts in ``MISSES``
-unless it is answered with code 4, and in ``MERGES`` when it merges.
-``INJECT`` is unchanged. It inverts the parity bit of the next word that a
-fill writes, and the next probe that reads that word counts the error and
-clears the way. The lookup that reads it misses and refetches, also when it
-is the replay woken by the injected fill, and the refetched fill writes good
-parity unless ``INJECT`` has been armed again. An injection armed again
-before that fill makes the replay it wakes answer code 4, which is how the
-testbench reaches the code. With ``l1_enable`` clear the replay woken by the
-injected fill is answered with code 4 at once. A clear delays waiting probes
-and fills by one cycle, and an invalidation by the drain given in section
-15.3. The *Kildare-TLB interface* gives these differences at the pins.
+refetch mark and whose probe reads a parity error (section 15.2).
+``PARITY_ERRORS`` counts, on the lookup's port, each lookup whose probe read
+a parity error, once however many ways showed one. Such a lookup also counts
+in ``MISSES`` unless it is answered with code 4, and in ``MERGES`` when it
+merges. ``INJECT`` is unchanged. It inverts the parity bit of the next word
+that a fill writes, and the next probe that reads that word counts the error
+and clears the way. The lookup that reads it misses and refetches, also when
+it is the replay woken by the injected fill and also with ``l1_enable``
+clear, and the refetched fill writes good parity unless ``INJECT`` has been
+armed again. An injection armed again before that fill makes the replay it
+wakes answer code 4, which is how the testbench reaches the code. A clear
+delays waiting probes and fills by one cycle, and an invalidation by the
+drain given in section 15.3. The *Kildare-TLB interface* gives these
+differences at the pins.
 
 15.5 Logic and spare gates
 --------------------------
@@ -1085,14 +1086,12 @@ two each of INV, AND2, OR2, AO21 and OA21, and one XOR2, all RVT. Their
 inputs are tied low by a tie cell of their own and their outputs are open.
 No flop is spared, since a flop would join the clock tree.
 
-The change needs 152 gates and no flop, as the following table counts. The
-replay mark reuses the ``op.fill_write`` flops of P1 and P2, the refetch mark
-the ``park_force_l1`` flops of the ports (section 15.2), and every other
+The change needs 221 gates and no flop, as the following table counts. The
+refetch mark is held in the ``park_force_l1`` flops of the ports and taken
+from P1 to P2 in the ``op.fill_write`` flop (section 15.2), and every other
 state is held in existing flops. The response valid, the fault code and the
-P3 miss decode take the fault term in place of the parity term, the macro
-enable of a lookup drops its ``lookup_l1`` input, and the miss buffer's L1
-bit takes the replay mark in place of its OR with ``l1_enable``. These are
-changes of wiring only. The frozen logic that loaded ``park_force_l1`` from
+P3 miss decode take the fault term in place of the parity term, which is a
+change of wiring only. The frozen logic that loaded ``park_force_l1`` from
 the wake is left without a load and removed, which gives back most of the
 area of the refetch mark's decode.
 
@@ -1100,29 +1099,32 @@ area of the refetch mark's decode.
 Place          Logic                                                                  Gates
 ============== ====================================================================== =====
 P1, ten ways   Parity error ORed into the invalidation match register                 10
-P1             ``l1_enable`` applied to the compare and ``lookup_read`` (AO21), and   2
-               the replay mark into ``op_p2.fill_write`` (OR2)
+P1             Refetch mark of ``op_p1``'s port and warp (6 INV, 4 OR2, 16 OR4,       70
+               24 OA22, 16 OA221, 2 NAND4, OR2), into ``op_p2.fill_write`` with
+               ``lookup_read``'s input (AO21)
 P2             Match valid on every lookup that read the L1 (OR2), code 4 on a        12
                replay's parity error (AND2), and ways read with an error recorded
                as invalid (10 AND2)
-Ports          Wake kind 1 for a good fill in bit 0 of ``park_fault`` (INV, AND2,     12
+Ports          Wake kind 1 for a good fill in bit 0 of ``park_fault`` (INV, AND2,     9
                AO22), ``f_fault[0]`` read only with ``f_fault[1]`` (2 OR2), and
-               the replay mark into the miss buffer (3 INV, 2 NAND2, 2 NAND3)
-Refetch mark   P3 miss decode with ``write_pending``, inverted (6 INV, 8 OR5, 8 OR3), 86
-               and one OAI22 at the input of each ``park_force_l1``
+               wake kind 1 into the miss buffer's L1 bit (2 INV, 2 NAND2)
+Refetch mark   P3 miss decode with ``write_pending``, inverted (6 INV, 8 OR5, 8 OR3), 90
+               the keep term of each port (INV, NAND3), and one OAI222 at the
+               input of each ``park_force_l1``
 Sequencer      Large-way matches kept at capture outside probes (OR2), the clear's    8
                cycle from idle (NOR2, AO21), ``seq_idle`` held low in it (INV,
                AND2), the clear and probe slot decodes (2 AND2), and
                ``inv_busy`` from the other four states (OR4)
 P0 addresses   P3 VPN term joined to the reset walk's term of each of the             22
                8 + 7 + 7 set address bits (AO21)
-Total                                                                                 152
+Total                                                                                 221
 ============== ====================================================================== =====
 
-By type the change takes 64 OAI22, 24 AO21, 15 OR2, 15 AND2, 11 INV, 8 OR5,
-8 OR3, 2 NAND2, 2 NAND3 and one each of NOR2, OR4 and AO22, about 17 um2
-before the frozen gates that it leaves without a load are removed, against
-the 73 um2 that 1% of the cell area of section 13.1 allows.
+By type the change takes 64 OAI222, 24 AO21, 24 OA22, 19 OR2, 18 INV,
+17 OR4, 16 OA221, 15 AND2, 8 OR5, 8 OR3, 2 NAND2, 2 NAND3, 2 NAND4 and one
+each of NOR2 and AO22, about 27 um2 before the frozen gates that it leaves
+without a load are removed, against the 73 um2 that 1% of the cell area of
+section 13.1 allows.
 
 In run be-4 the registers that these gates join do not lie in the ways' own
 channels. The P1 result registers of all ten ways and the P2 and P3
@@ -1151,10 +1153,6 @@ Path                                             Change                         
 ================================================ ====================================== ============
 Macro read to each way's ``inv_match``           OR2 after the parity check             144.6
 (P1, 4 KB way 0 the least of the ten)
-``op_p1`` to the way compare and result clock    AO21 (``l1_enable``)                   273.3
-gates
-``op_p1`` to ``lookup_read`` and                 OR2                                    424.3, 439.9
-``op_p2.fill_write``
 Parity term to the response clock gate enable,   AND2 (fault term)                      204.9, 129.6,
 fault code bit 2, response valid and                                                    288.5, 521.9
 ``miss_p3``
@@ -1185,11 +1183,13 @@ response's parity term, never on the OR that feeds the way select. The
 least slack on a path that gains a gate is then 129.6 ps, and no changed
 path is left below about 70 ps.
 
-The port logic of the refetch mark is not in that table and has no timing
-figure yet. Its gates that join timed frozen paths are the OR2 on
-``f_fault[0]``, which feeds the L stage's fault term, and the OAI22 of each
-``park_force_l1``, which loads the enable net of its warp's park clock
-gate.
+The logic of the refetch mark is not in that table and has no timing figure
+yet. Its gates that join timed frozen paths are the OR2 on ``f_fault[0]``,
+which feeds the L stage's fault term, and the OAI222 of each
+``park_force_l1``, which loads the enable net of its warp's park clock gate.
+Its P1 mux is a new path from the ``op_p1`` warp and port flops and the
+ports' ``park_force_l1`` flops to ``op_p2.fill_write``, which crosses from
+the south edge to P2 within one cycle.
 
 15.6 Verification of the ECO level
 -----------------------------------

@@ -24,15 +24,15 @@ Patch           Contents
                 backdoor in the macro models that flips one bit of a stored
                 word when the testbench defines ``FAKERAM7_BACKDOOR``
 ``rtl.patch``   Parity error marked in each way's match register at P1, taken
-                as a miss at P2, or as fault code 4 on a replay that carries
-                the replay mark, and passed to the invalidation sequencer,
+                as a miss at P2, or as fault code 4 on a lookup that carries
+                the refetch mark, and passed to the invalidation sequencer,
                 which holds ``seq_idle`` low for one cycle and clears the ways
                 at the sets held in P3. A miss that read an error sets its
-                warp's refetch mark in ``park_force_l1``, a good fill wakes
-                as ``park_fault`` value 1, and the miss buffer's L1 bit
-                carries the replay mark of a woken replay with the refetch
-                mark (every woken replay while ``l1_enable`` is clear).
-                ``l1_enable`` is applied at P1
+                warp's refetch mark in ``park_force_l1``, which only the
+                replay woken by a good fill keeps through L. A good fill
+                wakes as ``park_fault`` value 1, which the miss buffer's L1
+                bit reads in place of ``force_l1``, and P1 reads the mark of
+                its lookup's port and warp into ``op_p2.fill_write``
 =============== ===============================================================
 
 The testbench runs from the project's root, so a file that it opens by a
@@ -123,15 +123,11 @@ Wake kind               In bit 0 of each ``park_fault``, ``wake_fault_valid``   
                         is no fault                                               stage
 Refetch mark            ``park_force_l1`` takes a new input: a P3 miss of its     64 registers
                         warp with ``write_pending``, or itself while its warp's
-                        park gate enable is low
-Miss slot L1 bit        ``l1_enable`` taken as 0, then ``f_force_l1`` as the      4 slot registers
-                        replay mark ``f_fault == 1 && (f_force_l1 ||
-                        !l1_enable)``
-Macro enables           Each port's ``miss_slot_l1[0]`` taken as 1                14 ``ce_in``
-``compare_lookup``      ``op_p1.lookup_l1`` taken as ``lookup_l1 || l1_enable``   every way and
-                                                                                  ``lookup_read``
-Replay mark             ``op_p2.fill_write`` gains ``lookup_read``'s input AND    1 register
-                        ``op_p1.lookup_l1``
+                        park gate enable is low or the pass keeps it
+                        (``f_force_l1 && f_fault == 1``)
+Miss slot L1 bit        ``f_force_l1`` taken as ``f_fault == 1``                  4 slot registers
+Mark at P1              ``op_p2.fill_write`` gains ``lookup_read``'s input AND    1 register
+                        the ``park_force_l1`` of ``op_p1``'s port and warp
 Way match register      ``inv_match`` gains ``parity_error``'s input              10 registers
 P2 valid bits           ``entry_valid`` taken as ``entry_valid && !inv_match``    10 registers
 Parity fault            ``lookup_read`` taken as low where a way reads a parity   responses and P3
@@ -240,7 +236,7 @@ These trials ran the earlier ``rtl.patch``, which answered fault code 4 to
 every replay woken by a good fill that read a parity error, and the script
 of that change. The refetch mark of the current patch has been run only up
 to the sweep, on a copy of the clock-tree database (``4_cts.odb``) of frozen
-run be-18: 195 new cells and 92 frozen cells left without a load and
+run be-18: 260 new cells and 92 frozen cells left without a load and
 removed. Its spare choice, placement, timing, route and sign-off have not
 been run.
 
