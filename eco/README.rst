@@ -237,8 +237,9 @@ every replay woken by a good fill that read a parity error, and the script
 of that change. The refetch mark of the current patch has been run only up
 to the sweep, on a copy of the clock-tree database (``4_cts.odb``) of frozen
 run be-18: 260 new cells and 92 frozen cells left without a load and
-removed. Its spare choice, placement, timing, route and sign-off have not
-been run.
+removed. The spare choice and the legalisation then took 9 spare gates and
+left 251 new cells, with no frozen cell moved. Its timing, route and
+sign-off have not been run.
 
 Trial eco-8 ran these targets of commit 1ffda5b, with every neighbour held
 as special wires, on a copy of be-9's final database (``runs/eco_runs.rst``,
