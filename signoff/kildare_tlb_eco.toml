@@ -86,16 +86,27 @@ reason = "held from the rise of the core's acknowledge level until the next acce
 # The ECO starts from the frozen block's final database. The cells under
 # except are the frozen gates that eco_parity.tcl left without a load and
 # removed, as it lists them in 5_4_eco_frozen.toml in the ECO's results. The
-# refetch mark replaces the input logic of the 64 park_force_l1 registers,
-# so the list is no longer empty; it is renewed with each frozen run and has
-# not been taken from a final database yet.
+# refetch mark replaces the input logic of the 64 park_force_l1 registers.
+# The list is renewed with each frozen run; these 94 cells are those of run
+# be-18's final database.
 [frozen]
 start  = "build/kildare_tlb/results/asap7/kildare_tlb/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
+except = ["_76990_", "_76989_", "_76988_", "_76987_", "_76986_", "_76869_", "_76683_", "_76682_",
+          "_76681_", "_76253_", "_76250_", "_76249_", "_76248_", "_76247_", "_76246_", "_76245_",
+          "_76244_", "_76243_", "_76242_", "_76241_", "_76240_", "_76239_", "_76238_", "_76235_",
+          "_76234_", "_76233_", "_76211_", "_76208_", "_76207_", "_76206_", "_76205_", "_76204_",
+          "_76203_", "_76202_", "_76200_", "_76199_", "_76198_", "_76197_", "_76196_", "_76194_",
+          "_76193_", "_76192_", "_76191_", "_76179_", "_76177_", "_76176_", "_76175_", "_76174_",
+          "_76173_", "_76172_", "_76170_", "_74812_", "_74811_", "_74810_", "_74808_", "_74807_",
+          "_74780_", "_74779_", "_74778_", "_74777_", "_74775_", "_74572_", "_74521_", "_74520_",
+          "_74519_", "_74518_", "_74517_", "_74516_", "_74515_", "_74500_", "_74456_", "_74428_",
+          "_74427_", "_74426_", "_74425_", "_74424_", "_74423_", "_74422_", "_74421_", "_74420_",
+          "_74417_", "_74414_", "_74413_", "_74412_", "_74411_", "_73245_", "_73244_", "_73242_",
+          "_73213_", "load_slew12085", "load_slew12086", "fanout10512", "place9539", "place9540"]
 reason = "gates of the frozen logic that the ECO left without a load, removed and not moved"
 
 # ---------------------------------------------------------------- cell area
 [[goal]]
-figure = "cell_area_um2"                       # 1.01 x 9,503.26 um2, the frozen block's in run be-9
-max    = 9598.29
+figure = "cell_area_um2"                       # 1.01 x 9,486.80 um2, the frozen block's in run be-18
+max    = 9581.66

@@ -249,6 +249,14 @@ proc eco::path_cells {path} {
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     set arrival [get_property $point arrival]
+    # The first point is the launching flop's output, so that flop's stage
+    # counts from the clock's arrival at its CLK pin.
+    if {$previous eq "" && [get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+      set clock_pin [get_pins -quiet "[get_full_name [get_cells -of_objects $pin]]/CLK"]
+      if {[llength $clock_pin]} {
+        set previous [get_property $clock_pin arrival_max_rise]
+      }
+    }
     if {$previous ne "" && [get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
       set instance [get_cells -of_objects $pin]
       set inst [sta::sta_to_db_inst $instance]
