@@ -226,9 +226,10 @@ clock_report:
 # run takes longer than one session (runs/release_1_1_trials.rst, section 9).
 SIGNOFF_WORK   := build/kildare_tlb
 PROJECT_CHECKS ?= check_floorplan check_floorplan_bad check_routed check_scan check_scan_bad \
-                  check_x check_x_bad check_vt check_vt_bad check_views check_views_bad
-ECO_CHECKS     ?= check_routed check_scan check_vt check_eco_area check_eco_area_bad check_views \
-                  check_views_bad
+                  check_x check_x_bad check_vt check_vt_bad check_reset_outputs \
+                  check_reset_outputs_bad check_views check_views_bad
+ECO_CHECKS     ?= check_routed check_scan check_vt check_eco_area check_eco_area_bad \
+                  check_reset_outputs check_views check_views_bad
 
 # The ECO's route sessions peak near 29.5 GB (trial eco-12) and a whole
 # sign-off run near 15 GB (on run be-15's database), and with both side by
@@ -326,12 +327,13 @@ check_floorplan_bad:
 # What signoff does not judge: scan shift through every chain, unknown control
 # outputs after reset, and the SLVT share. They read the most advanced
 # database that exists, the placed one until the final one is written.
-OWN_CHECKS := check_scan check_x check_vt
+OWN_CHECKS := check_scan check_x check_vt check_reset_outputs
 CHECK_DB    = $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/6_final.odb))
 REPORTS    := $(WORK)/reports/asap7/kildare_tlb/base
 CHECK_OUT  := $(WORK)/checks
 
-.PHONY: $(OWN_CHECKS) check_scan_bad check_x_bad check_vt_bad check_eco_area check_eco_area_bad
+.PHONY: $(OWN_CHECKS) check_scan_bad check_x_bad check_vt_bad check_eco_area check_eco_area_bad \
+        check_reset_outputs_bad
 
 check_scan:
 	signoff/scripts/scan_shift.sh "$(CHECK_DB)" $(REPORTS)/scan_chains.txt $(CHECK_OUT)/scan_shift
@@ -341,6 +343,12 @@ check_x:
 
 check_vt:
 	DATABASE="$(CHECK_DB)" openroad -no_init -no_splash -threads 4 -exit signoff/scripts/vt_share.tcl
+
+# Ready and valid outputs at a core reset on the netlist, in functional and
+# test mode, as signoff's gatesim runs of the bench cannot judge them
+# (signoff/pending).
+check_reset_outputs:
+	signoff/scripts/reset_outputs.sh "$(CHECK_DB)" $(CHECK_OUT)/reset_outputs
 
 # The ECO may grow the frozen database's cell area by at most 1%.
 ECO_AREA_FROZEN ?= $(ECO_FROZEN)/6_final.odb
@@ -371,6 +379,13 @@ check_eco_area_bad:
 	if signoff/scripts/eco_area.sh $(ECO_AREA_FROZEN) $(ECO_AREA_DB) tests/cases/eco_area_grow.tcl \
 	    > $(CHECK_OUT)/eco_area_bad.log 2>&1; then false; fi
 	grep "^MISS  ECO cell area .* more than 1.0%" $(CHECK_OUT)/eco_area_bad.log
+
+check_reset_outputs_bad:
+	@mkdir -p $(CHECK_OUT)
+	if signoff/scripts/reset_outputs.sh "$(CHECK_DB)" $(CHECK_OUT)/reset_outputs_bad \
+	    tests/cases/reset_outputs_ungated.tcl > $(CHECK_OUT)/reset_outputs_bad.log 2>&1; then false; fi
+	grep "^RESET FAIL test_mode 1: outputs high 1 ps after rst_n fell: lsu_req_ready$$" \
+	  $(CHECK_OUT)/reset_outputs_bad.log
 
 check_vt_bad:
 	@mkdir -p $(CHECK_OUT)

@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# reset_outputs.sh  Ready and valid outputs at a core reset, on a netlist
+# ----------------------------------------------------------------------------
+# Usage: reset_outputs.sh DATABASE.odb OUT_DIR [EDIT.tcl]
+# EDIT is sourced on the database before the netlist is written.
+set -euo pipefail
+
+[ -f "${1:-}" ] || { echo "MISS  no database '${1:-}'"; exit 1; }
+database=$(realpath "$1")
+out=$2
+edit=${3:+$(realpath "$3")}
+repo=$(cd "$(dirname "$0")/../.." && pwd)
+platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
+mkdir -p "$out"
+out=$(realpath "$out")
+echo "reset outputs: database $database"
+[ -n "$edit" ] && echo "reset outputs: edit     $edit"
+
+# ---------------------------------------------------------------- netlist
+cat > "$out/write_netlist.tcl" <<TCL
+read_db $database
+set edit "$edit"
+if {\$edit ne ""} {
+  source \$edit
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [[\$inst getMaster] getName]]} {
+    odb::dbInst_destroy \$inst
+  }
+}
+write_verilog $out/netlist.v
+TCL
+openroad -no_init -no_splash -exit "$out/write_netlist.tcl" > "$out/write_netlist.log" 2>&1 \
+  || { tail -20 "$out/write_netlist.log"; echo "MISS  netlist not written"; exit 1; }
+
+# ---------------------------------------------------------------- cell models
+# Functional models from the Liberty views, as for the scan shift check.
+: > "$out/cells.ys"
+for flavor in LVT RVT SLVT; do
+  for group in AO_${flavor}_SS_nldm_211120.lib.gz INVBUF_${flavor}_SS_nldm_220122.lib.gz \
+               OA_${flavor}_SS_nldm_211120.lib.gz SIMPLE_${flavor}_SS_nldm_211120.lib.gz \
+               SEQ_${flavor}_SS_nldm_220123.lib; do
+    echo "read_liberty -ignore_miss_func $platform/lib/NLDM/asap7sc7p5t_$group" >> "$out/cells.ys"
+  done
+done
+echo "write_verilog -noattr $out/cells.v" >> "$out/cells.ys"
+yosys -q -s "$out/cells.ys" > "$out/cells.log" 2>&1 \
+  || { cat "$out/cells.log"; echo "MISS  cell models not generated"; exit 1; }
+
+# ---------------------------------------------------------------- simulation
+verilator --binary --timing -j "${THREADS:-4}" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+  --top-module reset_outputs_tb -Mdir "$out/obj" -o reset_outputs \
+  "$out/cells.v" "$repo/tb/cells/asap7_clock_gate_model.v" \
+  "$repo"/tb/macros/fakeram7_*.sv "$out/netlist.v" "$repo/tb/reset_outputs_tb.sv" \
+  > "$out/verilator.log" 2>&1 \
+  || { tail -30 "$out/verilator.log"; echo "MISS  simulation not built"; exit 1; }
+
+"$out/obj/reset_outputs" > "$out/reset_outputs.log" 2>&1 || true
+grep -v '^- ' "$out/reset_outputs.log"
+if ! grep -q '^RESET PASS$' "$out/reset_outputs.log"; then
+  echo "MISS  ready or valid output not low at once after rst_n fell"
+  exit 1
+fi
+echo "PASS  every ready and valid output low 1 ps after rst_n fell, in functional and test mode"
