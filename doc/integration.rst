@@ -102,9 +102,11 @@ tolerance above the block's.
 ========================
 
 The block is closed against the external delays in the following table, in
-``func`` mode at SS, TT and FF. The delays count from the mean arrival of
-``clk`` (or ``cfg_clk``) at the block's port registers, which lie within 15 ps
-of that mean. An input must be stable at most the stated delay after that
+``func`` mode at SS, TT and FF. The delays count from the mean clock arrival
+over all registers of ``clk`` (or ``cfg_clk``), as the register nearest that
+mean sees it. The port registers do not all lie at that mean. In run be-18
+those of ``clk`` lie up to 45.3 ps from it at SS, 27.1 ps at TT and 23.1 ps at
+FF, and those of ``cfg_clk`` up to 4.3, 4.5 and 4.8 ps. An input must be stable at most the stated delay after that
 clock edge, and an output is valid at least the stated delay before the next
 one. Inputs are taken as driven by a ``BUFx2_ASAP7_75t_R`` and outputs
 as loaded with 5 fF.
@@ -124,8 +126,8 @@ Every port is registered at the pin except ``mmu_req_ready``, which drives the
 load enable of the block's miss request register. The MMU's path to it must
 therefore meet the 580 ps input delay without a margin from a register of the
 block. The resets are asynchronous inputs. The shader core supplies the clock
-at the block's ``clk`` pin so that the mean arrival at the port registers,
-which the hand-off timing views give, lines up with its own load-store unit
+at the block's ``clk`` pin so that the mean arrival over the block's
+registers, which section 6.1 gives, lines up with its own load-store unit
 and MMU registers. In ``func`` mode ``scan_in[0]`` counts from ``cfg_clk``,
 since it reaches only the first flop of scan chain 0, a ``cfg_clk`` flop.
 
@@ -191,7 +193,7 @@ File                        Corner  Contents
 
 The mode SDCs source the port-budget procedures of the installed sign-off
 command (``/opt/signoff/sdc.tcl``), which place each budget at the mean clock
-arrival of the port registers. They are read on the netlist with its SPEF,
+arrival over all registers of its clock. They are read on the netlist with its SPEF,
 with ``::clock_tree_built`` set to 1 so that the clocks are propagated.
 
 7.1 Timing models

@@ -652,7 +652,10 @@ arrive later than the ungated ones and pull the mean late. After the tree,
 each group of port registers on one leaf that lies more than 20 ps from the
 mean at SS gets a buffer of its own: an early group behind one more buffer on
 its leaf, a late group on a copy of its leaf buffer one level up the tree,
-delayed by further buffers until it lies within 15 ps.
+delayed by further buffers until it lies within 15 ps. That holds on the
+tree stage's estimated wires (26.0 ps over all port registers in run be-18).
+On the routed database the port registers lie up to 45.3 ps from the mean at
+SS, and section 13.3 budgets that offset.
 
 Clock slew at the flops is held to the sign-off limit of 60 ps at TT. The tree
 builder bounds a leaf cluster's diameter, but places the leaf buffers of a
@@ -768,27 +771,29 @@ two 128x64 macros, a pin every 0.651 um.
 The timing budgets of the interfaces follow from the period, the 30 ps setup
 uncertainty, the 5% derate and the flop figures of the LVT scan flop at SS
 (80 ps clock-to-output at 20 ps clock slew and 4 fF, 25 ps setup). The port
-budgets count from the mean clock arrival of the ``clk`` registers, and the
-port registers lie within 15 ps of that mean where section 12 can place them. The available time is
-(period - external delay - uncertainty) / 1.05, from which the setup or the
-clock-to-output and the 15 ps are subtracted, as the following table shows.
+budgets count from the mean clock arrival over all registers of the clock.
+The port registers of ``clk`` lie up to 45.3 ps from that mean at SS in run
+be-18 (27.1 ps at TT, 23.1 ps at FF), and those of ``cfg_clk`` up to 4.8 ps.
+The available time is (period - external delay - uncertainty) / 1.05, from
+which the setup or the clock-to-output and that offset (46 ps for ``clk``, 5
+ps for ``cfg_clk``) are subtracted, as the following table shows.
 
 ======================================= ========= ======== =========== =============
 Path                                    Period    External Available    Logic and wire
 ======================================= ========= ======== =========== =============
 Register to register, ``clk``           1,066.7   0        987.3        882
-Request inputs to A                     1,066.7   430      577.8        538
-``*_req_ready`` output                  1,066.7   430      577.8        483
-Response outputs                        1,066.7   480      530.2        435
-MMU inputs (``mmu_req_ready`` included) 1,066.7   580      434.9        395
-MMU outputs                             1,066.7   580      434.9        340
-Register port inputs                    4,000     2,000    1,876.2      1,836
-Register port outputs                   4,000     2,000    1,876.2      1,781
+Request inputs to A                     1,066.7   430      577.8        507
+``*_req_ready`` output                  1,066.7   430      577.8        452
+Response outputs                        1,066.7   480      530.2        404
+MMU inputs (``mmu_req_ready`` included) 1,066.7   580      434.9        364
+MMU outputs                             1,066.7   580      434.9        309
+Register port inputs                    4,000     2,000    1,876.2      1,846
+Register port outputs                   4,000     2,000    1,876.2      1,791
 ======================================= ========= ======== =========== =============
 
 All figures are in ps. The tightest input is ``mmu_req_ready``, which must
 reach the load enables of about 45 request register flops and one sent bit in
-395 ps. The tightest outputs are the MMU outputs, whose registers therefore sit
+364 ps. The tightest outputs are the MMU outputs, whose registers therefore sit
 at the east end under their pins.
 
 The SRAM read path (P1) starts at the macro clock pin. The access of 218 ps in

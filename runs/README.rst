@@ -98,6 +98,16 @@ e1         be-15's routed database, ECO  ECO       +5.4    0.0    +2.9   n/a    
 be-16      t3's global route (5f17d67's  detailed  n/a     n/a    n/a    n/a      2     9,330     51,562   release_1_1_trials.rst
            tree)                         route,
                                          stopped
+be-17      t3's global route again,      detailed  -16.5   -106.5 -1.7   n/a      0     9,330     51,562   release_1_1_trials.rst
+           router under jemalloc         route
+be-18      make signoff of 30d08f0, then tree      +11.7   0.0    -2.4   n/a      n/a   9,444     52,561   release_1_1_signoff.rst
+           of 67ad3c6 from the ECO stage
+be-18      as above                      global    -5.3    -19.5  +8.0   0        n/a   9,487     52,955   release_1_1_signoff.rst
+                                         route
+be-18      as above                      detailed  -36.3   -937.8 +1.6   n/a      0     9,487     52,955   release_1_1_signoff.rst
+                                         route
+be-18      as above                      ECO       +5.3    0.0    +1.9   n/a      0     9,487     52,955   release_1_1_signoff.rst
+                                         (swaps)
 ========== ============================= ========= ======= ====== ====== ======== ===== ========= ======== ===============================
 
 Run be-10 was stopped by hand in synthesis, to start again with the ECO
