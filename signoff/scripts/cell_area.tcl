@@ -2,8 +2,8 @@
 # cell_area.tcl  Standard-cell area of one database
 # ----------------------------------------------------------------------------
 # Usage: DATABASE=FILE.odb [EDIT_TCL=FILE.tcl] openroad -no_init -exit cell_area.tcl
-# Prints "cell area: COUNT AREA". Taps, fill and decaps are left out and
-# macros apart, as in the flow's stage figures.
+# Prints "cell area: COUNT AREA", counted as the flow's stage figures count
+# it (taps, fill and decaps left out, macros apart).
 
 if {![info exists ::env(DATABASE)] || ![file exists $::env(DATABASE)]} {
   puts "MISS  no database"
@@ -15,17 +15,8 @@ if {[info exists ::env(EDIT_TCL)] && $::env(EDIT_TCL) ne ""} {
   source $::env(EDIT_TCL)
 }
 
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set count 0
-set area  0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} continue
-  if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
-  incr count
-  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-}
+source [file join [file dirname [info script]] .. .. flow scripts stage_figures.tcl]
+lassign [figures::cells] count area
 if {$count == 0} {
   puts "MISS  no standard cells counted"
   exit 1

@@ -11,42 +11,13 @@ database=$(realpath "$1")
 out=$2
 edit=${3:+$(realpath "$3")}
 repo=$(cd "$(dirname "$0")/../.." && pwd)
-platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 mkdir -p "$out"
 out=$(realpath "$out")
 echo "reset outputs: database $database"
 [ -n "$edit" ] && echo "reset outputs: edit     $edit"
 
-# ---------------------------------------------------------------- netlist
-cat > "$out/write_netlist.tcl" <<TCL
-read_db $database
-set edit "$edit"
-if {\$edit ne ""} {
-  source \$edit
-}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^(TAPCELL|FILLER|DECAP)} [[\$inst getMaster] getName]]} {
-    odb::dbInst_destroy \$inst
-  }
-}
-write_verilog $out/netlist.v
-TCL
-openroad -no_init -no_splash -exit "$out/write_netlist.tcl" > "$out/write_netlist.log" 2>&1 \
-  || { tail -20 "$out/write_netlist.log"; echo "MISS  netlist not written"; exit 1; }
-
-# ---------------------------------------------------------------- cell models
-# Functional models from the Liberty views, as for the scan shift check.
-: > "$out/cells.ys"
-for flavor in LVT RVT SLVT; do
-  for group in AO_${flavor}_SS_nldm_211120.lib.gz INVBUF_${flavor}_SS_nldm_220122.lib.gz \
-               OA_${flavor}_SS_nldm_211120.lib.gz SIMPLE_${flavor}_SS_nldm_211120.lib.gz \
-               SEQ_${flavor}_SS_nldm_220123.lib; do
-    echo "read_liberty -ignore_miss_func $platform/lib/NLDM/asap7sc7p5t_$group" >> "$out/cells.ys"
-  done
-done
-echo "write_verilog -noattr $out/cells.v" >> "$out/cells.ys"
-yosys -q -s "$out/cells.ys" > "$out/cells.log" 2>&1 \
-  || { cat "$out/cells.log"; echo "MISS  cell models not generated"; exit 1; }
+# ---------------------------------------------------------------- netlist and models
+"$repo/signoff/scripts/netlist_models.sh" "$database" "$out" "$edit"
 
 # ---------------------------------------------------------------- simulation
 verilator --binary --timing -j "${THREADS:-4}" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \

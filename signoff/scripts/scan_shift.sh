@@ -14,7 +14,6 @@ chains=$(realpath "$2")
 out=$3
 edit=${4:+$(realpath "$4")}
 repo=$(cd "$(dirname "$0")/../.." && pwd)
-platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 
 mkdir -p "$out"
 out=$(realpath "$out")
@@ -51,45 +50,14 @@ if ! echo "$plusargs" | grep -q 'lockup0=1'; then
   exit 1
 fi
 
-# ---------------------------------------------------------------- netlist
-# Taps and fill carry no logic and have no model, so they are dropped from
-# the netlist in memory. The database file is never written.
-cat > "$out/write_netlist.tcl" <<EOF
-read_db $database
-set edit "$edit"
-if {\$edit ne ""} {
-  source \$edit
-}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^(TAPCELL|FILLER|DECAP)} [[\$inst getMaster] getName]]} {
-    odb::dbInst_destroy \$inst
-  }
-}
-write_verilog $out/netlist.v
-EOF
-openroad -no_init -no_splash -threads "${THREADS:-4}" -exit "$out/write_netlist.tcl" > "$out/write_netlist.log" 2>&1 \
-  || { cat "$out/write_netlist.log"; echo "MISS  netlist not written"; exit 1; }
+# ---------------------------------------------------------------- netlist and models
+"$repo/signoff/scripts/netlist_models.sh" "$database" "$out" "$edit"
 netlist_flops=$(grep -cE '^ *SDFH' "$out/netlist.v" || true)
 echo "scan shift: netlist  $netlist_flops scan flops, chains hold $chain_flops"
 if [ "$netlist_flops" != "$chain_flops" ]; then
   echo "MISS  $((netlist_flops - chain_flops)) scan flops of the netlist are on no chain"
   exit 1
 fi
-
-# ---------------------------------------------------------------- cell models
-# Models from the slow-corner Liberty of the three flavours. The clock gate
-# comes from its own model, since read_liberty leaves out statetables.
-: > "$out/cells.ys"
-for flavor in LVT RVT SLVT; do
-  for group in AO_${flavor}_SS_nldm_211120.lib.gz INVBUF_${flavor}_SS_nldm_220122.lib.gz \
-               OA_${flavor}_SS_nldm_211120.lib.gz SIMPLE_${flavor}_SS_nldm_211120.lib.gz \
-               SEQ_${flavor}_SS_nldm_220123.lib; do
-    echo "read_liberty -ignore_miss_func $platform/lib/NLDM/asap7sc7p5t_$group" >> "$out/cells.ys"
-  done
-done
-echo "write_verilog -noattr $out/cells.v" >> "$out/cells.ys"
-yosys -q -s "$out/cells.ys" > "$out/cells.log" 2>&1 \
-  || { cat "$out/cells.log"; echo "MISS  cell models not generated"; exit 1; }
 
 # ---------------------------------------------------------------- simulation
 # The shift runs for microseconds, so the C++ is built without optimisation:

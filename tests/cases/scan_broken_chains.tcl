@@ -4,7 +4,8 @@
 # Applied to the database in memory. Chain 0 loses its lockup latch, so the
 # first clk stage takes the last cfg_clk stage directly. Chain 5 skips its
 # first flop, so it is one stage short and its inversion flips. The scan
-# ports have buffers of their own, so the chain starts behind scan_in[5]'s.
+# ports have buffers of their own, and hold repair can put delay cells
+# (HB*) ahead of them, so the chain starts behind those.
 
 set block [ord::get_db_block]
 
@@ -30,7 +31,7 @@ for {set level 0} {$level < 8 && ![info exists head]} {incr level} {
   }
   if {[info exists head]} break
   foreach iterm [$head_net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "A" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
       set next [[[$iterm getInst] findITerm Y] getNet]
     }
   }
