@@ -389,7 +389,7 @@ check_reset_outputs_bad:
 
 check_vt_bad:
 	@mkdir -p $(CHECK_OUT)
-	if DATABASE="$(CHECK_DB)" EDIT_TCL=tests/cases/vt_lvt_to_slvt.tcl \
+	if DATABASE="$(CHECK_DB)" EDIT_TCL=tests/cases/vt_all_to_slvt.tcl \
 	    openroad -no_init -no_splash -threads 4 -exit signoff/scripts/vt_share.tcl \
 	    > $(CHECK_OUT)/vt_share_bad.log 2>&1; then false; fi
 	grep "^MISS  SLVT share" $(CHECK_OUT)/vt_share_bad.log
