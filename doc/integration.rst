@@ -267,26 +267,32 @@ The 883 drivers without parasitics have no load. They are 747 dummy loads and
 ``lsu_req_valid`` from a copy of the SPEF and passes only when the check fails
 on that driver alone, which it did on run be-4.
 
-The views of both databases of release 1.0 were written and read back in the
-same way: those of the frozen database inside be-9's ``make signoff``, and
-those of the ECO database by ``make write_views`` and ``make check_views``
-with ``WORK=build/kildare_tlb_eco`` in trial eco-12, where ``make
-check_views_bad`` saw the check fail on its bad SPEF for that reason alone.
-The results are given in the following table.
+The views of release 1.1's frozen database (run be-18) were written by
+``make views`` inside be-18's ``make signoff`` and read back by ``make
+check_views`` and ``make check_views_bad`` by hand on the same files, where
+the bad SPEF made the check fail for that reason alone. Those of release
+1.0 (be-9 and trial eco-12) are given beside them. The results are given in
+the following table.
 
-=============================================== ================= =================
-Result                                          be-9              eco-12
-=============================================== ================= =================
-LEF and model pins matched, on the pin order    yes, at SS, TT,   yes, at SS, TT,
-(478 signal pins)                               FF                FF
-Top linked, every block pin connected           yes               yes
-Paths from a top flop into ``lsu_req_valid``    found             found
+=============================================== ================= ================= =================
+Result                                          be-18             be-9              eco-12
+=============================================== ================= ================= =================
+LEF and model pins matched, on the pin order    yes, at SS, TT,   yes, at SS, TT,   yes, at SS, TT,
+(478 signal pins)                               FF                FF                FF
+Top linked, every block pin connected           yes               yes               yes
+Paths from a top flop into ``lsu_req_valid``    found             found             found
 and from ``lsu_rsp_valid`` to one
-``lsu_rsp_valid`` arrival at the top flop, SS,  690.8, 510.5,     690.8, 510.5,
-TT, FF (ps)                                     409.3             409.3
-Drivers without parasitics (all without load)   883               870
-Loaded drivers without parasitics, both modes   0                 0
-=============================================== ================= =================
+``lsu_rsp_valid`` arrival at the top flop, SS,  839.3, 631.1,     690.8, 510.5,     690.8, 510.5,
+TT, FF (ps)                                     512.6             409.3             409.3
+Drivers without parasitics (all without load)   134               883               870
+Loaded drivers without parasitics, both modes   0                 0                 0
+=============================================== ================= ================= =================
+
+The 134 drivers without parasitics in be-18 are the spare cells and the
+unread inputs ``cfg_wdata[31:12]``; the tree has no dummy load. The later
+arrival of ``lsu_rsp_valid`` in be-18 has not been traced. Release 1.1's
+leakage recovery moves cells with 80 ps of setup slack or more to RVT, and
+sign-off found every output within its budget.
 
 The slack at each corner and the sign-off result of each database are given in the README and in the run
 records.
