@@ -229,17 +229,20 @@ its own, decides the next round instead; it is off, since on be-9's copy it
 named as many nets as the round had routed and over the whole die took
 31 GB.
 
-State on the frozen database of run be-9
-----------------------------------------
+State on the frozen databases of runs be-9 and be-18
+----------------------------------------------------
 
 These trials ran the earlier ``rtl.patch``, which answered fault code 4 to
 every replay woken by a good fill that read a parity error, and the script
-of that change. The refetch mark of the current patch has been run only up
-to the sweep, on a copy of the clock-tree database (``4_cts.odb``) of frozen
-run be-18: 260 new cells and 92 frozen cells left without a load and
-removed. The spare choice and the legalisation then took 9 spare gates and
-left 251 new cells, with no frozen cell moved. Its timing, route and
-sign-off have not been run.
+of that change. The refetch mark of the current patch ran inside run
+be-18's ``make signoff`` on be-18's final database: 94 frozen cells left
+without a load and removed (the ``[frozen]`` exception list), 9 spare
+gates, 251 new cells and 3 hold buffers, cell area 9,506.3 um2 (+0.21%),
+and an estimate before the route of -33.1 ps of setup at SS and -27.7 ps of
+hold at FF. Its route's first round came down from 4,496 to 176 router
+violations in nine passes before the kernel stopped it for want of memory
+(``runs/release_1_1_signoff.rst``, section 7). Its timing after the route
+and its sign-off have not been run.
 
 Trial eco-8 ran these targets of commit 1ffda5b, with every neighbour held
 as special wires, on a copy of be-9's final database (``runs/eco_runs.rst``,

@@ -183,9 +183,11 @@ global route, or the flow's extraction after detailed routing. DRC is the
 router's count of violations. Area and cells then include the clock tree
 and the hold buffers. Run cts-0 gives its figures before repair. The
 sign-off figures of each routed run are in its record. signoff.csv holds
-those of be-9 (rows ``kildare_tlb``), written by the ``signoff`` run inside
-its ``make signoff`` (``--record``), which ended in SIGNOFF PASS, and those
-of the ECO level's trial eco-12 (rows ``kildare_tlb_eco``), written by
-``signoff run signoff/kildare_tlb_eco.toml --record`` on its database,
-which ended in SIGNOFF PASS (``eco_runs.rst``, section 5.1). n/r: not recorded (be-7's
+those of be-18's frozen database (rows ``kildare_tlb``), written by
+``signoff run signoff/kildare_tlb.toml --record`` from a clone of 60fc3e8,
+which ended in SIGNOFF OPEN (``release_1_1_signoff.rst``, section 5), and
+those of release 1.0's ECO level, trial eco-12 (rows ``kildare_tlb_eco``),
+written by ``signoff run signoff/kildare_tlb_eco.toml --record`` on its
+database, which ended in SIGNOFF PASS (``eco_runs.rst``, section 5.1);
+release 1.1's ECO level has no record run yet. n/r: not recorded (be-7's
 routed TNS was lost with its machine; 3 endpoints failed).

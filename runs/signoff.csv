@@ -4,19 +4,19 @@ kildare_tlb,bench_l0_hit_latency_cycles,3
 kildare_tlb,bench_l0_hit_rate,0.947
 kildare_tlb,bench_l1_hit_latency_cycles,6
 kildare_tlb,bench_l1_probes_per_cycle,1
-kildare_tlb,cell_area_um2,9503.26
+kildare_tlb,cell_area_um2,9486.8
 kildare_tlb,core_area_um2,23914.8
 kildare_tlb,die_area_um2,24869
-kildare_tlb,excepted_endpoints,5618
+kildare_tlb,excepted_endpoints,5758
 kildare_tlb,exceptions,14
-kildare_tlb,hold_slack_ns,0.00318
+kildare_tlb,hold_slack_ns,0.004469
 kildare_tlb,max_delays_ns,11.0667
 kildare_tlb,period_ns,1.06667
-kildare_tlb,power_mw,66.6187
-kildare_tlb,setup_slack_ns,0.006057
-kildare_tlb,synth_cells,47344
-kildare_tlb,timed_endpoints,51099
-kildare_tlb,wire_length_um,547803
+kildare_tlb,power_mw,66.0349
+kildare_tlb,setup_slack_ns,0.005332
+kildare_tlb,synth_cells,48411
+kildare_tlb,timed_endpoints,51361
+kildare_tlb,wire_length_um,558247
 kildare_tlb_eco,bench_hit_translations_per_cycle,2
 kildare_tlb_eco,bench_l0_hit_latency_cycles,3
 kildare_tlb_eco,bench_l0_hit_rate,0.947
