@@ -134,19 +134,26 @@ since it reaches only the first flop of scan chain 0, a ``cfg_clk`` flop.
 6.1 Slack of the databases
 --------------------------
 
-The block's slack in both modes is given in the following table for the
-frozen database and for the database after the late parity change. The
-frozen figures come from the whole ``signoff`` run of run be-9, a clean
-``make signoff`` of commit 72ffffd, which ended in SIGNOFF PASS. The ECO
-figures come from the whole ``signoff`` run of trial eco-12, the ECO level's
-make targets with the scripts of commit 3956323 run on a copy of be-9's
-final database, which ended in SIGNOFF PASS (``runs/eco_runs.rst``,
-section 5.1). Paths through the macros rest on their typical-only views and
-are estimates, in both databases.
+The block's slack in both modes is given in the following table for
+release 1.1's frozen database (run be-18) and for release 1.0's two
+databases. The be-18 figures come from the whole ``signoff`` record run on
+its final database (SIGNOFF OPEN, open on the gate-level runs of one test
+and on the cell-area goal; ``runs/release_1_1_signoff.rst``, section 5).
+Release 1.1's ECO database has not been routed to the end, so it has no
+figures yet. The be-9 figures come from the whole ``signoff`` run of run
+be-9, a clean ``make signoff`` of commit 72ffffd, and the eco-12 figures
+from the whole ``signoff`` run of trial eco-12, the ECO level's make targets
+with the scripts of commit 3956323 on a copy of be-9's final database; both
+ended in SIGNOFF PASS (``runs/eco_runs.rst``, section 5.1). Paths through
+the macros rest on their typical-only views and are estimates.
 
 ========== ======== ============ ============ ============
 Database   Mode     SS           TT           FF
 ========== ======== ============ ============ ============
+be-18      func     setup +5.3   setup +158.5 setup +222.4
+                    hold +19.3   hold +14.5   hold +4.5
+be-18      shift    setup +4,889 setup +4,914 setup +4,928
+                    hold +19.3   hold +14.5   hold +4.5
 be-9       func     setup +6.1   setup +167.4 setup +239.3
                     hold +24.3   hold +13.4   hold +3.2
 be-9       shift    setup +4,912 setup +4,926 setup +4,935
@@ -157,10 +164,10 @@ eco-12     shift    setup +4,912 setup +4,926 setup +4,935
                     hold +24.2   hold +13.4   hold +5.9
 ========== ======== ============ ============ ============
 
-All figures are in ps. The mean clock arrival of ``clk`` at its registers,
-from which the port budgets count, is 418.9 ps at SS, 308.9 ps at TT and
-249.1 ps at FF, and that of ``cfg_clk`` 170.3, 123.0 and 96.9 ps (be-9; the
-ECO's change adds no clock cell).
+All figures are in ps. The mean clock arrival of ``clk`` over its
+registers, from which the port budgets count, is 421.5 ps at SS, 311.8 ps
+at TT and 252.8 ps at FF in be-18, and that of ``cfg_clk`` 169.5, 122.6 and
+96.8 ps (be-9: 418.9, 308.9 and 249.1 ps, and 170.3, 123.0 and 96.9 ps).
 
 7 Hand-off views
 ================
