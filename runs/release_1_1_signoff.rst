@@ -308,7 +308,10 @@ session held 27.9 GB, and a second record run of the frozen level and a CI
 run had been started beside it by hand, outside ``make signoff``'s memory
 lock. The kernel then stopped the route session (out of memory,
 ``openroad.bin``, 27.9 GB resident), and the ECO branch of be-18 ended
-there. The machine has no swap. ``make signoff`` alone keeps its route and
+there. The second part ended at 14:25 UTC after the frozen level's release
+run and project checks, in 2 h 05 min, with a largest resident size of
+30.9 GB (``/usr/bin/time``), the ECO route session's. The machine has no
+swap. ``make signoff`` alone keeps its route and
 its sign-off runs apart, but work started beside it by hand does not take
 that lock, and must not start beside the ECO route.
 
