@@ -516,6 +516,8 @@ class Tlb:
         self.l1 = L1()
         self.queue = MissQueue()
         self.parked = [[None] * WARPS for _ in PORTS]
+        self.retried = [{} for _ in PORTS]
+        self.worst_others = 0
         self.ctrl = ctrl
         self.inject = False
         self.counters = [dict.fromkeys(COUNTER_NAMES, 0) for _ in PORTS]
@@ -582,6 +584,21 @@ class Tlb:
         kind, entry.wake = entry.wake, None
         return entry.ctx, entry.va, kind
 
+    # retried requests, each with the entries that went to others since its first mark
+    def mark_retried(self, port, warp):
+        self.parked[port][warp].state = "retry"
+        self.retried[port].setdefault(warp, 0)
+
+    def answered(self, port, warp):
+        self.retried[port].pop(warp, None)
+
+    def count_allocation(self, port, warp):
+        for other_port, retried in enumerate(self.retried):
+            for other_warp in retried:
+                if (other_port, other_warp) != (port, warp):
+                    retried[other_warp] += 1
+                    self.worst_others = max(self.worst_others, retried[other_warp])
+
     def wake_retries(self):
         for port in range(len(PORTS)):
             for warp, entry in enumerate(self.parked[port]):
@@ -609,17 +626,21 @@ class Tlb:
     # L1 lookup, P3
     def l1_resolve(self, port, warp, ctx, va, probe):
         """Returns the translation to refill into the L0, or None."""
-        if probe.parity_error:
+        if probe.parity_error or probe.hit is not None:
             self.unpark(port, warp)
-            return None
-        if probe.hit is not None:
-            self.unpark(port, warp)
-            return probe.hit
+            self.answered(port, warp)
+            return None if probe.parity_error else probe.hit
         self.count(port, "misses")
         outcome, _ = self.queue.insert(port, warp, ctx, vpn_of(va), probe.valid_bits)
         if outcome == "merge":
             self.count(port, "merges")
-        self.parked[port][warp].state = "retry" if outcome == "full" else "parked"
+        if outcome == "allocate":
+            self.count_allocation(port, warp)
+        if outcome == "full":
+            self.mark_retried(port, warp)
+        else:
+            self.parked[port][warp].state = "parked"
+            self.answered(port, warp)
         return None
 
     # MMU request register

@@ -5,10 +5,12 @@
 
 import argparse
 import sys
+from collections import deque
 from dataclasses import dataclass
 
 from tlb_model import (
     PORTS, WARPS, SCOPE_PAGE, SCOPE_CONTEXT, WAKE_FORCE, WAKE_PLAIN, MIXED_REQUESTS,
+    SIZE_4K, SIZE_64K, SIZE_2M,
     HashPageTable, Tlb, Xorshift, hot_page, l1_page, page_request, vpn_of, workload,
 )
 
@@ -23,6 +25,10 @@ MMU_RANDOM_SEED    = 0x6A09E667
 WINDOW_START       = 1000
 WINDOW_CYCLES      = 2000
 IDLE_CYCLES        = 100
+RETRY_LATENCIES    = (40, 47, 58, 69, 80)
+RETRY_CYCLES       = 100_000
+RETRY_CTX          = 2
+RETRY_SEED         = 0x3C6EF372
 
 
 def invalidation_steps(scope):
@@ -83,6 +89,54 @@ class Driver:
 
     def idle(self):
         return self.pending is None and not self.outstanding
+
+
+class LoadDriver:
+    """Every warp sends its next request, for a new page, in the cycle of its response."""
+
+    def __init__(self, port, pages, start=0):
+        self.port = port
+        self.pages = pages
+        self.start = start
+        self.waiting = deque(range(WARPS))
+        self.outstanding = {}
+        self.pending = None
+
+    def offer(self, cycle):
+        if cycle < self.start or not self.waiting:
+            return None
+        if self.pending is None:
+            self.pending = page_request(next(self.pages), self.pages.draw())
+        ctx, va = self.pending
+        return Request(self.port, self.waiting[0], ctx, va)
+
+    def accept(self, request):
+        self.outstanding[self.waiting.popleft()] = request
+        self.pending = None
+
+    def answer(self, warp, cycle):
+        self.waiting.append(warp)
+        return self.outstanding.pop(warp)
+
+    def idle(self):
+        return False
+
+
+class NewPages:
+    """Pages never asked for before, in context 2, taking the three sizes in turn."""
+
+    def __init__(self):
+        self.serial = 0
+        self.generator = Xorshift(RETRY_SEED)
+
+    def __next__(self):
+        size = (SIZE_4K, SIZE_64K, SIZE_2M)[self.serial % 3]
+        number = self.serial // 3 + (0x100_0000, 0x10_0000, 0x1_0000)[size]
+        self.serial += 1
+        return RETRY_CTX, size, number
+
+    def draw(self):
+        return self.generator.draw()
 
 
 class Mmu:
@@ -350,6 +404,7 @@ class Block:
             if response is None:
                 continue
             request, answer = response
+            self.tlb.answered(number, request.warp)
             original = self.drivers[number].answer(request.warp, edge)
             expected = self.page_table.expected(original.ctx, original.va)
             if answer != expected:
@@ -435,10 +490,33 @@ def mixed_hit_rate(l0_entries, requests=MIXED_REQUESTS, mmu=None):
     return block.first_hits / block.first_lookups
 
 
+def retry_load(latency, cycles=RETRY_CYCLES):
+    """Worst wait, worst count of entries to others after a retry mark, responses per cycle."""
+    block = Block(mmu=Mmu(HashPageTable(), latency))
+    pages = NewPages()
+    block.run(cycles=RESET_WALK_STEPS + 1)
+    start = block.ready_cycle
+    for port in range(len(PORTS)):
+        block.drivers[port] = LoadDriver(port, pages, start)
+    block.run(cycles=start + cycles - block.cycle)
+    worst_wait = max(wait for _, _, wait in block.responses)
+    return worst_wait, block.tlb.worst_others, len(block.responses) / cycles
+
+
 def main():
     parser = argparse.ArgumentParser(description="Kildare-TLB cycle model")
     parser.add_argument("--random-mmu", action="store_true", help="random MMU latency for the hit rates")
+    parser.add_argument("--retry-load", action="store_true",
+                        help="sustained misses on new pages, as the retry_fairness test")
     options = parser.parse_args()
+
+    if options.retry_load:
+        for latency in RETRY_LATENCIES:
+            wait, others, rate = retry_load(latency)
+            print(f"FIGURE retry_wait_cycles_L{latency} {wait}")
+            print(f"FIGURE retry_entries_to_others_L{latency} {others}")
+            print(f"FIGURE retry_responses_per_cycle_L{latency} {rate:.3f}")
+        return 0
 
     print(f"FIGURE hit_translations_per_cycle {throughput('hit', (0, 1)):.3f}")
     print(f"FIGURE l1_probes_per_cycle {throughput('l1', (0, 1)):.3f}")
