@@ -25,6 +25,23 @@ class FaultBeforeStaleTlb(Tlb):
         return super().fill_stale(fill, owner) and fill.fault() is None
 
 
+class WakeAllTlb(Tlb):
+    """Gives a free entry to the first miss at P3 and wakes every retried warp at each freed entry."""
+
+    def may_allocate(self, port, warp):
+        return True
+
+    def retry_wake(self, free=None):
+        pass
+
+    def free_waking(self, index, kind):
+        super().free_waking(index, kind)
+        for port, parked in enumerate(self.parked):
+            for warp, entry in enumerate(parked):
+                if entry is not None and entry.state == "retry":
+                    self.wake(port, warp, model.WAKE_PLAIN)
+
+
 class HoldEverythingBlock(perf.Block):
     """Holds the L stage at a reserved edge whatever it holds."""
 
@@ -132,6 +149,38 @@ class QueueTest(unittest.TestCase):
         self.assertEqual(given, {(0, 0): answer(0x500, SIZE_4K, 0x100 << 12)})
         self.assertEqual(block.tlb.parked[0][16].state, "parked")
         self.assertEqual(block.send()[1], 0x110)
+
+    def test_retried_requests_take_turns(self):
+        table = PageTable()
+        for number in range(20):
+            table.map(1, 0x100 + number, 0x500 + number, SIZE_4K, 0b011)
+        block = StreamTlb(table)
+        tlb = block.tlb
+        for warp in range(17):
+            self.assertIsNone(block.start(0, warp, 1, (0x100 + warp) << 12))
+        self.assertEqual(tlb.retried[0], {16: 0})
+        sent = [block.send() for _ in range(16)]
+
+        # A new miss waits behind the retried one although an entry is free
+        block.fill(table.walk(*sent[0][:2]))
+        self.assertIsNone(block.start(1, 0, 1, 0x111 << 12))
+        self.assertEqual(tlb.parked[1][0].state, "retry")
+        block.replay()
+        self.assertEqual(tlb.parked[0][16].state, "parked")
+        self.assertEqual((tlb.turn_point[0], tlb.last_port), (16, 0))
+        self.assertEqual(tlb.retried[1], {0: 1})
+
+        # With both ports retried, tex takes the next entry
+        self.assertIsNone(block.start(0, 17, 1, 0x112 << 12))
+        block.fill(table.walk(*sent[1][:2]))
+        block.replay()
+        self.assertEqual(tlb.parked[0][17].state, "retry")
+        self.assertEqual(tlb.parked[1][0].state, "parked")
+        self.assertEqual(tlb.retried, [{17: 1}, {}])
+
+    def test_retry_load_bound(self):
+        self.assertLessEqual(perf.retry_load(58, 20000)[1], 63)
+        self.assertGreater(perf.retry_load(58, 20000, WakeAllTlb())[1], 63)
 
     def test_merge_and_large_fill(self):
         table = PageTable()

@@ -518,6 +518,9 @@ class Tlb:
         self.parked = [[None] * WARPS for _ in PORTS]
         self.retried = [{} for _ in PORTS]
         self.worst_others = 0
+        self.turn_point = [WARPS - 1] * len(PORTS)
+        self.last_port = 1
+        self.free_seen = True
         self.ctrl = ctrl
         self.inject = False
         self.counters = [dict.fromkeys(COUNTER_NAMES, 0) for _ in PORTS]
@@ -599,11 +602,27 @@ class Tlb:
                     retried[other_warp] += 1
                     self.worst_others = max(self.worst_others, retried[other_warp])
 
-    def wake_retries(self):
-        for port in range(len(PORTS)):
-            for warp, entry in enumerate(self.parked[port]):
-                if entry is not None and entry.state == "retry":
+    def turn_holder(self, port):
+        retried = sorted(self.retried[port])
+        later = [warp for warp in retried if warp > self.turn_point[port]]
+        return (later or retried or [None])[0]
+
+    def may_allocate(self, port, warp):
+        holding = [bool(retried) for retried in self.retried]
+        if not any(holding):
+            return True
+        if self.turn_holder(port) != warp:
+            return False
+        return not (all(holding) and self.last_port == port)
+
+    def retry_wake(self, free=None):
+        """Wakes each port's turn holder while an entry is free, as the registered state shows."""
+        if self.free_seen if free is None else free:
+            for port in range(len(PORTS)):
+                warp = self.turn_holder(port)
+                if warp is not None and self.parked[port][warp].state == "retry":
                     self.wake(port, warp, WAKE_PLAIN)
+        self.free_seen = None in self.queue.entries
 
     # L1 lookup, P0 and P1
     def l1_probe(self, ctx, vpn, force):
@@ -631,11 +650,18 @@ class Tlb:
             self.answered(port, warp)
             return None if probe.parity_error else probe.hit
         self.count(port, "misses")
-        outcome, _ = self.queue.insert(port, warp, ctx, vpn_of(va), probe.valid_bits)
+        vpn = vpn_of(va)
+        if self.queue.find(ctx, vpn) is None and not self.may_allocate(port, warp):
+            outcome = "full"
+        else:
+            outcome, _ = self.queue.insert(port, warp, ctx, vpn, probe.valid_bits)
         if outcome == "merge":
             self.count(port, "merges")
         if outcome == "allocate":
             self.count_allocation(port, warp)
+            if warp in self.retried[port]:
+                self.turn_point[port] = warp
+                self.last_port = port
         if outcome == "full":
             self.mark_retried(port, warp)
         else:
@@ -706,7 +732,6 @@ class Tlb:
         for port, warp in self.queue.entries[index].waiters:
             self.wake(port, warp, kind)
         self.queue.entries[index] = None
-        self.wake_retries()
 
     # invalidation
     def invalidate_mark(self, scope, ctx, vpn, held_fill=None):
@@ -788,12 +813,14 @@ class StreamTlb:
     def replay(self):
         """Looks up every woken request again. Returns the answers given."""
         given = {}
+        self.tlb.retry_wake(None in self.tlb.queue.entries)
         for port in range(len(PORTS)):
             for warp in self.tlb.woken(port):
                 ctx, va, kind = self.tlb.take_replay(port, warp)
                 answer = self.lookup(port, warp, ctx, va, kind)[0]
                 if answer is not None:
                     given[(port, warp)] = answer
+                    self.tlb.answered(port, warp)
         self.answers.update(given)
         return given
 

@@ -175,8 +175,8 @@ class Port:
 
 
 class Block:
-    def __init__(self, l0_entries=16, mmu=None, page_table=None):
-        self.tlb = Tlb(l0_entries)
+    def __init__(self, l0_entries=16, mmu=None, page_table=None, tlb=None):
+        self.tlb = tlb or Tlb(l0_entries)
         self.page_table = page_table or HashPageTable()
         self.mmu = mmu or Mmu(self.page_table)
         self.ports = [Port() for _ in PORTS]
@@ -217,6 +217,7 @@ class Block:
         hits = self.l_stage(edge, popped, responses)
         self.f_stage(popped)
         refill = self.resolve_p3(c)
+        self.tlb.retry_wake()
         self.write_l0(hits, refill)
         self.update_inputs(c, accepted, fill_taken)
         self.deliver(edge, responses)
@@ -490,9 +491,9 @@ def mixed_hit_rate(l0_entries, requests=MIXED_REQUESTS, mmu=None):
     return block.first_hits / block.first_lookups
 
 
-def retry_load(latency, cycles=RETRY_CYCLES):
+def retry_load(latency, cycles=RETRY_CYCLES, tlb=None):
     """Worst wait, worst count of entries to others after a retry mark, responses per cycle."""
-    block = Block(mmu=Mmu(HashPageTable(), latency))
+    block = Block(mmu=Mmu(HashPageTable(), latency), tlb=tlb)
     pages = NewPages()
     block.run(cycles=RESET_WALK_STEPS + 1)
     start = block.ready_cycle
