@@ -7,13 +7,14 @@ set -euo pipefail
 model_dir=$(cd "$(dirname "$0")" && pwd)
 work_dir=${MODEL_WORK_DIR:-/var/cache/kildare_tlb/model}
 threads=${MODEL_THREADS:-4}
-limit=${MODEL_TIME_LIMIT:-300}
+limit=${MODEL_TIME_LIMIT:-900}
+retry_rule=${MODEL_RETRY_RULE:-RULE_TURNS}
 
 # ============================================================================
 # Tools
 # ============================================================================
 
-for tool in rumur cc timeout; do
+for tool in rumur cc perl timeout; do
     if ! command -v "$tool" > /dev/null; then
         echo "run_models: $tool not found (install the rumur package)" >&2
         exit 1
@@ -23,18 +24,49 @@ done
 mkdir -p "$work_dir"
 
 # ============================================================================
+# Configurations
+# ============================================================================
+
+# Covers that only the sharing configuration can reach
+sharing_covers='answered without an entry|refused at its port|marked for retry beside|both ports retried|2 W - 1'
+
+# The pipeline model at its own sizes, without the sharing covers
+pipeline_full() {
+    sed -E "s/^(  RETRY_RULE +): RULE_TURNS;/\1: $retry_rule;/" "$model_dir/tlb_pipeline.m" |
+        perl -0777 -pe "s/^[ \t]*cover \"[^\"]*(?:$sharing_covers)[^\"]*\"[^;]*;\n//mg"
+}
+
+# Three warps (two on lsu) and one miss queue entry, so that retried requests
+# of both ports meet. Only the covers of retries and turns are kept.
+pipeline_sharing() {
+    sed -E -e 's/^(  WARPS +): 2;/\1: 3;/' \
+           -e 's/^(  LSU_WARPS_MIN +): 1;/\1: 2;/' \
+           -e 's/^(  QUEUE_ENTRIES +): 2;/\1: 1;/' \
+           -e 's/^(  REQUEST_BUDGET +): 3;/\1: 4;/' \
+           -e 's/^(  INV_BUDGET +): 1;/\1: 0;/' \
+           -e "s/^(  RETRY_RULE +): RULE_TURNS;/\1: $retry_rule;/" "$model_dir/tlb_pipeline.m" |
+        perl -0777 -pe 's/^[ \t]*cover "(?![^"]*(?:retr|turn holder))[^"]*"[^;]*;\n//mg'
+}
+
+# ============================================================================
 # Models
 # ============================================================================
 
 failed=0
-for source in "$model_dir"/tlb_messages.m "$model_dir"/tlb_pipeline.m; do
-    name=$(basename "$source" .m)
+for name in tlb_messages tlb_pipeline tlb_pipeline_sharing; do
     checker="$work_dir/$name"
     log="$work_dir/$name.log"
 
+    # Derive the configuration
+    case "$name" in
+        tlb_messages)         cp "$model_dir/tlb_messages.m" "$checker.m" ;;
+        tlb_pipeline)         pipeline_full > "$checker.m" ;;
+        tlb_pipeline_sharing) pipeline_sharing > "$checker.m" ;;
+    esac
+
     # Generate and compile
     rumur --threads "$threads" --deadlock-detection stuck \
-          --output "$checker.c" "$source"
+          --output "$checker.c" "$checker.m"
     cc -O2 -mcx16 -o "$checker" "$checker.c" -lpthread
 
     # Check within the time limit

@@ -8,6 +8,8 @@
 
 const
   WARPS          : 2;
+  LSU_WARPS_MIN  : 1;
+  LSU_WARPS_MAX  : 2;
   L0_ENTRIES     : 2;
   QUEUE_ENTRIES  : 2;
   MMU_SLOTS      : 2;
@@ -15,6 +17,16 @@ const
   VERSIONS       : 2;
   REQUEST_BUDGET : 3;
   INV_BUDGET     : 1;
+  STALL_LIMIT    : 20;
+
+  -- Sharing rule of free miss queue entries. Only RULE_TURNS is the design's.
+  -- The others are rules that the checks must reject, selected by
+  -- MODEL_RETRY_RULE of run_models.sh.
+  RULE_TURNS        : 0;
+  RULE_WAKE_ALL     : 1;
+  RULE_NO_PORT_TURN : 2;
+  RULE_WAKE_ON_FREE : 3;
+  RETRY_RULE        : RULE_TURNS;
 
 type
   warp_t      : 0..WARPS-1;
@@ -27,6 +39,8 @@ type
   buffer_t    : 0..BUFFER_DEPTH-1;
   stage_t     : 0..2;
   version_t   : 0..VERSIONS-1;
+  pick_t      : 0..WARPS;
+  others_t    : 0..2*WARPS;
 
   -- Y0 and Y1 are two 4 KB VPNs inside the 2 MB page Y
   vpn_t       : enum { VPN_X, VPN_Y0, VPN_Y1 };
@@ -52,6 +66,8 @@ type
     fault       : version_t;
     retry       : boolean;
     woken       : boolean;
+    retried     : boolean;
+    others      : others_t;
   end;
 
   filter_t : record
@@ -178,6 +194,14 @@ var
   fill_reg       : fill_register_t;
   inv_state      : inv_state_t;
 
+  -- Turns of retried requests
+  turn_point     : array[port_t] of warp_t;
+  last_port      : port_t;
+  free_seen      : boolean;
+
+  -- Checker count of cycles with an entry free beside a retried request
+  stall          : 0..STALL_LIMIT+1;
+
   -- MMU and page table
   mmu            : array[slot_t] of mmu_slot_t;
   inv            : invalidation_t;
@@ -228,6 +252,86 @@ begin
 end;
 
 -- ============================================================================
+-- Retried requests and turns
+-- ============================================================================
+
+function port_warps(p : port_t) : pick_t;
+var count : pick_t;
+begin
+  count := 0;
+  for w : warp_t do
+    if warp_port[w] = p then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function retried_on(p : port_t) : boolean;
+begin
+  return exists w : warp_t do warp_port[w] = p & warp[w].retried end;
+end;
+
+-- Turn holder: the lowest retried warp above the rotation point, else the
+-- lowest retried warp
+function turn_holder(p : port_t) : warp_t;
+var pick : warp_t;
+    found : boolean;
+begin
+  found := false;
+  for w : warp_t do
+    if !found & warp_port[w] = p & warp[w].retried & w > turn_point[p] then
+      pick := w;
+      found := true;
+    end;
+  end;
+  for w : warp_t do
+    if !found & warp_port[w] = p & warp[w].retried then
+      pick := w;
+      found := true;
+    end;
+  end;
+  return pick;
+end;
+
+function entry_free() : boolean;
+begin
+  return exists e : entry_t do !queue[e].valid end;
+end;
+
+procedure leave_retried(w : warp_t);
+begin
+  warp[w].retried := false;
+  undefine warp[w].others;
+end;
+
+procedure mark_retry(w : warp_t);
+begin
+  if !warp[w].retried then
+    warp[w].retried := true;
+    warp[w].others := 0;
+  end;
+  warp[w].retry := true;
+end;
+
+procedure wake_retry(w : warp_t);
+begin
+  warp[w].retry := false;
+  warp[w].woken := true;
+  warp[w].kind := KIND_PLAIN;
+end;
+
+-- Entries that went to other requests, counted for every retried warp
+procedure count_allocation(w : warp_t);
+begin
+  for v : warp_t do
+    if v != w & warp[v].retried & warp[v].others < 2 * WARPS then
+      warp[v].others := warp[v].others + 1;
+    end;
+  end;
+end;
+
+-- ============================================================================
 -- Checks
 -- ============================================================================
 
@@ -248,6 +352,10 @@ begin
   assert r.version >= warp[w].floor "translation retired before the request";
   assert r.version >= floor[r.page] "translation returned after its invalidation completed";
   assert mapped[r.page][r.version] = r.mapped "fault code does not match the page table";
+  if warp[w].retried then
+    cover "retried request answered without an entry" true;
+    leave_retried(w);
+  end;
   warp[w].busy := false;
   undefine warp[w].vpn;
   undefine warp[w].floor;
@@ -283,13 +391,18 @@ begin
     end;
   end;
 
-  -- Every retry-marked request looks up again
-  for w : warp_t do
-    if warp[w].retry then
-      cover "retry mark woken by a freed entry" true;
-      warp[w].retry := false;
-      warp[w].woken := true;
-      warp[w].kind := KIND_PLAIN;
+  -- Retry wake of the rules that the design replaced
+  if RETRY_RULE = RULE_WAKE_ALL then
+    for w : warp_t do
+      if warp[w].retry then
+        wake_retry(w);
+      end;
+    end;
+  elsif RETRY_RULE = RULE_WAKE_ON_FREE then
+    for p : port_t do
+      if retried_on(p) & warp[turn_holder(p)].retry then
+        wake_retry(turn_holder(p));
+      end;
     end;
   end;
 end;
@@ -444,16 +557,21 @@ end;
 -- Start
 -- ============================================================================
 
-ruleset split : boolean; enables : boolean do
+ruleset lsu_warps : LSU_WARPS_MIN..LSU_WARPS_MAX; enables : boolean do
 startstate "configuration"
-  warp_port[0] := 0;
-  warp_port[1] := split ? 1 : 0;
+  for w : warp_t do
+    warp_port[w] := (w < lsu_warps) ? 0 : 1;
+  end;
   l0_enable := enables;
   filter_enable := enables;
   l1_enable := enables;
   for p : port_t do
     last_replay[p] := WARPS - 1;
+    turn_point[p] := WARPS - 1;
   end;
+  last_port := 1;
+  free_seen := true;
+  stall := 0;
 
   for w : warp_t do
     warp[w].busy := false;
@@ -463,6 +581,8 @@ startstate "configuration"
     undefine warp[w].fault;
     warp[w].retry := false;
     warp[w].woken := false;
+    warp[w].retried := false;
+    undefine warp[w].others;
     filter[w].valid := false;
     undefine filter[w].page;
     undefine filter[w].index;
@@ -592,6 +712,13 @@ var
   nru_set        : array[l0_t] of boolean;
   all_set        : boolean;
 
+  -- Retry wake and turns
+  retry_wake     : array[port_t] of boolean;
+  wake_warp      : array[port_t] of warp_t;
+  own            : port_t;
+  allowed        : boolean;
+  both_retried   : boolean;
+
   -- Scratch
   op             : stage_op_t;
   w              : warp_t;
@@ -661,6 +788,19 @@ begin
       "replay woken by a fill looks up before the fill's L1 write";
     if granted.hit then
       granted.version := l1[p].version;
+    end;
+  end;
+
+  -- Retry wake of each port's turn holder, from the registered free state
+  for port : port_t do
+    retry_wake[port] := false;
+    undefine wake_warp[port];
+    if (RETRY_RULE = RULE_TURNS | RETRY_RULE = RULE_NO_PORT_TURN) &
+       free_seen & retried_on(port) then
+      if warp[turn_holder(port)].retry then
+        retry_wake[port] := true;
+        wake_warp[port] := turn_holder(port);
+      end;
     end;
   end;
 
@@ -784,8 +924,9 @@ begin
     end;
   elsif op.op = OP_LOOKUP then
     w := op.warp;
+    own := warp_port[w];
 
-    -- Merge on exact VPN whatever the entry's state, else allocate, else retry
+    -- Merge on exact VPN whatever the entry's state
     found := false;
     for q : entry_t do
       if queue[q].valid & queue[q].vpn = warp[w].vpn then
@@ -793,7 +934,25 @@ begin
         found := true;
       end;
     end;
-    if !found then
+
+    -- While a request is retried, free entries go to the turn holders only,
+    -- and to the two ports in turn
+    allowed := true;
+    both_retried := retried_on(0) & retried_on(1);
+    if RETRY_RULE != RULE_WAKE_ALL & (retried_on(0) | retried_on(1)) then
+      allowed := warp[w].retried;
+      if allowed then
+        allowed := turn_holder(own) = w;
+      end;
+      if RETRY_RULE != RULE_NO_PORT_TURN & both_retried & last_port = own then
+        cover "turn holder refused at its port's turn" allowed & entry_free() & !found;
+        allowed := false;
+      end;
+      cover "new miss marked for retry beside a free entry" !warp[w].retried & entry_free() & !found;
+    end;
+
+    -- Allocate the lowest free entry, else mark for retry
+    if !found & allowed then
       for q : entry_t do
         if !found & !queue[q].valid then
           e := q;
@@ -809,6 +968,15 @@ begin
               queue[q].rank := queue[q].rank + 1;
             end;
           end;
+          count_allocation(w);
+          if warp[w].retried then
+            cover "retried request takes an entry" true;
+            cover "retried request takes an entry with both ports retried" both_retried;
+            cover "retried request takes an entry after 2 W - 1 to others"
+              warp[w].others = 2 * port_warps(own) - 1;
+            turn_point[own] := w;
+            last_port := own;
+          end;
         end;
       end;
     end;
@@ -817,9 +985,12 @@ begin
         exists x : stage_t do x < 2 & stage[x].op = OP_FILL & stage[x].vpn = queue[e].vpn end;
       cover "miss merged into a stale entry" queue[e].stale;
       queue[e].waiters[w] := true;
+      if warp[w].retried then
+        leave_retried(w);
+      end;
     else
       cover "request parked with a retry mark" true;
-      warp[w].retry := true;
+      mark_retry(w);
     end;
   elsif op.op = OP_FILL then
     if !own_entry_found(op.vpn) then
@@ -1192,6 +1363,23 @@ begin
   if grant_lookup then
     round_robin := 1 - grant_port;
   end;
+
+  -- Retry wake, free state and the stall count
+  for port : port_t do
+    if retry_wake[port] then
+      cover "turn holder woken by a free entry" true;
+      wake_retry(wake_warp[port]);
+    end;
+  end;
+  free_seen := entry_free();
+  if free_seen & exists v : warp_t do warp[v].retried end then
+    if stall <= STALL_LIMIT then
+      stall := stall + 1;
+    end;
+  else
+    stall := 0;
+  end;
+
   for v : warp_t do
     if issue[v] != ISSUE_NONE then
       warp[v].busy := true;
@@ -1212,10 +1400,13 @@ end;
 -- Environment choices
 -- ============================================================================
 
-function issue_ok(v : warp_t; i : issue_t; others : 0..WARPS) : boolean;
+-- A pick of WARPS means no request on that port
+function issue_ok(p : port_t; pick : pick_t; i : issue_t) : boolean;
 begin
-  return i = ISSUE_NONE |
-         (!warp[v].busy & ready[warp_port[v]] & requests_left > others);
+  if pick = WARPS then
+    return i = ISSUE_NONE;
+  end;
+  return i != ISSUE_NONE & warp_port[pick] = p & !warp[pick].busy & ready[p];
 end;
 
 function act_ok(act : mmu_act_t) : boolean;
@@ -1225,17 +1416,22 @@ begin
 end;
 
 -- Requests and mmu_req_ready first, then fills and invalidations with the edge
-ruleset i0 : issue_t; i1 : issue_t; take : boolean do
+ruleset lsu_pick : pick_t; lsu_issue : issue_t; tex_pick : pick_t; tex_issue : issue_t;
+        take : boolean do
 rule "inputs"
   !inputs_chosen &
-  issue_ok(0, i0, 0) & issue_ok(1, i1, (i0 = ISSUE_NONE) ? 0 : 1) &
-  !(warp_port[0] = warp_port[1] & i0 != ISSUE_NONE & i1 != ISSUE_NONE) &
+  issue_ok(0, lsu_pick, lsu_issue) & issue_ok(1, tex_pick, tex_issue) &
+  ((lsu_pick < WARPS) ? 1 : 0) + ((tex_pick < WARPS) ? 1 : 0) <= requests_left &
   (take -> request_reg.valid)
 ==>
 begin
   inputs_chosen := true;
-  in_issue[0] := i0;
-  in_issue[1] := i1;
+  if lsu_pick < WARPS then
+    in_issue[lsu_pick] := lsu_issue;
+  end;
+  if tex_pick < WARPS then
+    in_issue[tex_pick] := tex_issue;
+  end;
   in_take := take;
 end;
 end;
@@ -1331,6 +1527,19 @@ invariant "no lookup or fill enters the L1 while an invalidation is pending"
 invariant "cached translations are live"
   (forall x : l0_t do l0[x].valid -> l0[x].version >= floor[l0[x].page] end) &
   (forall q : page_t do l1[q].valid -> l1[q].version >= floor[q] end);
+
+invariant "a retried request waits for at most 2 W - 1 entries of others"
+  forall w : warp_t do
+    warp[w].retried -> warp[w].others <= 2 * port_warps(warp_port[w]) - 1
+  end;
+
+invariant "no entry stays free beside a retried request"
+  stall <= STALL_LIMIT;
+
+invariant "retried requests are parked or in flight"
+  forall w : warp_t do
+    warp[w].retried -> (warp[w].busy & !(exists q : entry_t do queue[q].waiters[w] end))
+  end;
 
 liveness "every request is answered"
   forall w : warp_t do !warp[w].busy end;
