@@ -636,9 +636,9 @@ A good fill is one of the first row: status ok, size not 3, own entry not
 stale.
 
 An entry that is presented on ``mmu_req`` counts as sent, and a fill does not
-withdraw a presented request. When no free entry is left, a miss is marked for
-retry, and the next entry to be freed wakes all requests so marked. Woken
-requests replay in the order of section 7.8.
+withdraw a presented request. A miss that matches no entry and does not get a
+free entry is marked for retry. Which miss gets a free entry, and when a
+request marked for retry is woken, is given in section 7.8.
 
 7.6 A fill and an invalidation
 ------------------------------
@@ -680,14 +680,31 @@ enter is the lowest-numbered woken warp above the warp whose replay that port
 took last, or else the lowest-numbered woken warp. A replay and a new request
 of different warps are answered in any order.
 
-The rotating order shares the entries that are freed under sustained miss
-load among the retried warps, but it does not bound the wait of a retried
-request. A freed entry goes to the first miss that reaches P3, and that can
-be a new miss. With every warp of both ports missing on a new page in the
-cycle of its previous response and an MMU that answers each miss request
-after a fixed 40 to 80 cycles, the longest wait in simulation was 1,101
-cycles over runs of 100,000 cycles, and it did not grow with the length of
-the run.
+A request is retried from the cycle in which it is first marked for retry
+until it joins a miss queue entry or is answered. The turn holder of a port
+is its retried warp that comes first in rotating order, counted from the warp
+whose retried request last took an entry on that port. Free entries are
+given out by the following rules.
+
+- A miss whose (ctx, VPN) has an entry merges into it, whatever else holds.
+- While neither port holds a retried request, a miss takes the lowest free
+  entry, and is marked for retry if none is free.
+- While either port holds a retried request, a free entry goes only to the
+  request of a turn holder. While both ports hold retried requests, the two
+  ports take the entries that go to retried requests in turn. Any other miss
+  is marked for retry.
+- A warp marked for retry is woken as a plain replay when it is its port's
+  turn holder and an entry is free. Other retried warps stay parked.
+
+A retried request therefore takes an entry, merges or is answered after at
+most 63 entries have gone to other requests since it was first marked for
+retry. Of these, at most 31 go to the other warps of its own port, and at
+most one goes to the other port before each of those and before its own.
+Entries are presented on ``mmu_req`` oldest first, and at most 16 entries
+are held when the request is first marked, so at most 79 miss requests of
+other entries are presented after its first retry mark and before its own.
+The bound does not depend on how long other warps keep missing, only on the
+MMU answering its miss requests.
 
 7.9 Register accesses and traffic
 ---------------------------------

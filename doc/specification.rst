@@ -119,9 +119,26 @@ entering the L1 in every cycle.
 
 The miss buffer holds two lookups, each with its warp, ``va[47:0]``, ``ctx``
 and ``force_l1``, in arrival order. The parked table holds, for each warp, the
-``va`` and ``ctx`` of the request that missed and its state (idle, parked,
-marked for retry, or woken with a kind). The kinds are a replay with
-``force_l1``, a plain replay, and a fault replay with its code.
+``va`` and ``ctx`` of the request that missed, its state and its retried bit.
+The states are given in the following table.
+
+================ ==================================================================
+State            Meaning
+================ ==================================================================
+Idle             No request of the warp is parked. The request may be in the port
+                 pipeline, the miss buffer or the L1 pipeline
+Parked           The request is a waiter of a miss queue entry
+Marked for retry The request got no entry at P3 and waits for a retry wake
+Woken            The request waits to enter F, with its kind. The kinds are a
+                 replay with ``force_l1``, a plain replay, and a fault replay with
+                 its code
+================ ==================================================================
+
+The retried bit is set by the first retry mark of a request and cleared at the
+edge at which the request joins a miss queue entry or is answered. It stays
+set while the request replays, so that the request keeps its turn among the
+retried requests of section 7.1. A warp marked for retry is woken only as its
+port's turn holder, as section 7.1 gives.
 
 A wake from P3 is registered in the parked table at the end of P3. From the
 next cycle the woken warps enter F ahead of the input buffer head, one per
@@ -247,7 +264,7 @@ The smaller arrays stay in flops, as the following table shows.
 Array                             Size               Clock gate group
 ================================= ================== ================
 Last-page registers, per port     32 x 48 bits       One per warp
-Parked table, per port            32 x 57 bits       One per warp
+Parked table, per port            32 x 58 bits       One per warp
 L0                                ``L0_ENTRIES`` x   One per entry
                                   75 bits
 Miss queue                        16 x 133 bits      One per entry
@@ -330,10 +347,46 @@ age          15    Allocation order, as a row of an age matrix
 
 A lookup that misses at P3 is compared with every valid entry on ctx and exact
 VPN, whatever the entry's state. On a match its bit is added to the waiters.
-Otherwise the lowest free entry is allocated. If none is free, the warp is
-marked for retry in its parked table, and the next entry to be freed wakes every
-request marked for retry as a plain replay. These replays enter their port in
-the rotating order of section 3.3.
+Otherwise it allocates the lowest free entry if the sharing rule below allows
+it, and is marked for retry in its parked table if not.
+
+The registers that share free entries among retried requests are given in
+the following table. The retried bits are in the parked tables, and the others
+sit beside the miss queue.
+
+================ ======== =========== ===========================================
+Register         Bits     Reset       Meaning
+================ ======== =========== ===========================================
+retried          2 x 32   0           Per port and warp, the retried bit of
+                                      section 3.3
+rotation point   2 x 5    31          Per port, the warp whose retried request
+                                      last allocated an entry on that port
+last port        1        ``tex``     The port of the last entry allocated to a
+                                      retried request
+free seen        1        1           Some entry was free at the last edge
+================ ======== =========== ===========================================
+
+The turn holder of a port is the lowest-numbered warp with its retried bit set
+above the port's rotation point, or else the lowest-numbered warp with its
+retried bit set. While no retried bit is set, any miss may allocate. While a
+retried bit is set on either port, only the request of its port's turn holder
+may allocate, and a new miss is marked for retry even when an entry is free.
+While retried bits are set on both ports, the turn holder of the port named by
+the last port register may not allocate either, so that the two ports take
+turns.
+When a retried request allocates, its port's rotation point is set to its warp
+and the last port register to its port, at the edge of the allocation.
+
+In each cycle in which the free seen register is set, the turn holder of each
+port is woken as a plain replay if it is marked for retry. Other retried
+warps stay parked, and no fill wakes a retried warp. The wake is registered in
+the parked table and enters F in the rotating order of section 3.3. Because
+the free seen register is one cycle late, a turn holder can be woken for an
+entry that the other port has just taken. Its replay is then marked for retry
+again, and it is woken again while an entry is free. A turn holder refused only
+because of the port turn is woken again in the same way, without waiting for a
+fill. Without this the block could stop with free entries and no fill
+outstanding.
 
 7.2 Miss requests
 -----------------
@@ -701,8 +754,8 @@ entry costs about 320 cells at synthesis (44,589 cells at 16 entries and
 45,854 at 20, from the trial synthesis runs recorded in the runs table), and
 placement before the clock tree adds few cells, so even 20 entries stay below
 the 48,000 of the estimate. The largest accepted value, 20, is therefore the
-one nearest it. The reference model gives an L0 hit rate of 0.948 on the
-mixed workload at 20 entries, against 0.876 at 16. The units came out larger
+one nearest it. The reference model gives an L0 hit rate of 0.947 on the
+mixed workload at 20 entries, against 0.879 at 16. The units came out larger
 than their estimates below at synthesis, mostly the port pipelines, so the
 hold buffers, clock tree and repair will take the final count above 48,000.
 
