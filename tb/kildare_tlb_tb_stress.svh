@@ -203,9 +203,20 @@
     // Both ports keep every warp busy on pages never asked for before, so the
     // miss queue stays full and many misses are retried. No request may wait
     // longer than RETRY_WAIT_BOUND, whatever the other warps do.
-    localparam int         RETRY_WAIT_BOUND = 1500;
-    localparam int         LOAD_CYCLES      = 3000;
-    localparam logic [3:0] LOAD_CTX         = 4'd2;
+    //
+    // The MMU takes each miss request at once and answers it 40 cycles or
+    // more later, and every request misses on a page of its own. The miss
+    // requests taken between a request's transfer and its own are those of
+    // entries waiting at the transfer and of entries given out after it,
+    // ahead of its own. Its first miss reaches P3 well inside 40 cycles of
+    // the transfer, so no entry sent after the transfer is freed before
+    // then, and the entries waiting or given out up to that miss number at
+    // most 16. After its first retry mark at most 63 entries go to other
+    // requests, 31 on its own port and 32 on the other.
+    localparam int         RETRY_WAIT_BOUND   = 1500;
+    localparam int         MISSES_AHEAD_LIMIT = 16 + 63;
+    localparam int         LOAD_CYCLES        = 3000;
+    localparam logic [3:0] LOAD_CTX           = 4'd2;
 
     static logic load_on     = 1'b0;
     static logic load_watch  = 1'b0;
@@ -214,6 +225,13 @@
     static int   worst_wait  = 0;
     static int   worst_port  = 0;
     static int   worst_warp  = 0;
+
+    static logic ahead_open  [PORTS][WARPS];
+    static int   ahead_from  [PORTS][WARPS];
+    static int   ahead_t     [PORTS][WARPS];
+    static int   worst_ahead = 0;
+    static int   ahead_port  = 0;
+    static int   ahead_warp  = 0;
 
     // A page of the next size, each one new
     static function automatic logic [47:0] fresh_va();
@@ -264,6 +282,51 @@
       end
     endtask
 
+    // Miss requests of other pages that the MMU takes between the transfer of
+    // each request and the miss request of its own page, or its response
+    static task automatic count_ahead();
+      logic        presented;
+      logic [3:0]  ctx;
+      logic [35:0] vpn;
+      int          ahead;
+      for (int p = 0; p < PORTS; p++)
+        for (int w = 0; w < WARPS; w++)
+          ahead_open[p][w] = 1'b0;
+      while (load_watch) begin
+        @(negedge clk);
+        presented = 1'b0;
+        foreach (mmu_q[i])
+          if (mmu_q[i].t_taken == cycle) begin
+            presented = 1'b1;
+            ctx       = mmu_q[i].ctx;
+            vpn       = mmu_q[i].vpn;
+          end
+        for (int p = 0; p < PORTS; p++)
+          for (int w = 0; w < WARPS; w++) begin
+            if (ahead_open[p][w]) begin
+              ahead = -1;
+              if (!fl_busy[p][w] || fl_t[p][w] != ahead_t[p][w])
+                ahead = mmu_requests - ahead_from[p][w];
+              else if (presented && fl_ctx[p][w] == ctx && fl_va[p][w][47:12] == vpn)
+                ahead = mmu_requests - 1 - ahead_from[p][w];
+              if (ahead >= 0) begin
+                ahead_open[p][w] = 1'b0;
+                if (ahead > worst_ahead) begin
+                  worst_ahead = ahead;
+                  ahead_port  = p;
+                  ahead_warp  = w;
+                end
+              end
+            end
+            if (!ahead_open[p][w] && fl_busy[p][w] && fl_t[p][w] == cycle) begin
+              ahead_open[p][w] = 1'b1;
+              ahead_from[p][w] = mmu_requests;
+              ahead_t[p][w]    = cycle;
+            end
+          end
+      end
+    endtask
+
     static task automatic count_misses(output int misses, output int merges);
       logic [31:0] value;
       misses = 0;
@@ -288,10 +351,11 @@
       int          retried;
       set_mmu_fixed(latency);
       count_misses(misses_prior, merges_prior);
-      worst_wait = 0;
-      occupancy  = 0;
-      served     = rsp_count[0] + rsp_count[1];
-      requests   = mmu_requests;
+      worst_wait  = 0;
+      worst_ahead = 0;
+      occupancy   = 0;
+      served      = rsp_count[0] + rsp_count[1];
+      requests    = mmu_requests;
       for (int p = 0; p < PORTS; p++) begin
         idle_warps[p].delete();
         for (int w = 0; w < WARPS; w++)
@@ -301,6 +365,7 @@
       load_watch = 1'b1;
       fork
         load_driver();
+        count_ahead();
       join_none
       for (int k = 0; k < 4; k++) begin
         Sequencer::wait_cycles(LOAD_CYCLES / 4);
@@ -321,12 +386,17 @@
       $display("retry_fairness: MMU latency %0d, %0d responses, %0d misses of which %0d retried, longest wait %0d cycles (%s warp %0d)",
                latency, rsp_count[0] + rsp_count[1] - served, misses, retried, worst_wait,
                port_name(worst_port), worst_warp);
+      $display("retry_fairness: MMU latency %0d, at most %0d miss requests of other pages ahead of a request's own (%s warp %0d), limit %0d",
+               latency, worst_ahead, port_name(ahead_port), ahead_warp, MISSES_AHEAD_LIMIT);
       if (occupancy != 16 || 3 * retried < misses)
         fail($sformatf("MMU latency %0d: not a sustained miss load, queue occupancy at most %0d, %0d of %0d misses retried",
                        latency, occupancy, retried, misses));
       if (worst_wait > RETRY_WAIT_BOUND)
         fail($sformatf("MMU latency %0d: %s warp %0d waited %0d cycles under sustained misses, bound %0d",
                        latency, port_name(worst_port), worst_warp, worst_wait, RETRY_WAIT_BOUND));
+      if (worst_ahead > MISSES_AHEAD_LIMIT)
+        fail($sformatf("MMU latency %0d: %0d miss requests of other pages were taken between the transfer of a %s warp %0d request and its own, limit %0d",
+                       latency, worst_ahead, port_name(ahead_port), ahead_warp, MISSES_AHEAD_LIMIT));
     endtask
 
     static task automatic set_mmu_fixed(int latency);
