@@ -1316,6 +1316,110 @@
     endtask
 
     // ==========================================================================
+    // Turn order of retried warps
+    // ==========================================================================
+    // Sixteen sent entries of the other port keep the queue full. A retried
+    // request of the lead warp takes the entry that one fill frees, and a plain
+    // miss of another warp replays after it, so the replay order and the turn
+    // order start from different warps. Four retried warps then take the
+    // entries that four fills free one at a time, in rotating order from the
+    // lead warp.
+    static task automatic retry_turn_round(int round);
+      int          p;
+      int          q;
+      int          lead;
+      int          other;
+      int          group[4];
+      int          order[4];
+      int          taken[4];
+      int          index;
+      int          key;
+      int          x;
+      logic        in_order;
+      logic [35:0] base;
+      logic [35:0] filler[$];
+      string       want_text;
+      string       seen_text;
+      case (round)
+        0:       begin p = 0; lead = 10; other = 3;  group = '{9, 0, 7, 14};   end
+        1:       begin p = 0; lead = 31; other = 8;  group = '{9, 0, 7, 14};   end
+        2:       begin p = 0; lead = 9;  other = 2;  group = '{9, 0, 7, 14};   end
+        default: begin p = 1; lead = 20; other = 29; group = '{5, 19, 21, 30}; end
+      endcase
+      q    = 1 - p;
+      base = 36'h4_1000 + 36'(round) * 36'h40;
+
+      // queue full of sent entries
+      for (int k = 0; k < 16; k++) begin
+        post_request(q, k, 4'd1, {base + 36'(k), 12'h0});
+        filler.push_back(base + 36'(k));
+      end
+      foreach (filler[k])
+        wait_mmu_request(4'd1, filler[k]);
+
+      // lead warp retried, then given the freed entry
+      request(p, lead, 4'd1, {base + 36'h20, 12'h0});
+      wait_cycles(20);
+      mmu_send_fill(4'd1, filler.pop_front());
+      wait_mmu_request(4'd1, base + 36'h20);
+      mmu_send_fill(4'd1, base + 36'h20);
+      expect_any(p, lead);
+
+      // plain miss and replay of another warp
+      request(p, other, 4'd1, {base + 36'h21, 12'h0});
+      wait_mmu_request(4'd1, base + 36'h21);
+      mmu_send_fill(4'd1, base + 36'h21);
+      expect_any(p, other);
+
+      // queue full again, group retried
+      request(q, 16, 4'd1, {base + 36'h10, 12'h0});
+      filler.push_back(base + 36'h10);
+      wait_mmu_request(4'd1, base + 36'h10);
+      foreach (group[k])
+        post_request(p, group[k], 4'd1, {base + 36'h28 + 36'(k), 12'h0});
+      wait_cycles(40);
+      for (int k = 0; k < 4; k++) begin
+        mmu_send_fill(4'd1, filler.pop_front());
+        wait_cycles(30);
+      end
+
+      // expected order: by distance above the lead warp, modulo 32
+      order = group;
+      for (int i = 1; i < 4; i++)
+        for (int j = i; j > 0; j--) begin
+          key = (order[j] - lead + WARPS - 1) % WARPS;
+          if (key < (order[j - 1] - lead + WARPS - 1) % WARPS) begin
+            x            = order[j];
+            order[j]     = order[j - 1];
+            order[j - 1] = x;
+          end
+        end
+
+      // observed order, by the cycle in which each miss request was taken
+      in_order  = 1'b1;
+      want_text = "";
+      seen_text = "";
+      foreach (order[k]) begin
+        foreach (group[i])
+          if (group[i] == order[k])
+            index = mmu_find(4'd1, base + 36'h28 + 36'(i));
+        taken[k]  = (index < 0) ? NEVER : mmu_q[index].t_taken;
+        in_order &= taken[k] != NEVER && (k == 0 || taken[k] > taken[k - 1]);
+        want_text = {want_text, $sformatf(" %0d", order[k])};
+        seen_text = {seen_text, (taken[k] == NEVER) ? " -" : $sformatf(" %0d", taken[k])};
+      end
+      if (!in_order)
+        fail($sformatf("%s retried warps expected in order%s after warp %0d took an entry had their miss requests taken in cycles%s",
+                       port_name(p), want_text, lead, seen_text));
+
+      // answer everything
+      while (mmu_q.size() != 0)
+        mmu_send_fill(mmu_q[0].ctx, mmu_q[0].vpn);
+      drain(5000, 1'b0);
+      clear_responses();
+    endtask
+
+    // ==========================================================================
     // Merge storm: a full miss queue, retries, then merges under load
     // ==========================================================================
     static task automatic test_merge_storm();
@@ -1343,7 +1447,7 @@
       if (value[12:8] != 5'd16)
         fail($sformatf("STATUS occupancy %0d with a full miss queue", value[12:8]));
 
-      // fills in random order free entries and wake the retried requests
+      // fills in random order free entries, which the retried requests take in turn
       waited = 0;
       while (in_flight() != 0 || dv_valid[0] || dv_valid[1] || dir_q[0].size() != 0 || dir_q[1].size() != 0) begin
         if (mmu_q.size() != 0) begin
@@ -1414,6 +1518,8 @@
       clear_responses();
       for (int round = 0; round < 5; round++)
         replay_round(round);
+      for (int round = 0; round < 4; round++)
+        retry_turn_round(round);
       rsp_keep = 1'b0;
       clear_responses();
 
