@@ -1338,6 +1338,7 @@ module kildare_tlb_tb;
     scenario_files.push_back("tests/cases/merge_meets_fill.scn");
     scenario_files.push_back("tests/cases/victim_named_by_filter.scn");
     scenario_files.push_back("tests/cases/replay_meets_request.scn");
+    scenario_files.push_back("tests/cases/retry_turn_meets_request.scn");
     scenario_files.push_back("tests/cases/register_meets_traffic.scn");
     scenario_files.push_back("tests/cases/large_page_stale.scn");
     scenario_files.push_back("tests/cases/model_leftover_large_page_fill.scn");

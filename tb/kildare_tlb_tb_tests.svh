@@ -274,6 +274,21 @@
       end
     endtask
 
+    // Both miss requests taken and still unanswered, the first one earlier
+    static task automatic expect_mmu_order(string where, logic [3:0] ctx, logic [35:0] first, logic [35:0] second);
+      int early;
+      int late;
+      wait_mmu_request(ctx, first);
+      wait_mmu_request(ctx, second);
+      early = mmu_find(ctx, first);
+      late  = mmu_find(ctx, second);
+      if (early < 0 || late < 0)
+        return;
+      if (mmu_q[late].t_taken < mmu_q[early].t_taken)
+        fail($sformatf("%s: miss request for vpn %h taken in cycle %0d, before vpn %h in cycle %0d", where,
+                       second, mmu_q[late].t_taken, first, mmu_q[early].t_taken));
+    endtask
+
     static task automatic mmu_walk_now(logic [3:0] ctx, logic [35:0] vpn);
       int index;
       index = mmu_find(ctx, vpn);
@@ -605,6 +620,10 @@
         "wait_mmu_req": begin
           if (argc != 2) begin fail({where, ": wait_mmu_req takes 2 fields"}); return; end
           wait_mmu_request(4'(hex_value(words[1])), 36'(hex_value(words[2])));
+        end
+        "mmu_order": begin
+          if (argc != 3) begin fail({where, ": mmu_order takes 3 fields"}); return; end
+          expect_mmu_order(where, 4'(hex_value(words[1])), 36'(hex_value(words[2])), 36'(hex_value(words[3])));
         end
         "expect": begin
           if (argc != 4) begin fail({where, ": expect takes 4 fields"}); return; end
