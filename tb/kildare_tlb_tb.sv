@@ -1103,6 +1103,76 @@ module kildare_tlb_tb;
   endfunction
 
   // ==========================================================================
+  // Retried requests
+  // ==========================================================================
+  // A retried warp replays when it becomes its port's turn holder while an
+  // entry is free, which need not follow a fill, so the quiet latency bound
+  // is left out while a request may be retried. The first retry mark needs
+  // a full queue. Valid entries are at most those with outstanding miss
+  // requests or fills in the last MQ_FILL_CYCLES, plus those not yet sent,
+  // which are at most MQ_SEND_CYCLES while mmu_req_valid is low and grow by
+  // at most one in each cycle in which the MMU does not take a request.
+  // A request that has been in flight for MQ_P3_CYCLES, at some cycle with
+  // no outstanding miss request for its page, may be retried once the queue
+  // may be full or an earlier one may be retried, and is held as such until
+  // it is answered. A retried request is in flight for more than
+  // MQ_HIT_CYCLES, so a younger one keeps no other one retried.
+  localparam int MQ_FILL_CYCLES = 8;
+  localparam int MQ_SEND_CYCLES = 3;
+  localparam int MQ_P3_CYCLES   = 7;
+  localparam int MQ_HIT_CYCLES  = 12;
+
+  logic may_retry    [PORTS][WARPS];
+  logic missed       [PORTS][WARPS];
+  int   recent_fills [$];
+  int   fills_seen   = 0;
+  int   unsent_max   = MQ_SEND_CYCLES;
+
+  initial
+    for (int p = 0; p < PORTS; p++)
+      for (int w = 0; w < WARPS; w++) begin
+        may_retry[p][w] = 1'b0;
+        missed[p][w]    = 1'b0;
+      end
+
+  function automatic void retry_side();
+    int   held;
+    logic retry;
+    while (fills_seen < mmu_fills) begin
+      recent_fills.push_back(cycle);
+      fills_seen++;
+    end
+    while (recent_fills.size() != 0 && recent_fills[0] < cycle - MQ_FILL_CYCLES)
+      void'(recent_fills.pop_front());
+    if (!mq_prev_valid)
+      unsent_max = MQ_SEND_CYCLES;
+    else if (!mq_prev_taken && unsent_max < MQ_ENTRIES)
+      unsent_max++;
+
+    // queue possibly full, or a request possibly retried
+    held  = mmu_q.size() + dir_fill_q.size() + int'(fl_out_valid && !fl_out_stray) + recent_fills.size()
+            + unsent_max;
+    retry = 1'b0;
+    for (int p = 0; p < PORTS; p++)
+      for (int w = 0; w < WARPS; w++) begin
+        if (!fl_busy[p][w] || fl_t[p][w] == cycle) begin
+          may_retry[p][w] = 1'b0;
+          missed[p][w]    = 1'b0;
+        end
+        missed[p][w] |= fl_busy[p][w] && cycle - fl_t[p][w] >= MQ_P3_CYCLES
+                        && !mmu_outstanding(fl_ctx[p][w], fl_va[p][w][47:12]);
+        retry |= may_retry[p][w] && cycle - fl_t[p][w] > MQ_HIT_CYCLES;
+      end
+    if (held < MQ_ENTRIES && !retry)
+      return;
+
+    t_disturb = cycle;
+    for (int p = 0; p < PORTS; p++)
+      for (int w = 0; w < WARPS; w++)
+        may_retry[p][w] |= missed[p][w];
+  endfunction
+
+  // ==========================================================================
   // Core reset tracking
   // ==========================================================================
   localparam int WALK_SETS        = 256;
@@ -1236,6 +1306,7 @@ module kildare_tlb_tb;
     mmu_request_side();
     mmu_fill_side();
     inv_side();
+    retry_side();
     for (int p = 0; p < PORTS; p++)
       plan_request(p);
     for (int p = 0; p < PORTS; p++)
@@ -1438,6 +1509,7 @@ module kildare_tlb_tb;
     end
     $display("cycles %0d, responses lsu %0d tex %0d, miss requests %0d, fills %0d, invalidations %0d, register accesses %0d",
              cycle, rsp_count[0], rsp_count[1], mmu_requests, mmu_fills, inv_done, cfg_accesses);
+    $display("%0d responses checked against the latency bound under contention", quiet_checked);
     finish_run();
   end
 
