@@ -201,7 +201,7 @@
     // Retried misses under sustained miss load
     // ==========================================================================
     // Both ports keep every warp busy on pages never asked for before, so the
-    // miss queue stays full and many misses are retried. No request may wait
+    // miss queue fills and many misses are retried. No request may wait
     // longer than RETRY_WAIT_BOUND, whatever the other warps do.
     //
     // The MMU takes each miss request at once and answers it 40 cycles or
@@ -232,6 +232,7 @@
     static int   worst_ahead = 0;
     static int   ahead_port  = 0;
     static int   ahead_warp  = 0;
+    static int   sent_max    = 0;
 
     // A page of the next size, each one new
     static function automatic logic [47:0] fresh_va();
@@ -282,9 +283,10 @@
       end
     endtask
 
-    // Miss requests of other pages that the MMU takes between the transfer of
-    // each request and the miss request of its own page, or its response
-    static task automatic count_ahead();
+    // Sent entries not yet filled, and the miss requests of other pages that
+    // the MMU takes between the transfer of each request and the miss
+    // request of its own page, or its response
+    static task automatic watch_misses();
       logic        presented;
       logic [3:0]  ctx;
       logic [35:0] vpn;
@@ -294,6 +296,8 @@
           ahead_open[p][w] = 1'b0;
       while (load_watch) begin
         @(negedge clk);
+        if (load_on && mmu_q.size() + int'(fl_out_valid) > sent_max)
+          sent_max = mmu_q.size() + int'(fl_out_valid);
         presented = 1'b0;
         foreach (mmu_q[i])
           if (mmu_q[i].t_taken == cycle) begin
@@ -353,6 +357,7 @@
       count_misses(misses_prior, merges_prior);
       worst_wait  = 0;
       worst_ahead = 0;
+      sent_max    = 0;
       occupancy   = 0;
       served      = rsp_count[0] + rsp_count[1];
       requests    = mmu_requests;
@@ -365,7 +370,7 @@
       load_watch = 1'b1;
       fork
         load_driver();
-        count_ahead();
+        watch_misses();
       join_none
       for (int k = 0; k < 4; k++) begin
         Sequencer::wait_cycles(LOAD_CYCLES / 4);
@@ -386,11 +391,13 @@
       $display("retry_fairness: MMU latency %0d, %0d responses, %0d misses of which %0d retried, longest wait %0d cycles (%s warp %0d)",
                latency, rsp_count[0] + rsp_count[1] - served, misses, retried, worst_wait,
                port_name(worst_port), worst_warp);
+      $display("retry_fairness: MMU latency %0d, at most %0d miss requests outstanding, STATUS occupancy at most %0d",
+               latency, sent_max, occupancy);
       $display("retry_fairness: MMU latency %0d, at most %0d miss requests of other pages ahead of a request's own (%s warp %0d), limit %0d",
                latency, worst_ahead, port_name(ahead_port), ahead_warp, MISSES_AHEAD_LIMIT);
-      if (occupancy != 16 || 3 * retried < misses)
-        fail($sformatf("MMU latency %0d: not a sustained miss load, queue occupancy at most %0d, %0d of %0d misses retried",
-                       latency, occupancy, retried, misses));
+      if (sent_max != 16 || 3 * retried < misses)
+        fail($sformatf("MMU latency %0d: not a sustained miss load, at most %0d miss requests outstanding, %0d of %0d misses retried",
+                       latency, sent_max, retried, misses));
       if (worst_wait > RETRY_WAIT_BOUND)
         fail($sformatf("MMU latency %0d: %s warp %0d waited %0d cycles under sustained misses, bound %0d",
                        latency, port_name(worst_port), worst_warp, worst_wait, RETRY_WAIT_BOUND));
