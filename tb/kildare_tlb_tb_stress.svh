@@ -208,11 +208,12 @@
     // more later, and every request misses on a page of its own. The miss
     // requests taken between a request's transfer and its own are those of
     // entries waiting at the transfer and of entries given out after it,
-    // ahead of its own. Its first miss reaches P3 well inside 40 cycles of
-    // the transfer, so no entry sent after the transfer is freed before
-    // then, and the entries waiting or given out up to that miss number at
-    // most 16. After its first retry mark at most 63 entries go to other
-    // requests, 31 on its own port and 32 on the other.
+    // ahead of its own. The limit takes the request's first miss to reach P3
+    // within 40 cycles of the transfer, which the interface does not bound,
+    // so that no entry sent after the transfer is freed before then and the
+    // entries waiting or given out up to that miss number at most 16. After
+    // its first retry mark at most 63 entries go to other requests, 31 on
+    // its own port and 32 on the other.
     localparam int         RETRY_WAIT_BOUND   = 1500;
     localparam int         MISSES_AHEAD_LIMIT = 16 + 63;
     localparam int         LOAD_CYCLES        = 3000;
