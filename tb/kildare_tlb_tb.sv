@@ -1073,7 +1073,7 @@ module kildare_tlb_tb;
     end
     if (iv_active)
       t_disturb = cycle;
-    if (!rst_n || wait_ready)
+    if (core_reset_seen || wait_ready)
       iv_timed = 1'b0;
     if (iv_active && cycle - iv_current.t_start > 20000) begin
       fail($sformatf("invalidation scope %0d ctx %0d vpn %h not complete after 20000 cycles",
@@ -1088,7 +1088,7 @@ module kildare_tlb_tb;
       iv_current         = inv_q.pop_front();
       iv_current.t_start = cycle;
       iv_active          = 1'b1;
-      iv_timed           = rst_n && !wait_ready;
+      iv_timed           = !core_reset_seen && !wait_ready;
       iv_t_ref           = cycle;
       t_disturb          = cycle;
     end
@@ -1179,12 +1179,14 @@ module kildare_tlb_tb;
   localparam int READY_CYCLE      = 259;
   localparam int READY_CYCLE_TEST = 257;
 
-  logic core_in_reset = 1'b0;
-  int   ready_cycle   = READY_CYCLE;
-  int   post_release  = 0;
-  int   t_ready_first = 0;
-  logic wait_ready    = 1'b1;
-  int   core_resets   = 0;
+  logic    core_in_reset     = 1'b0;
+  logic    core_reset_seen   = 1'b0;
+  int      ready_cycle       = READY_CYCLE;
+  int      post_release      = 0;
+  int      t_ready_first     = 0;
+  logic    wait_ready        = 1'b1;
+  int      core_resets       = 0;
+  realtime core_reset_time   = 0.0;
   realtime core_release_time = 0.0;
 
   function automatic string core_outputs_high();
@@ -1229,11 +1231,27 @@ module kildare_tlb_tb;
     core_resets++;
   endfunction
 
+  // Every ready and valid is low 1 ps after rst_n falls
+  always @(negedge rst_n) begin
+    string high;
+    #0.001;
+    if (checks_on && !rst_n) begin
+      high = core_outputs_high();
+      if (high != "" && test_mode)
+        fail({"outputs still high right after rst_n fell in test mode:", high});
+      else if (high != "")
+        fail({"outputs still high right after rst_n fell:", high});
+    end
+  end
+
   // The first edge after the release of rst_n is edge 1, and an edge shows the
   // outputs of the cycle that it ends, so post_release k samples cycle k - 1.
+  // An edge at the instant rst_n falls also ends a cycle out of reset, so the
+  // reset is seen from the next edge on, whichever process runs first.
   function automatic void reset_side();
     string high;
-    if (!rst_n) begin
+    core_reset_seen = !rst_n && core_reset_time < $realtime;
+    if (core_reset_seen) begin
       if (!core_in_reset)
         on_core_reset();
       core_in_reset = 1'b1;
@@ -1474,8 +1492,9 @@ module kildare_tlb_tb;
 
     // first reset of both domains
     #0.1;
-    rst_n     = 1'b0;
-    cfg_rst_n = 1'b0;
+    core_reset_time = $realtime;
+    rst_n           = 1'b0;
+    cfg_rst_n       = 1'b0;
     repeat (12) @(posedge clk);
     checks_on     = 1'b1;
     cfg_checks_on = 1'b1;

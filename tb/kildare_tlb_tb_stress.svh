@@ -27,7 +27,8 @@
     static task automatic reset_later();
       #(reset_delay_ns);
       acked_before_reset = requester_acked;
-      rst_n = 1'b0;
+      core_reset_time    = $realtime;
+      rst_n              = 1'b0;
       #(period_ns * (real'(reset_hold) + real'(seq_range(0, 30)) / 100.0));
       rst_n             = 1'b1;
       core_release_time = $realtime;

@@ -384,17 +384,12 @@
       end
     endtask
 
-    // Pulse the core reset at an arbitrary point of a cycle, then check the
-    // asynchronous gating of every ready and valid output at once.
+    // Pulse the core reset at an arbitrary point of a cycle
     static task automatic core_reset_pulse(int cycles = 8);
-      string high;
       @(negedge clk);
       #(period_ns * real'(seq_range(5, 45)) / 100.0);
-      rst_n = 1'b0;
-      #0.001;
-      high = core_outputs_high();
-      if (high != "")
-        fail($sformatf("outputs still high right after rst_n fell:%s", high));
+      core_reset_time = $realtime;
+      rst_n           = 1'b0;
       repeat (cycles) @(posedge clk);
       #(period_ns * real'(seq_range(10, 90)) / 100.0);
       rst_n             = 1'b1;
@@ -425,18 +420,15 @@
     // Reset as a tester gives it: test_mode high, then both resets together
     // for the given clk cycles, every pin changing at a falling edge of clk.
     static task automatic tester_reset_pulse(int cycles = 20);
-      string high;
       @(negedge clk);
       test_mode = 1'b1;
       @(negedge clk);
-      cfg_abort = 1'b1;
-      cfg_req   = 1'b0;
-      rst_n     = 1'b0;
-      cfg_rst_n = 1'b0;
+      cfg_abort       = 1'b1;
+      cfg_req         = 1'b0;
+      core_reset_time = $realtime;
+      rst_n           = 1'b0;
+      cfg_rst_n       = 1'b0;
       #0.001;
-      high = core_outputs_high();
-      if (high != "")
-        fail($sformatf("outputs still high right after rst_n fell in test mode:%s", high));
       if (cfg_ack !== 1'b0)
         fail("cfg_ack still high right after cfg_rst_n fell in test mode");
       repeat (cycles) @(negedge clk);
