@@ -131,7 +131,12 @@ module kildare_tlb
 
   logic [1:0]               retry_valid;
   logic [WARP_W-1:0]        retry_warp;
-  logic                     retry_wake;
+  logic [1:0]               retry_join;
+  logic [1:0]               turn_taken;
+  logic                     entry_free;
+  logic [1:0][WARPS-1:0]    retried_kept;
+  logic [1:0]               retried_any;
+  logic [1:0][WARP_W-1:0]   turn_last;
   logic [1:0][WARPS-1:0]    wake_mask;
   logic                     wake_force_l1;
   logic                     wake_fault_valid;
@@ -188,7 +193,12 @@ module kildare_tlb
     .l1_rsp_warp         (l1_rsp_warp),
     .retry_valid         (retry_valid[0]),
     .retry_warp          (retry_warp),
-    .retry_wake          (retry_wake),
+    .retry_join          (retry_join[0]),
+    .turn_taken          (turn_taken[0]),
+    .entry_free          (entry_free),
+    .retried_kept        (retried_kept[0]),
+    .retried_any         (retried_any[0]),
+    .turn_last           (turn_last[0]),
     .wake_mask           (wake_mask[0]),
     .wake_force_l1       (wake_force_l1),
     .wake_fault_valid    (wake_fault_valid),
@@ -241,7 +251,12 @@ module kildare_tlb
     .l1_rsp_warp         (l1_rsp_warp),
     .retry_valid         (retry_valid[1]),
     .retry_warp          (retry_warp),
-    .retry_wake          (retry_wake),
+    .retry_join          (retry_join[1]),
+    .turn_taken          (turn_taken[1]),
+    .entry_free          (entry_free),
+    .retried_kept        (retried_kept[1]),
+    .retried_any         (retried_any[1]),
+    .turn_last           (turn_last[1]),
     .wake_mask           (wake_mask[1]),
     .wake_force_l1       (wake_force_l1),
     .wake_fault_valid    (wake_fault_valid),
@@ -784,7 +799,8 @@ module kildare_tlb
   logic [VPN_W-1:0]      mq_miss_vpn;
   logic [WAYS-1:0]       mq_miss_valid_bits;
   logic                  mq_miss_merged;
-  logic                  mq_miss_full;
+  logic                  mq_miss_retry;
+  logic                  mq_miss_admit;
 
   logic                  mq_fill_valid;
   logic                  mq_fill_owner_found;
@@ -829,7 +845,8 @@ module kildare_tlb
     .mq_miss_vpn         (mq_miss_vpn),
     .mq_miss_valid_bits  (mq_miss_valid_bits),
     .mq_miss_merged      (mq_miss_merged),
-    .mq_miss_full        (mq_miss_full),
+    .mq_miss_retry       (mq_miss_retry),
+    .mq_miss_admit       (mq_miss_admit),
     .mq_fill_valid       (mq_fill_valid),
     .mq_fill_owner_found (mq_fill_owner_found),
     .mq_fill_owner       (mq_fill_owner),
@@ -839,7 +856,12 @@ module kildare_tlb
     .mq_fill_status      (mq_fill_status),
     .mq_fill_stale       (mq_fill_stale),
     .mq_fill_owner_stale (mq_fill_owner_stale),
+    .retried_kept        (retried_kept),
+    .retried_any         (retried_any),
+    .turn_last           (turn_last),
     .retry_valid         (retry_valid),
+    .retry_join          (retry_join),
+    .turn_taken          (turn_taken),
     .retry_warp          (retry_warp),
     .event_miss          (event_miss),
     .event_merge         (event_merge)
@@ -855,8 +877,10 @@ module kildare_tlb
     .miss_ctx          (mq_miss_ctx),
     .miss_vpn          (mq_miss_vpn),
     .miss_valid_bits   (mq_miss_valid_bits),
+    .miss_admit        (mq_miss_admit),
     .miss_merged       (mq_miss_merged),
-    .miss_full         (mq_miss_full),
+    .miss_retry        (mq_miss_retry),
+    .entry_free        (entry_free),
     .fill_valid        (mq_fill_valid),
     .fill_owner_found  (mq_fill_owner_found),
     .fill_owner        (mq_fill_owner),
@@ -880,7 +904,6 @@ module kildare_tlb
     .wake_force_l1     (wake_force_l1),
     .wake_fault_valid  (wake_fault_valid),
     .wake_fault        (wake_fault),
-    .retry_wake        (retry_wake),
     .mmu_req_valid     (mmu_req_valid_q),
     .mmu_req_ready     (mmu_req_ready),
     .mmu_req_vpn       (mmu_req_vpn),

@@ -13,8 +13,10 @@ module tlb_miss_queue
   input  logic [CTX_W-1:0]      miss_ctx,
   input  logic [VPN_W-1:0]      miss_vpn,
   input  logic [WAYS-1:0]       miss_valid_bits,
+  input  logic                  miss_admit,
   output logic                  miss_merged,
-  output logic                  miss_full,
+  output logic                  miss_retry,
+  output logic                  entry_free,
   input  logic                  fill_valid,
   input  logic                  fill_owner_found,
   input  logic [MQ_IDX_W-1:0]   fill_owner,
@@ -41,7 +43,6 @@ module tlb_miss_queue
   output logic                  wake_force_l1,
   output logic                  wake_fault_valid,
   output logic [FAULT_W-1:0]    wake_fault,
-  output logic                  retry_wake,
   output logic                  mmu_req_valid,
   input  logic                  mmu_req_ready,
   output logic [VPN_W-1:0]      mmu_req_vpn,
@@ -227,14 +228,18 @@ module tlb_miss_queue
       miss_match[e] = valid[e] && entry_ctx[e] == miss_ctx && entry_vpn[e] == miss_vpn;
   end
 
+  // miss_admit comes from a P3 register and meets the page compare only at
+  // the last gate of allocate.
   assign first_free  = lowest(~valid);
   assign any_free    = !(&valid);
   assign miss_merged = miss_valid && (|miss_match);
-  assign miss_full   = miss_valid && !(|miss_match) && !any_free;
-  assign miss_queued = miss_valid && ((|miss_match) || any_free);
+  assign miss_retry  = miss_valid && !(|miss_match) && !(any_free && miss_admit);
+  assign miss_queued = miss_valid && ((|miss_match) || (any_free && miss_admit));
 
   assign merge    = miss_valid ? miss_match : '0;
-  assign allocate = (miss_valid && !(|miss_match)) ? first_free : '0;
+  assign allocate = (miss_valid && !(|miss_match) && miss_admit) ? first_free : '0;
+
+  assign entry_free = any_free;
 
   assign miss_target = encode(merge | allocate);
   assign join_bit    = miss_queued ? miss_bit : '0;
@@ -336,7 +341,6 @@ module tlb_miss_queue
       wake_force_l1    <= 1'b0;
       wake_fault_valid <= 1'b0;
       wake_fault       <= FAULT_NONE;
-      retry_wake       <= 1'b0;
       event_fill       <= '0;
       own_late         <= '0;
       covered_late     <= '0;
@@ -345,7 +349,6 @@ module tlb_miss_queue
       wake_force_l1    <= good;
       wake_fault_valid <= fault;
       wake_fault       <= (fill_status == STATUS_UNMAPPED) ? FAULT_UNMAPPED : FAULT_MMU;
-      retry_wake       <= owner_known;
       event_fill[0]    <= good && (|wake_next[0]);
       event_fill[1]    <= good && (|wake_next[1]);
       own_late         <= owner_select;

@@ -47,7 +47,12 @@ module tlb_port
   input  logic [WARP_W-1:0]     l1_rsp_warp,
   input  logic                  retry_valid,
   input  logic [WARP_W-1:0]     retry_warp,
-  input  logic                  retry_wake,
+  input  logic                  retry_join,
+  input  logic                  turn_taken,
+  input  logic                  entry_free,
+  output logic [WARPS-1:0]      retried_kept,
+  output logic                  retried_any,
+  output logic [WARP_W-1:0]     turn_last,
   input  logic [WARPS-1:0]      wake_mask,
   input  logic                  wake_force_l1,
   input  logic                  wake_fault_valid,
@@ -68,6 +73,20 @@ module tlb_port
     for (int step = 1; step < WARPS; step = step * 2)
       below = below | (below << step);
     return bits & ~below;
+  endfunction
+
+  // Bits above the lowest set bit, from a log-depth prefix OR.
+  function automatic logic [WARPS-1:0] above(input logic [WARPS-1:0] bits);
+    logic [WARPS-1:0] up;
+    up = bits << 1;
+    for (int step = 1; step < WARPS; step = step * 2)
+      up = up | (up << step);
+    return up;
+  endfunction
+
+  function automatic logic [WARPS-1:0] rotate_pick(input logic [WARPS-1:0] bits,
+                                                   input logic [WARPS-1:0] after);
+    return (|(bits & after)) ? lowest(bits & after) : lowest(bits);
   endfunction
 
   function automatic logic [WARP_W-1:0] encode(input logic [WARPS-1:0] onehot);
@@ -202,6 +221,7 @@ module tlb_port
   logic [WARPS-1:0]                f_warp_select;
   logic [WARPS-1:0]                retry_set;
   logic [WARPS-1:0]                retry_fire;
+  logic [WARPS-1:0]                turn_holder;
   logic [WARPS-1:0]                woken_arrive;
   logic [WARPS-1:0]                replay_take;
 
@@ -211,7 +231,7 @@ module tlb_port
   assign park_load     = f_valid ? f_warp_select : '0;
 
   assign retry_set  = retry_valid ? (WARPS'(1) << retry_warp) : '0;
-  assign retry_fire = retry_wake ? retry : '0;
+  assign retry_fire = entry_free ? (retry & turn_holder) : '0;
 
   assign woken_arrive = wake_mask | retry_fire;
 
@@ -337,6 +357,39 @@ module tlb_port
   end
 
   // --------------------------------------------------------------------------
+  // Retried requests and the turn
+  // --------------------------------------------------------------------------
+  // A warp stays retried from its first retry mark until its request joins
+  // an entry at P3 or is answered. The answer is taken from the response
+  // register, a cycle after the response is formed, which keeps the L0
+  // search off these flops. The turn holder is the first retried warp above
+  // turn_last, the warp whose retried request last took an entry, and it is
+  // the only retried warp that is woken, whenever an entry is free.
+  logic [WARPS-1:0] retried;
+  logic [WARPS-1:0] answered;
+  logic [WARPS-1:0] join_clear;
+  logic [WARPS-1:0] after_turn;
+
+  assign answered     = rsp_valid ? (WARPS'(1) << rsp_warp) : '0;
+  assign join_clear   = retry_join ? (WARPS'(1) << retry_warp) : '0;
+  assign retried_kept = retried & ~answered;
+  assign retried_any  = |retried;
+
+  assign after_turn  = above(WARPS'(1) << turn_last);
+  assign turn_holder = rotate_pick(retried, after_turn);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      retried   <= '0;
+      turn_last <= WARP_W'(WARPS - 1);
+    end else begin
+      retried <= (retried_kept & ~join_clear) | retry_set;
+      if (turn_taken)
+        turn_last <= retry_warp;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // F: source select and filter compare
   // --------------------------------------------------------------------------
   // A woken warp goes ahead of the input buffer, in rotating warp order.
@@ -375,7 +428,9 @@ module tlb_port
   // Woken warps replay in rotating order: the first woken warp above the one
   // last taken, else the lowest woken warp. after_pick marks the warps above
   // the pick (those above the last warp taken while none is pending), and
-  // after_taken those above the last warp taken.
+  // after_taken those above the last warp taken. A warp woken for its turn
+  // joins the pick a cycle later, from the woken register, which keeps the
+  // turn holder's own pick off this path.
   logic [WARPS-1:0] pick_if_held;
   logic [WARPS-1:0] pick_if_taken;
   logic [WARPS-1:0] after_taken;
@@ -383,23 +438,9 @@ module tlb_port
   logic [WARPS-1:0] woken_if_held;
   logic [WARPS-1:0] woken_if_taken;
 
-  // Bits above the lowest set bit, from a log-depth prefix OR.
-  function automatic logic [WARPS-1:0] above(input logic [WARPS-1:0] bits);
-    logic [WARPS-1:0] up;
-    up = bits << 1;
-    for (int step = 1; step < WARPS; step = step * 2)
-      up = up | (up << step);
-    return up;
-  endfunction
-
-  function automatic logic [WARPS-1:0] rotate_pick(input logic [WARPS-1:0] bits,
-                                                   input logic [WARPS-1:0] after);
-    return (|(bits & after)) ? lowest(bits & after) : lowest(bits);
-  endfunction
-
   assign after_pick     = replay_pending ? above(replay_pick) : after_taken;
-  assign woken_if_held  = woken | woken_arrive;
-  assign woken_if_taken = (woken & ~replay_pick) | woken_arrive;
+  assign woken_if_held  = woken | wake_mask;
+  assign woken_if_taken = (woken & ~replay_pick) | wake_mask;
   assign pick_if_held   = rotate_pick(woken_if_held, after_taken);
   assign pick_if_taken  = rotate_pick(woken_if_taken, after_pick);
 
