@@ -10,30 +10,30 @@
 +  logic [1:0]               refetch_mark;
 +  logic [WARP_W-1:0]        refetch_warp;
 +  logic [1:0]               refetch_read;
-   logic                     retry_wake;
-   logic [1:0][WARPS-1:0]    wake_mask;
-   logic                     wake_force_l1;
-@@ -188,6 +191,9 @@
+   logic [1:0]               retry_join;
+   logic [1:0]               turn_taken;
+   logic                     entry_free;
+@@ -193,6 +196,9 @@
      .l1_rsp_warp         (l1_rsp_warp),
      .retry_valid         (retry_valid[0]),
      .retry_warp          (retry_warp),
 +    .refetch_mark        (refetch_mark[0]),
 +    .refetch_warp        (refetch_warp),
 +    .refetch_read        (refetch_read[0]),
-     .retry_wake          (retry_wake),
-     .wake_mask           (wake_mask[0]),
-     .wake_force_l1       (wake_force_l1),
-@@ -241,6 +247,9 @@
+     .retry_join          (retry_join[0]),
+     .turn_taken          (turn_taken[0]),
+     .entry_free          (entry_free),
+@@ -251,6 +257,9 @@
      .l1_rsp_warp         (l1_rsp_warp),
      .retry_valid         (retry_valid[1]),
      .retry_warp          (retry_warp),
 +    .refetch_mark        (refetch_mark[1]),
 +    .refetch_warp        (refetch_warp),
 +    .refetch_read        (refetch_read[1]),
-     .retry_wake          (retry_wake),
-     .wake_mask           (wake_mask[1]),
-     .wake_force_l1       (wake_force_l1),
-@@ -388,6 +397,8 @@
+     .retry_join          (retry_join[1]),
+     .turn_taken          (turn_taken[1]),
+     .entry_free          (entry_free),
+@@ -403,6 +412,8 @@
    logic                  event_invalidation;
    logic                  inv_match_valid;
    logic [WAYS-1:0]       inv_match;
@@ -42,7 +42,7 @@
  
    logic                  l1_readback_start;
    logic [3:0]            l1_readback_macro;
-@@ -442,6 +453,8 @@
+@@ -457,6 +468,8 @@
      .inv_ready          (inv_ready_q),
      .inv_match_valid    (inv_match_valid),
      .inv_match          (inv_match),
@@ -51,7 +51,7 @@
      .l0_inv_valid       (l0_inv_valid),
      .l0_inv_scope       (l0_inv_scope),
      .l0_inv_ctx         (l0_inv_ctx),
-@@ -734,6 +747,7 @@
+@@ -749,6 +762,7 @@
    // L1 select (P2)
    // --------------------------------------------------------------------------
    l1_op_t                op_p2;
@@ -59,7 +59,7 @@
    logic                  p2_hit;
    logic                  p2_parity;
    logic [1:0]            p2_size;
-@@ -743,11 +757,16 @@
+@@ -758,11 +772,16 @@
    logic [1:0]            event_l1_hit;
    logic [1:0]            event_parity;
  
@@ -76,7 +76,7 @@
      .way_hit          (way_hit),
      .way_parity_error (way_parity_error),
      .way_entry_valid  (way_entry_valid),
-@@ -822,6 +841,7 @@
+@@ -838,6 +857,7 @@
      .l0_write_perm       (l0_write_perm),
      .l0_next_ctx         (l0_next_ctx),
      .l0_next_vpn         (l0_next_vpn),
@@ -84,7 +84,7 @@
      .mq_miss_valid       (mq_miss_valid),
      .mq_miss_port        (mq_miss_port),
      .mq_miss_warp        (mq_miss_warp),
-@@ -845,6 +865,10 @@
+@@ -867,6 +887,10 @@
      .event_merge         (event_merge)
    );
  
@@ -261,14 +261,14 @@
 --- a/rtl/tlb_l1_resolve.sv
 +++ b/rtl/tlb_l1_resolve.sv
 @@ -26,6 +26,7 @@
-   output logic [PERM_W-1:0]   l0_write_perm,
-   output logic [CTX_W-1:0]    l0_next_ctx,
-   output logic [VPN_W-1:0]    l0_next_vpn,
-+  output logic [15:0]         clear_vpn,
-   output logic                mq_miss_valid,
-   output logic                mq_miss_port,
-   output logic [WARP_W-1:0]   mq_miss_warp,
-@@ -140,6 +141,9 @@
+   output logic [PERM_W-1:0]       l0_write_perm,
+   output logic [CTX_W-1:0]        l0_next_ctx,
+   output logic [VPN_W-1:0]        l0_next_vpn,
++  output logic [15:0]             clear_vpn,
+   output logic                    mq_miss_valid,
+   output logic                    mq_miss_port,
+   output logic [WARP_W-1:0]       mq_miss_warp,
+@@ -240,6 +241,9 @@
    assign l0_next_ctx    = op_p2.ctx;
    assign l0_next_vpn    = op_p2.va[VA_W-1:12];
  
@@ -406,10 +406,10 @@
 +  input  logic                  refetch_mark,
 +  input  logic [WARP_W-1:0]     refetch_warp,
 +  output logic                  refetch_read,
-   input  logic                  retry_wake,
-   input  logic [WARPS-1:0]      wake_mask,
-   input  logic                  wake_force_l1,
-@@ -78,6 +81,9 @@
+   input  logic                  retry_join,
+   input  logic                  turn_taken,
+   input  logic                  entry_free,
+@@ -97,6 +100,9 @@
      return warp;
    endfunction
  
@@ -419,7 +419,7 @@
    // --------------------------------------------------------------------------
    // Stage signals
    // --------------------------------------------------------------------------
-@@ -269,22 +275,41 @@
+@@ -289,22 +295,41 @@
    end
  
    // Wake kind, read only while the warp is woken
@@ -471,7 +471,7 @@
    // Landing pointer check
    // A pointer that lands at the edge where the L0 rewrites or clears its
    // entry is dropped one cycle later, which keeps the encoded search index
-@@ -492,7 +517,7 @@
+@@ -533,7 +558,7 @@
    // --------------------------------------------------------------------------
    // L: L0 search, answer or miss
    // --------------------------------------------------------------------------
@@ -480,7 +480,7 @@
  
    assign search_valid        = f_valid && !l_fault && l0_enable;
    assign search_vpn          = f_va[VA_W-1:12];
-@@ -560,7 +585,12 @@
+@@ -601,7 +626,12 @@
    // Miss buffer
    // --------------------------------------------------------------------------
    // Slot 0 is the head that the L1 issue stage sees, and slot 1 moves up on
@@ -494,7 +494,7 @@
    logic [1:0]              miss_slot_load;
    logic [1:0][VA_W-1:0]    miss_slot_va;
    logic [1:0][CTX_W-1:0]   miss_slot_ctx;
-@@ -580,13 +610,13 @@
+@@ -621,13 +651,13 @@
        miss_slot_va[0]   <= miss_shift ? miss_slot_va[1]   : f_va;
        miss_slot_ctx[0]  <= miss_shift ? miss_slot_ctx[1]  : f_ctx;
        miss_slot_warp[0] <= miss_shift ? miss_slot_warp[1] : f_warp;
