@@ -704,7 +704,17 @@ Entries are presented on ``mmu_req`` oldest first, and at most 16 entries
 are held when the request is first marked, so at most 79 miss requests of
 other entries are presented after its first retry mark and before its own.
 The bound does not depend on how long other warps keep missing, only on the
-MMU answering its miss requests.
+MMU answering its miss requests. After a reset, ``tex`` takes the first entry
+that retried requests of both ports contend for.
+
+Under sustained miss load a freed entry waits for the turn holder's replay,
+about ten cycles, so fewer requests are answered than when any miss may take
+it. In the testbench's ``retry_fairness`` test (seed 4, every warp of both
+ports missing on a new page in the cycle of its previous response) the block
+answered 787, 804, 765, 642 and 576 requests in its steps at MMU latencies of
+40, 47, 58, 69 and 80 cycles, against 1,083, 948, 811, 704 and 592 with the
+rule that gave a freed entry to the first miss to reach P3. The longest wait
+was 496 cycles.
 
 7.9 Register accesses and traffic
 ---------------------------------

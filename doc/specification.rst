@@ -135,7 +135,9 @@ Woken            The request waits to enter F, with its kind. The kinds are a
 ================ ==================================================================
 
 The retried bit is set by the first retry mark of a request and cleared at the
-edge at which the request joins a miss queue entry or is answered. It stays
+edge at which the request joins a miss queue entry, or at the edge after its
+response, which is read from the response register to keep the L0 search off
+these flops. It stays
 set while the request replays, so that the request keeps its turn among the
 retried requests of section 7.1. A warp marked for retry is woken only as its
 port's turn holder, as section 7.1 gives.
@@ -361,9 +363,10 @@ retried          2 x 32   0           Per port and warp, the retried bit of
                                       section 3.3
 rotation point   2 x 5    31          Per port, the warp whose retried request
                                       last allocated an entry on that port
-last port        1        ``tex``     The port of the last entry allocated to a
+last port        1        ``lsu``     The port of the last entry allocated to a
                                       retried request
-free seen        1        1           Some entry was free at the last edge
+admit            1        None        The allocation decision of the miss in P3,
+                                      formed at P2 and read only with it
 ================ ======== =========== ===========================================
 
 The turn holder of a port is the lowest-numbered warp with its retried bit set
@@ -377,15 +380,24 @@ turns.
 When a retried request allocates, its port's rotation point is set to its warp
 and the last port register to its port, at the edge of the allocation.
 
-In each cycle in which the free seen register is set, the turn holder of each
-port is woken as a plain replay if it is marked for retry. Other retried
-warps stay parked, and no fill wakes a retried warp. The wake is registered in
-the parked table and enters F in the rotating order of section 3.3. Because
-the free seen register is one cycle late, a turn holder can be woken for an
-entry that the other port has just taken. Its replay is then marked for retry
-again, and it is woken again while an entry is free. A turn holder refused only
-because of the port turn is woken again in the same way, without waiting for a
-fill. Without this the block could stop with free entries and no fill
+After reset the last port register names ``lsu``, so ``tex`` takes the first
+entry that both ports' retried requests contend for.
+
+The decision is formed at P2 from the retried bits, the rotation point and
+the last port register, once for each outcome of the miss then in P3
+(marked, merged or allocated), and that outcome selects it into the admit
+register. The P3 allocation therefore gains one input from a flop after the
+page compare, so the clock gate enables of the entries gain no other term.
+
+In each cycle in which some entry is free, the turn holder of each port is
+woken as a plain replay if it is marked for retry. Other retried warps stay
+parked, and no fill wakes a retried warp. The wake is registered in the
+parked table and joins the rotating order of section 3.3 a cycle later. A
+turn holder can therefore be woken for an entry that the other port takes
+before its replay reaches P3. Its replay is then marked for retry again, and
+it is woken again while an entry is free. A turn holder refused only because
+of the port turn is woken again in the same way, without waiting for a fill.
+Without this the block could stop with free entries and no fill
 outstanding.
 
 7.2 Miss requests
