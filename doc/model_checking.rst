@@ -13,7 +13,10 @@ and a core reset in any order, and any message that its receiver does not
 expect in its state is an error. The pipeline model (``model/tlb_pipeline.m``)
 advances the F and L stages of both ports and the P0 to P3 stages of the L1
 pipeline one clock edge at a time, with every table that these stages read and
-write, and only the holds and bypasses of the *Kildare-TLB specification*.
+write, and only the holds and bypasses of the *Kildare-TLB specification*. It
+also holds the registers that share free miss queue entries among retried
+requests, and checks that rule against the bound of the *Kildare-TLB
+interface*, section 7.8.
 
 Both models are sized where requests first collide: two warps, two miss queue
 entries and two pages, of which page Y is a 2 MB page that holds the two
@@ -21,14 +24,34 @@ requested VPNs Y0 and Y1, and page X is a 4 KB page. Translations are
 represented by a version number per page. A page table change creates the next
 version, which is either a new mapping or "not mapped", and the invalidation
 that follows it retires every older version of the pages it covers when it
-completes.
+completes. At that size no retried request takes an entry while the other
+port holds one, so the pipeline model is also checked with three warps and
+one miss queue entry.
 
-``make model`` runs ``model/run_models.sh``. It generates each checker with
-rumur (Debian package ``rumur``, version 2025.02.02) for 4 threads, compiles it
-with ``cc -O2 -mcx16``, runs it for at most 300 s in
-``/var/cache/kildare_tlb/model`` and fails when a model reports an error, a
-deadlock, a cover that was never reached or no result in time. It installs
-nothing and fails when rumur is missing.
+``make model`` runs ``model/run_models.sh``, which checks the three
+configurations given in the following table. The two pipeline configurations
+are generated from ``model/tlb_pipeline.m`` by changing its size constants and
+removing covers (section 4).
+
+======================== ===================================================================
+Configuration            Sizes
+======================== ===================================================================
+``tlb_messages``         As section 2.1 gives
+``tlb_pipeline``         As section 3.1 gives
+``tlb_pipeline_sharing`` Three warps (warps 0 and 1 on ``lsu``, warp 2 on ``tex``), one miss
+                         queue entry, four requests, no page table change and no
+                         invalidation
+======================== ===================================================================
+
+The script generates each checker with rumur (Debian package ``rumur``,
+version 2025.02.02) for ``MODEL_THREADS`` threads (4 by default), compiles it
+with ``cc -O2 -mcx16`` and runs it for at most ``MODEL_TIME_LIMIT`` seconds
+(900 by default) in ``MODEL_WORK_DIR`` (``/var/cache/kildare_tlb/model`` by
+default). It fails when a configuration reports an error, a deadlock, a cover
+that was never reached or no result in time. It installs nothing and fails
+when rumur, cc, perl or timeout is missing. ``MODEL_RETRY_RULE`` replaces the
+sharing rule in both pipeline configurations with one of the rules of
+section 7.2, which must then fail.
 
 2 Message model
 ===============
@@ -88,8 +111,9 @@ Part                   Contents
 ====================== ==================================================================================
 Port stages            Two-entry input buffer with registered ``ready``, F register with filter hit and
                        L0 index, L stage, two-entry miss buffer. A woken replay enters F ahead of the
-                       input buffer, in rotating warp order. The L stage holds an L0 hit or a fault replay when an L1 result of
-                       its port is in P2, and holds a miss only when the miss buffer stays full
+                       input buffer, in rotating warp order. The L stage holds an L0 hit or a fault
+                       replay when an L1 result of its port is in P2, and holds a miss only when the
+                       miss buffer stays full
 Last-page registers    One register per warp with page and L0 index. It is written by an L0 search hit
                        and cleared in the cycle that its entry is written or cleared. An update that
                        lands at that edge is dropped one cycle later
@@ -104,17 +128,42 @@ Miss queue             Two entries, the next-request and request registers, ``mm
 Fill input             Fill register with registered ready
 Invalidation           Sampled, drained, then the clear step (L0 entries and every pointer to them,
                        stale marking, fault replay conversion), one L1 step and ``mmu_inv_ready``
+Sharing registers      A retried bit per warp, a rotation point per port and the last port register
+Checker counts         For each retried warp, the entries allocated to other warps since its first
+                       retry mark. The consecutive cycles with an entry free and a request retried
 ====================== ==================================================================================
 
-Warp 0 is on ``lsu``, and warp 1 is on ``lsu`` or ``tex`` as the start state
-chooses, so that both the collisions within one port and those between ports
-are explored. The start state also sets ``CTRL`` to 0xF or to 0. Page X starts
-not mapped and page Y mapped. In each cycle an idle warp may send a request
-for X, Y0 or Y1 (one for each port), the MMU may take the presented request,
-send the fill of one
-outstanding request, and once flip the mapping of a page and send the
-invalidation that follows (page X, page Y by VPN Y1, or context scope). The
-budgets are three requests and one invalidation.
+In ``tlb_pipeline`` warp 0 is on ``lsu``, and warp 1 is on ``lsu`` or ``tex``
+as the start state chooses, so that both the collisions within one port and
+those between ports are explored. The start state also sets ``CTRL`` to 0xF or
+to 0. Page X starts not mapped and page Y mapped. In each cycle each port may
+take a request from one idle warp for X, Y0 or Y1, the MMU may take the
+presented request, send the fill of one outstanding request, and once flip
+the mapping of a page and send the invalidation that follows (page X, page Y
+by VPN Y1, or context scope). The budgets are three requests and one
+invalidation.
+
+3.2 Sharing of free entries
+---------------------------
+
+The model follows the sharing rule of the *Kildare-TLB specification*,
+section 7.1. A warp's retried bit is set by its first retry mark and cleared
+when its request merges into or allocates an entry, or at the edge of its
+response. While no retried bit is set, a miss takes the lowest free entry.
+While one is set on either port, only the port's turn holder may allocate,
+and while both ports have one, the turn holder of the port named by the last
+port register is refused as well. An allocation by a retried request sets
+its port's rotation point to its warp and the last port register to its
+port. At the edge of every cycle that begins with an entry free, each port's
+turn holder is woken as a plain replay if it is marked for retry, and it
+enters F in the rotating replay order from the next cycle. A fill wakes no
+retried warp. The rotation points start at the highest warp and the last port
+register at ``tex``.
+
+The checker keeps two counts beside the design's state. Each allocation adds
+one to the count of every other retried warp, and a warp's count starts at 0
+with its first retry mark. The stall count gives the consecutive cycles that
+end with an entry free while some request is retried.
 
 4 Properties
 ============
@@ -146,49 +195,93 @@ Order       No lookup or fill enters P0 while an invalidation is   assertion    
 Order       A replay woken by a good fill finds the fill's L1      assertion    assertion
             write unless an invalidation intervened
 Order       At most one response per port and edge                 --           error
+Sharing     While a request is retried, at most 2 *W* - 1 entries  --           invariant
+            go to other warps after its first retry mark
+Sharing     No entry stays free beside a retried request for more  --           invariant
+            than 20 consecutive cycles
+Sharing     A retried request is parked or in flight, never the    --           invariant
+            waiter of an entry
 Liveness    From every state a state in which every request is     liveness     liveness
             answered is reachable
 =========== ====================================================== ============ ===========
+
+*W* is the number of warps on the retried request's port. The bound of
+2 *W* - 1 is the 63 entries of the *Kildare-TLB interface*, section 7.8, at
+32 warps a port. The stall limit of 20 cycles is the longest run that
+``tlb_pipeline_sharing`` reaches (covers of the count hit 20 and not 21), so
+that invariant holds the rule to the reached figure rather than to a derived
+bound. In ``tlb_pipeline`` the longest run is at most 9 cycles (covers at even
+values hit 8 and not 10).
 
 Each model also holds covers for the races it must reach, and a cover that is
 never hit fails the run. Among them are a merge while the entry's fill is in
 flight, a merge into a stale entry, a stale entry taking its own fault fill, an
 entry kept stale because it is presented, an entry freed as it would move to
-the request register, a retry mark woken, a fault replay turned into a plain
-replay, a fill held back by a written fill of its page, both ports hitting the
-L0 in one cycle, an L0 hit and a fault replay held by a reservation, a miss
-leaving L at a reserved edge, and every kind of pointer clear.
+the request register, a request parked with a retry mark, a fault replay
+turned into a plain replay, a fill held back by a written fill of its page,
+both ports hitting the L0 in one cycle, an L0 hit and a fault replay held by a
+reservation, a miss leaving L at a reserved edge, and every kind of pointer
+clear. The message model covers a retry mark woken by a freed entry, under
+the rule that the design replaced (section 6). The pipeline model covers a
+turn holder woken by a free entry and a retried request taking an entry.
+
+The covers of the sharing rule are given in the following table, with the
+configurations that keep each. The sharing configuration keeps no other
+covers.
+
+======================================================== ================ ========================
+Cover                                                    ``tlb_pipeline`` ``tlb_pipeline_sharing``
+======================================================== ================ ========================
+Request parked with a retry mark                         yes              yes
+Turn holder woken by a free entry                        yes              yes
+Retried request takes an entry                           yes              yes
+Retried request takes an entry with both ports retried   --               yes
+Retried request takes an entry after 2 *W* - 1 to others --               yes
+Turn holder refused at its port's turn                   --               yes
+New miss marked for retry beside a free entry            --               yes
+Retried request answered without an entry                --               yes
+======================================================== ================ ========================
+
+The bound of 2 *W* - 1 is reached for the ``tex`` warp of the sharing
+configuration (*W* = 1). For the ``lsu`` warps (*W* = 2) it is not reached at
+four requests.
 
 The liveness property is rumur's: from every reached state some path reaches
 a state with every request answered. It finds a request that can never be
 answered, such as the endless replay of section 7, but not a starvation that
-some other schedule escapes. The message model is checked with stuck-state
-deadlock detection. The pipeline model always has a clock edge to take, so its
+some other schedule escapes. The wait of a retried request is bounded by the
+invariants above instead. Both models are checked with stuck-state deadlock
+detection. The pipeline model always has a clock edge to take, so its
 deadlocks show as liveness failures.
 
 5 Results
 =========
 
-The runs measured on the development machine are given in the following
-table. The message model's times are the range over several runs with 4
-threads. The pipeline model was last run once with 2 threads, beside a layout
-run, after the rotating replay order was added.
+The results in the following table come from one run of
+``MODEL_THREADS=1 model/run_models.sh`` at commit cd6d18f, with rumur
+2025.02.02 on the development machine and one other single-threaded checker
+running beside it for part of the time.
 
-================ ========== ========= =========== ============ ============
-Model            State bits States    Rules fired Time         Memory
-================ ========== ========= =========== ============ ============
-``tlb_messages`` 183        5,584,020 18,479,069  130 to 150 s about 290 MB
-``tlb_pipeline`` 292        2,966,566 4,024,700   160 s        not measured
-================ ========== ========= =========== ============ ============
+======================== ========== ========= =========== ======== ============
+Configuration            State bits States    Rules fired Time (s) Liveness (s)
+======================== ========== ========= =========== ======== ============
+``tlb_messages``         183        5,584,020 18,479,069  237      about 70
+``tlb_pipeline``         315        2,975,628 4,035,405   740      about 470
+``tlb_pipeline_sharing`` 328        1,958,839 2,451,782   823      about 530
+======================== ========== ========= =========== ======== ============
 
-Both report ``No error found`` with every cover hit. The pipeline count
-includes the states between the two input choices of each cycle. The liveness
-pass takes most of each time.
+Every configuration reports ``No error found`` with every kept cover hit, and
+the largest resident size of the run was 291 MB. The liveness pass follows
+the search and takes most of each time. The pipeline counts include the
+states between the two input choices of each cycle. On one thread the
+sharing configuration ends within 80 s of the 900 s limit, so it is not
+enlarged further.
 
 6 What the models leave out
 ===========================
 
-The models were cut to stay within 300 s, and they leave out the following.
+The sizes keep each configuration within the 900 s limit on one thread, and
+the models leave out the following.
 
 - The L1 holds one translation per page. Sets, ways, the way choice from the
   recorded valid bits, parity, the reset walk and readback are not modelled, so
@@ -209,13 +302,32 @@ The models were cut to stay within 300 s, and they leave out the following.
 - The MMU walks when it takes a request, which gives a fill the oldest page
   table it can carry. Software changes the page table before it sends the
   invalidation and not again before completion.
-- Each run holds three requests, one page table change and one invalidation.
-  In the pipeline model the change and the invalidation come in one cycle.
-- With two warps the input buffer never fills, so ``ready`` stays high.
-  ``mmu_req_port`` is not checked.
+- Each run holds three requests, one page table change and one invalidation,
+  and a run of the sharing configuration four requests and neither. In the
+  pipeline model the change and the invalidation come in one cycle.
+- No port has more than two warps, so the two-entry input buffer never holds
+  back a request. ``mmu_req_port`` is not checked.
+- The message model keeps the rule that the design replaced, in which a
+  freed entry wakes every request marked for retry and any miss may take a
+  free entry. The sharing rule is checked in the pipeline model alone.
+- The pipeline model decides an allocation at P3 from the registers of that
+  cycle. The admit register, which is loaded at P2 for each outcome of the
+  miss then in P3 (*Kildare-TLB specification*, section 7.1), is not
+  modelled.
+- A retried bit clears at the edge of the response, one edge earlier than
+  section 3.3 of the specification gives.
+- The last port register starts at ``tex``, so ``lsu`` takes the first entry
+  that retried requests of both ports contend for. The specification resets
+  it to ``lsu``, and that start is not checked.
+- The bound of 2 *W* - 1 entries is checked for ports of one and two warps,
+  and reached only with one. The bound of 79 miss requests presented ahead of
+  a retried request's own is left to the testbench's ``retry_fairness`` test.
 
 7 Findings
 ==========
+
+7.1 Protocol rules
+------------------
 
 The rules below, some from the plan that the *Kildare-TLB design review*
 replaced and some from the specification, were each broken in a copy of a
@@ -285,6 +397,42 @@ replays kept, no ``force_l1``, no reservation and no last-page register clear.
 A kept F register hit gave no wrong response there, because a cleared L0 entry
 cannot be reused for another page before the lookup that reads it.
 
+7.2 Sharing rule
+----------------
+
+The rules in the following table replace the sharing rule in
+``tlb_pipeline_sharing``. The first three are selected with
+``MODEL_RETRY_RULE`` (``RULE_WAKE_ALL``, ``RULE_NO_PORT_TURN`` and
+``RULE_WAKE_ON_FREE``), and the last was checked in a copy of the model that
+keeps the retried bit when a retried request merges. Each run used one thread
+and stopped at the first failure.
+
+===================================== ============================= ========= ===== ========
+Rule                                  Invariant that fails          States    Edges Time (s)
+===================================== ============================= ========= ===== ========
+Every retry mark woken by a freed     2 *W* - 1 entries of others   1,113,447 25    132
+entry, any miss takes a free entry
+No turns between the ports            2 *W* - 1 entries of others   1,881,597 37    255
+Turn holder woken only when an entry  Entry free beside a retried   1,809,694 35    247
+is freed                              request
+Retried bit kept after a merge        Parked or in flight           626,852   22    79
+===================================== ============================= ========= ===== ========
+
+With every retry mark woken by a freed entry and the lookups disabled, the miss of ``tex`` warp 2
+is marked for retry behind an entry for X. ``lsu`` warps 1 and 0 then each
+take the freed entry with a new miss on X that reaches P3 before warp 2's
+replay, so two entries go to others against a bound of one. Without turns
+between the ports, ``lsu`` warps 1 and 0 take two entries in a row while warp
+2 is retried. With the wake only at a freed entry, a turn holder refused at
+the port turn is never woken again, and the model stops with the entry free,
+requests retried and no fill outstanding. The stall invariant reports it
+before the liveness pass.
+
+These counterexamples have no scenarios of their own. The sharing rule is
+checked at the pins by ``tests/cases/retry_turn_meets_request.scn`` and the
+testbench's ``merge_storm`` and ``retry_fairness`` tests, which fail on the
+RTL that woke every retried request at a freed entry.
+
 8 Decisions
 ===========
 
@@ -317,3 +465,7 @@ The models settle the following points, which the specification relies on.
    invalidation completed before the response. A check on the request time
    alone misses the fault replay race, and the testbench's page table history
    applies the stronger rule.
+8. A turn holder is woken in every cycle in which an entry is free, not only
+   at the edge that frees it, so that a turn holder refused at the port turn
+   is woken again without a fill. With the wake only at a freed entry the
+   model stops with an entry free, requests retried and no fill outstanding.
