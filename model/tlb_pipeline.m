@@ -197,7 +197,6 @@ var
   -- Turns of retried requests
   turn_point     : array[port_t] of warp_t;
   last_port      : port_t;
-  free_seen      : boolean;
 
   -- Checker count of cycles with an entry free beside a retried request
   stall          : 0..STALL_LIMIT+1;
@@ -325,7 +324,7 @@ end;
 procedure count_allocation(w : warp_t);
 begin
   for v : warp_t do
-    if v != w & warp[v].retried & warp[v].others < 2 * WARPS then
+    if v != w & warp[v].retried & warp[v].busy & warp[v].others < 2 * WARPS then
       warp[v].others := warp[v].others + 1;
     end;
   end;
@@ -352,10 +351,7 @@ begin
   assert r.version >= warp[w].floor "translation retired before the request";
   assert r.version >= floor[r.page] "translation returned after its invalidation completed";
   assert mapped[r.page][r.version] = r.mapped "fault code does not match the page table";
-  if warp[w].retried then
-    cover "retried request answered without an entry" true;
-    leave_retried(w);
-  end;
+  cover "retried request answered without an entry" warp[w].retried;
   warp[w].busy := false;
   undefine warp[w].vpn;
   undefine warp[w].floor;
@@ -569,8 +565,7 @@ startstate "configuration"
     last_replay[p] := WARPS - 1;
     turn_point[p] := WARPS - 1;
   end;
-  last_port := 1;
-  free_seen := true;
+  last_port := 0;
   stall := 0;
 
   for w : warp_t do
@@ -715,6 +710,7 @@ var
   -- Retry wake and turns
   retry_wake     : array[port_t] of boolean;
   wake_warp      : array[port_t] of warp_t;
+  answered       : array[warp_t] of boolean;
   own            : port_t;
   allowed        : boolean;
   both_retried   : boolean;
@@ -791,17 +787,22 @@ begin
     end;
   end;
 
-  -- Retry wake of each port's turn holder, from the registered free state
+  -- Retry wake of each port's turn holder, read from the entries' valid flops
   for port : port_t do
     retry_wake[port] := false;
     undefine wake_warp[port];
     if (RETRY_RULE = RULE_TURNS | RETRY_RULE = RULE_NO_PORT_TURN) &
-       free_seen & retried_on(port) then
+       entry_free() & retried_on(port) then
       if warp[turn_holder(port)].retry then
         retry_wake[port] := true;
         wake_warp[port] := turn_holder(port);
       end;
     end;
+  end;
+
+  -- Requests answered at the last edge, as the response registers show
+  for v : warp_t do
+    answered[v] := warp[v].retried & !warp[v].busy;
   end;
 
   -- Next request, chosen a cycle ahead of mmu_req_ready
@@ -1364,15 +1365,19 @@ begin
     round_robin := 1 - grant_port;
   end;
 
-  -- Retry wake, free state and the stall count
+  -- Retry wake, retried bits of answered requests and the stall count
   for port : port_t do
     if retry_wake[port] then
       cover "turn holder woken by a free entry" true;
       wake_retry(wake_warp[port]);
     end;
   end;
-  free_seen := entry_free();
-  if free_seen & exists v : warp_t do warp[v].retried end then
+  for v : warp_t do
+    if answered[v] then
+      leave_retried(v);
+    end;
+  end;
+  if entry_free() & exists v : warp_t do warp[v].retried end then
     if stall <= STALL_LIMIT then
       stall := stall + 1;
     end;
@@ -1536,9 +1541,9 @@ invariant "a retried request waits for at most 2 W - 1 entries of others"
 invariant "no entry stays free beside a retried request"
   stall <= STALL_LIMIT;
 
-invariant "retried requests are parked or in flight"
+invariant "retried requests wait on no entry"
   forall w : warp_t do
-    warp[w].retried -> (warp[w].busy & !(exists q : entry_t do queue[q].waiters[w] end))
+    warp[w].retried -> !(exists q : entry_t do queue[q].waiters[w] end)
   end;
 
 liveness "every request is answered"
