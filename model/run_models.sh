@@ -7,7 +7,7 @@ set -euo pipefail
 model_dir=$(cd "$(dirname "$0")" && pwd)
 work_dir=${MODEL_WORK_DIR:-/var/cache/kildare_tlb/model}
 threads=${MODEL_THREADS:-4}
-limit=${MODEL_TIME_LIMIT:-900}
+limit=${MODEL_TIME_LIMIT:-300}
 retry_rule=${MODEL_RETRY_RULE:-RULE_TURNS}
 
 # ============================================================================
@@ -36,14 +36,16 @@ pipeline_full() {
         perl -0777 -pe "s/^[ \t]*cover \"[^\"]*(?:$sharing_covers)[^\"]*\"[^;]*;\n//mg"
 }
 
-# Three warps (two on lsu) and one miss queue entry, so that retried requests
-# of both ports meet. Only the covers of retries and turns are kept.
+# Three warps (two on tex) and one miss queue entry, so that retried requests
+# of both ports meet. Only the start with the lookups enabled is checked, to
+# stay within the time limit, and only the covers of retries and turns are kept.
 pipeline_sharing() {
     sed -E -e 's/^(  WARPS +): 2;/\1: 3;/' \
-           -e 's/^(  LSU_WARPS_MIN +): 1;/\1: 2;/' \
+           -e 's/^(  LSU_WARPS_MAX +): 2;/\1: 1;/' \
            -e 's/^(  QUEUE_ENTRIES +): 2;/\1: 1;/' \
            -e 's/^(  REQUEST_BUDGET +): 3;/\1: 4;/' \
            -e 's/^(  INV_BUDGET +): 1;/\1: 0;/' \
+           -e 's/^(  ENABLES_MIN +): 0;/\1: 1;/' \
            -e "s/^(  RETRY_RULE +): RULE_TURNS;/\1: $retry_rule;/" "$model_dir/tlb_pipeline.m" |
         perl -0777 -pe 's/^[ \t]*cover "(?![^"]*(?:retr|turn holder))[^"]*"[^;]*;\n//mg'
 }

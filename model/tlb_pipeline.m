@@ -19,6 +19,9 @@ const
   INV_BUDGET     : 1;
   STALL_LIMIT    : 20;
 
+  -- Start with the lookups disabled (0) and enabled (1), or enabled only
+  ENABLES_MIN    : 0;
+
   -- Sharing rule of free miss queue entries. Only RULE_TURNS is the design's.
   -- The others are rules that the checks must reject, selected by
   -- MODEL_RETRY_RULE of run_models.sh.
@@ -40,6 +43,7 @@ type
   stage_t     : 0..2;
   version_t   : 0..VERSIONS-1;
   pick_t      : 0..WARPS;
+  request_t   : 0..3*WARPS;
   others_t    : 0..2*WARPS;
 
   -- Y0 and Y1 are two 4 KB VPNs inside the 2 MB page Y
@@ -553,14 +557,14 @@ end;
 -- Start
 -- ============================================================================
 
-ruleset lsu_warps : LSU_WARPS_MIN..LSU_WARPS_MAX; enables : boolean do
+ruleset lsu_warps : LSU_WARPS_MIN..LSU_WARPS_MAX; enables : ENABLES_MIN..1 do
 startstate "configuration"
   for w : warp_t do
     warp_port[w] := (w < lsu_warps) ? 0 : 1;
   end;
-  l0_enable := enables;
-  filter_enable := enables;
-  l1_enable := enables;
+  l0_enable := enables = 1;
+  filter_enable := enables = 1;
+  l1_enable := enables = 1;
   for p : port_t do
     last_replay[p] := WARPS - 1;
     turn_point[p] := WARPS - 1;
@@ -1405,13 +1409,30 @@ end;
 -- Environment choices
 -- ============================================================================
 
--- A pick of WARPS means no request on that port
-function issue_ok(p : port_t; pick : pick_t; i : issue_t) : boolean;
+-- Request of one port: 0 for none, else warp (c - 1) / 3 asks for VPN X, Y0
+-- or Y1 as (c - 1) % 3 gives. One parameter per port keeps the rule instances
+-- few, which the liveness pass evaluates again in every sweep.
+function request_warp(c : request_t) : warp_t;
 begin
-  if pick = WARPS then
-    return i = ISSUE_NONE;
+  return (c - 1) / 3;
+end;
+
+function request_issue(c : request_t) : issue_t;
+begin
+  switch (c - 1) % 3
+    case 0 : return ISSUE_X;
+    case 1 : return ISSUE_Y0;
+  else
+    return ISSUE_Y1;
+  endswitch;
+end;
+
+function request_ok(p : port_t; c : request_t) : boolean;
+begin
+  if c = 0 then
+    return true;
   end;
-  return i != ISSUE_NONE & warp_port[pick] = p & !warp[pick].busy & ready[p];
+  return warp_port[request_warp(c)] = p & !warp[request_warp(c)].busy & ready[p];
 end;
 
 function act_ok(act : mmu_act_t) : boolean;
@@ -1421,21 +1442,20 @@ begin
 end;
 
 -- Requests and mmu_req_ready first, then fills and invalidations with the edge
-ruleset lsu_pick : pick_t; lsu_issue : issue_t; tex_pick : pick_t; tex_issue : issue_t;
-        take : boolean do
+ruleset lsu_request : request_t; tex_request : request_t; take : boolean do
 rule "inputs"
   !inputs_chosen &
-  issue_ok(0, lsu_pick, lsu_issue) & issue_ok(1, tex_pick, tex_issue) &
-  ((lsu_pick < WARPS) ? 1 : 0) + ((tex_pick < WARPS) ? 1 : 0) <= requests_left &
+  request_ok(0, lsu_request) & request_ok(1, tex_request) &
+  ((lsu_request > 0) ? 1 : 0) + ((tex_request > 0) ? 1 : 0) <= requests_left &
   (take -> request_reg.valid)
 ==>
 begin
   inputs_chosen := true;
-  if lsu_pick < WARPS then
-    in_issue[lsu_pick] := lsu_issue;
+  if lsu_request > 0 then
+    in_issue[request_warp(lsu_request)] := request_issue(lsu_request);
   end;
-  if tex_pick < WARPS then
-    in_issue[tex_pick] := tex_issue;
+  if tex_request > 0 then
+    in_issue[request_warp(tex_request)] := request_issue(tex_request);
   end;
   in_take := take;
 end;
