@@ -38,15 +38,15 @@ Configuration            Sizes
 ======================== ===================================================================
 ``tlb_messages``         As section 2.1 gives
 ``tlb_pipeline``         As section 3.1 gives
-``tlb_pipeline_sharing`` Three warps (warps 0 and 1 on ``lsu``, warp 2 on ``tex``), one miss
-                         queue entry, four requests, no page table change and no
-                         invalidation
+``tlb_pipeline_sharing`` Three warps (warp 0 on ``lsu``, warps 1 and 2 on ``tex``), one miss
+                         queue entry, four requests, the lookups enabled, no page table
+                         change and no invalidation
 ======================== ===================================================================
 
 The script generates each checker with rumur (Debian package ``rumur``,
 version 2025.02.02) for ``MODEL_THREADS`` threads (4 by default), compiles it
 with ``cc -O2 -mcx16`` and runs it for at most ``MODEL_TIME_LIMIT`` seconds
-(900 by default) in ``MODEL_WORK_DIR`` (``/var/cache/kildare_tlb/model`` by
+(300 by default) in ``MODEL_WORK_DIR`` (``/var/cache/kildare_tlb/model`` by
 default). It fails when a configuration reports an error, a deadlock, a cover
 that was never reached or no result in time. It installs nothing and fails
 when rumur, cc, perl or timeout is missing. ``MODEL_RETRY_RULE`` replaces the
@@ -148,22 +148,26 @@ invalidation.
 
 The model follows the sharing rule of the *Kildare-TLB specification*,
 section 7.1. A warp's retried bit is set by its first retry mark and cleared
-when its request merges into or allocates an entry, or at the edge of its
-response. While no retried bit is set, a miss takes the lowest free entry.
+at the edge at which its request merges into or allocates an entry, or at
+the edge after its response, because the RTL reads the response register to
+clear it. While no retried bit is set, a miss takes the lowest free entry.
 While one is set on either port, only the port's turn holder may allocate,
 and while both ports have one, the turn holder of the port named by the last
 port register is refused as well. An allocation by a retried request sets
 its port's rotation point to its warp and the last port register to its
-port. At the edge of every cycle that begins with an entry free, each port's
-turn holder is woken as a plain replay if it is marked for retry, and it
-enters F in the rotating replay order from the next cycle. A fill wakes no
-retried warp. The rotation points start at the highest warp and the last port
-register at ``tex``.
+port. In every cycle that begins with an entry free, as the valid bits of
+the entries show, each port's turn holder is woken as a plain replay at the
+edge if it is marked for retry, and it enters F in the rotating replay order
+from the next cycle. The model keeps no register of the free state. A fill
+wakes no retried warp. The rotation points start at the highest warp and the
+last port register at ``lsu``, so ``tex`` takes the first entry that retried
+requests of both ports contend for.
 
 The checker keeps two counts beside the design's state. Each allocation adds
-one to the count of every other retried warp, and a warp's count starts at 0
-with its first retry mark. The stall count gives the consecutive cycles that
-end with an entry free while some request is retried.
+one to the count of every other retried warp whose request is not yet
+answered, and a warp's count starts at 0 with its first retry mark. The stall
+count gives the consecutive cycles that end with an entry free while some
+request is retried.
 
 4 Properties
 ============
@@ -199,8 +203,7 @@ Sharing     While a request is retried, at most 2 *W* - 1 entries  --           
             go to other warps after its first retry mark
 Sharing     No entry stays free beside a retried request for more  --           invariant
             than 20 consecutive cycles
-Sharing     A retried request is parked or in flight, never the    --           invariant
-            waiter of an entry
+Sharing     A retried request is the waiter of no entry            --           invariant
 Liveness    From every state a state in which every request is     liveness     liveness
             answered is reachable
 =========== ====================================================== ============ ===========
@@ -208,10 +211,10 @@ Liveness    From every state a state in which every request is     liveness     
 *W* is the number of warps on the retried request's port. The bound of
 2 *W* - 1 is the 63 entries of the *Kildare-TLB interface*, section 7.8, at
 32 warps a port. The stall limit of 20 cycles is the longest run that
-``tlb_pipeline_sharing`` reaches (covers of the count hit 20 and not 21), so
-that invariant holds the rule to the reached figure rather than to a derived
-bound. In ``tlb_pipeline`` the longest run is at most 9 cycles (covers at even
-values hit 8 and not 10).
+``tlb_pipeline_sharing`` reaches (in a copy with a cover for each count, 20
+is hit and 21 is not), so that invariant holds the rule to the reached figure
+rather than to a derived bound. In ``tlb_pipeline`` the longest run is 8
+cycles.
 
 Each model also holds covers for the races it must reach, and a cover that is
 never hit fails the run. Among them are a merge while the entry's fill is in
@@ -242,9 +245,9 @@ New miss marked for retry beside a free entry            --               yes
 Retried request answered without an entry                --               yes
 ======================================================== ================ ========================
 
-The bound of 2 *W* - 1 is reached for the ``tex`` warp of the sharing
-configuration (*W* = 1). For the ``lsu`` warps (*W* = 2) it is not reached at
-four requests.
+The bound of 2 *W* - 1 is reached for the ``lsu`` warp of the sharing
+configuration (*W* = 1). For the ``tex`` warps (*W* = 2) at most two entries
+go to others at four requests, against a bound of three.
 
 The liveness property is rumur's: from every reached state some path reaches
 a state with every request answered. It finds a request that can never be
@@ -258,29 +261,32 @@ deadlocks show as liveness failures.
 =========
 
 The results in the following table come from one run of
-``MODEL_THREADS=1 model/run_models.sh`` at commit cd6d18f, with rumur
-2025.02.02 on the development machine and one other single-threaded checker
-running beside it for part of the time.
+``model/run_models.sh`` at commit e708f6b, with its default of four threads
+and rumur 2025.02.02. The machine has 15 cores, and other jobs held a load
+average of 4.3 to 12.7 during the run, so the four threads had free cores for
+the search. The liveness pass is rumur's final sweep over the reached states,
+which runs on one thread whatever ``MODEL_THREADS`` gives, and its time is the
+run time less the search.
 
 ======================== ========== ========= =========== ======== ============
 Configuration            State bits States    Rules fired Time (s) Liveness (s)
 ======================== ========== ========= =========== ======== ============
-``tlb_messages``         183        5,584,020 18,479,069  237      about 70
-``tlb_pipeline``         315        2,975,628 4,035,405   740      about 470
-``tlb_pipeline_sharing`` 328        1,958,839 2,451,782   823      about 530
+``tlb_messages``         183        5,584,020 18,479,069  114      about 72
+``tlb_pipeline``         313        2,977,432 4,037,566   286      about 245
+``tlb_pipeline_sharing`` 326        858,513   1,069,798   143      about 126
 ======================== ========== ========= =========== ======== ============
 
 Every configuration reports ``No error found`` with every kept cover hit, and
-the largest resident size of the run was 291 MB. The liveness pass follows
-the search and takes most of each time. The pipeline counts include the
-states between the two input choices of each cycle. On one thread the
-sharing configuration ends within 80 s of the 900 s limit, so it is not
-enlarged further.
+the largest resident size of the run was 291 MB. The pipeline counts include
+the states between the two input choices of each cycle. ``tlb_pipeline``
+ends within 14 s of the 300 s limit, and because its time is almost all in
+the single-threaded liveness pass, more threads do not shorten it. It is not
+to be enlarged without a cut elsewhere.
 
 6 What the models leave out
 ===========================
 
-The sizes keep each configuration within the 900 s limit on one thread, and
+The sizes keep each configuration within the 300 s limit on four threads, and
 the models leave out the following.
 
 - The L1 holds one translation per page. Sets, ways, the way choice from the
@@ -305,6 +311,13 @@ the models leave out the following.
 - Each run holds three requests, one page table change and one invalidation,
   and a run of the sharing configuration four requests and neither. In the
   pipeline model the change and the invalidation come in one cycle.
+- The sharing configuration starts with the lookups enabled only. Once page Y
+  is filled, new requests for Y0 and Y1 hit, so later contention for the
+  entry comes from misses on X. Misses on a page that the L1 holds, which the
+  start with the lookups disabled gives, meet the sharing rule only in
+  ``tlb_pipeline``, at two warps and two entries. That start holds 1,458,659
+  of the 2,317,172 states of both starts, and with it the configuration ran
+  for 676 s on four threads beside another checker.
 - No port has more than two warps, so the two-entry input buffer never holds
   back a request. ``mmu_req_port`` is not checked.
 - The message model keeps the rule that the design replaced, in which a
@@ -314,11 +327,6 @@ the models leave out the following.
   cycle. The admit register, which is loaded at P2 for each outcome of the
   miss then in P3 (*Kildare-TLB specification*, section 7.1), is not
   modelled.
-- A retried bit clears at the edge of the response, one edge earlier than
-  section 3.3 of the specification gives.
-- The last port register starts at ``tex``, so ``lsu`` takes the first entry
-  that retried requests of both ports contend for. The specification resets
-  it to ``lsu``, and that start is not checked.
 - The bound of 2 *W* - 1 entries is checked for ports of one and two warps,
   and reached only with one. The bound of 79 miss requests presented ahead of
   a retried request's own is left to the testbench's ``retry_fairness`` test.
@@ -404,29 +412,29 @@ The rules in the following table replace the sharing rule in
 ``tlb_pipeline_sharing``. The first three are selected with
 ``MODEL_RETRY_RULE`` (``RULE_WAKE_ALL``, ``RULE_NO_PORT_TURN`` and
 ``RULE_WAKE_ON_FREE``), and the last was checked in a copy of the model that
-keeps the retried bit when a retried request merges. Each run used one thread
-and stopped at the first failure.
+keeps the retried bit when a retried request merges. Each run used four
+threads, at the commit of section 5, and stopped at the first failure.
 
-===================================== ============================= ========= ===== ========
-Rule                                  Invariant that fails          States    Edges Time (s)
-===================================== ============================= ========= ===== ========
-Every retry mark woken by a freed     2 *W* - 1 entries of others   1,113,447 25    132
+===================================== ============================= ======= ===== ========
+Rule                                  Invariant that fails          States  Edges Time (s)
+===================================== ============================= ======= ===== ========
+Every retry mark woken by a freed     2 *W* - 1 entries of others   548,446 27    11
 entry, any miss takes a free entry
-No turns between the ports            2 *W* - 1 entries of others   1,881,597 37    255
-Turn holder woken only when an entry  Entry free beside a retried   1,809,694 35    247
+No turns between the ports            2 *W* - 1 entries of others   336,222 38    8
+Turn holder woken only when an entry  Entry free beside a retried   71,183  44    1
 is freed                              request
-Retried bit kept after a merge        Parked or in flight           626,852   22    79
-===================================== ============================= ========= ===== ========
+Retried bit kept after a merge        Waiter of no entry            53,316  22    1
+===================================== ============================= ======= ===== ========
 
-With every retry mark woken by a freed entry and the lookups disabled, the miss of ``tex`` warp 2
-is marked for retry behind an entry for X. ``lsu`` warps 1 and 0 then each
-take the freed entry with a new miss on X that reaches P3 before warp 2's
-replay, so two entries go to others against a bound of one. Without turns
-between the ports, ``lsu`` warps 1 and 0 take two entries in a row while warp
-2 is retried. With the wake only at a freed entry, a turn holder refused at
-the port turn is never woken again, and the model stops with the entry free,
-requests retried and no fill outstanding. The stall invariant reports it
-before the liveness pass.
+With every retry mark woken by a freed entry, the miss of ``lsu`` warp 0 on
+Y0 is marked for retry behind the entry of ``tex`` warp 1 for X. ``tex``
+warps 2 and 1 then take the freed entry in turn, with misses on Y1 and X that
+reach P3 before warp 0's replay, so two entries go to others against a bound
+of one. Without turns between the ports, ``tex`` warps 1 and 2 take two
+entries in a row while ``lsu`` warp 0 is retried. With the wake only at a
+freed entry, a turn holder refused at the port turn is never woken again, and
+the model stops with the entry free, requests retried and no fill
+outstanding. The stall invariant reports it before the liveness pass.
 
 These counterexamples have no scenarios of their own. The sharing rule is
 checked at the pins by ``tests/cases/retry_turn_meets_request.scn`` and the
