@@ -261,14 +261,14 @@
       end
     endtask
 
-    static task automatic wait_mmu_request(logic [3:0] ctx, logic [35:0] vpn);
+    static task automatic wait_mmu_request(logic [3:0] ctx, logic [35:0] vpn, int limit = 5000);
       int waited;
       waited = 0;
       while (mmu_find(ctx, vpn) < 0) begin
         @(negedge clk);
         waited++;
-        if (waited > 5000) begin
-          fail($sformatf("no miss request for ctx %0d vpn %h in 5000 cycles", ctx, vpn));
+        if (waited > limit) begin
+          fail($sformatf("no miss request for ctx %0d vpn %h in %0d cycles", ctx, vpn, limit));
           return;
         end
       end
@@ -610,8 +610,8 @@
           wait_cycles(words[1].atoi());
         end
         "wait_mmu_req": begin
-          if (argc != 2) begin fail({where, ": wait_mmu_req takes 2 fields"}); return; end
-          wait_mmu_request(4'(hex_value(words[1])), 36'(hex_value(words[2])));
+          if (argc != 2 && argc != 3) begin fail({where, ": wait_mmu_req takes 2 or 3 fields"}); return; end
+          wait_mmu_request(4'(hex_value(words[1])), 36'(hex_value(words[2])), (argc == 3) ? words[3].atoi() : 5000);
         end
         "mmu_order": begin
           if (argc != 3) begin fail({where, ": mmu_order takes 3 fields"}); return; end
