@@ -474,7 +474,8 @@ L1 hit that loses one arbitration to the other port        7
 ========================================================== =======
 
 A request that misses the L1 is presented on ``mmu_req`` at most 9 cycles after
-its transfer when no other miss waits to be sent. A request woken by a good
+its transfer when no other miss waits to be sent and no request is retried
+(section 7.8). A request woken by a good
 fill answers 7 cycles after the transfer of the fill when the L0 is enabled and
 nothing contends, and 10 cycles after it when the L0 is disabled.
 
@@ -704,7 +705,11 @@ Entries are presented on ``mmu_req`` oldest first, and at most 16 entries
 are held when the request is first marked, so at most 79 miss requests of
 other entries are presented after its first retry mark and before its own.
 The bound does not depend on how long other warps keep missing, only on the
-MMU answering its miss requests. After a reset, ``tex`` takes the first entry
+MMU answering its miss requests. It counts within one retried period. A
+request whose entry's fill is written nowhere (a stale entry, section 7.6)
+or, at the ECO level, is removed by a parity clear before its replay reads
+it, looks up again and can be marked for retry again, which starts a new
+period. After a reset, ``tex`` takes the first entry
 that retried requests of both ports contend for.
 
 Under sustained miss load a freed entry waits for the turn holder's replay,
@@ -795,7 +800,7 @@ fill and a replay that reads the error in the word of another page.
 
 The mark stays with the request through every replay woken by a good fill,
 also one that misses the L1 without an error, until the request is answered.
-A request replayed without a good fill (a full miss queue, a stale fill, or
+A request replayed without a good fill (after a retry mark, a stale fill, or
 an invalidation taken while it waits to be replayed) loses the mark and takes
 the next parity error that it reads as a first one. The rule is the same
 whatever ``l1_enable`` says. While it is clear only replays woken by a good
@@ -832,7 +837,8 @@ The following rules settle cases that the architecture plan left open.
 
 A core reset (``rst_n``) resets everything on ``clk``, which is the whole
 block except the register port front end. The L0, last-page registers, parked
-requests, miss queue, registers and counters are cleared. Requests, fills and
+requests, miss queue, registers and counters are cleared, and the turns of section 7.8
+start again with no request retried. Requests, fills and
 miss requests in flight are lost, and no response is given for a request
 transferred before the reset. When ``rst_n`` is asserted, each ``ready`` and
 ``valid`` output on ``clk`` falls at once, and no port takes a transfer from
