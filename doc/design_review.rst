@@ -401,3 +401,104 @@ The faults found in the late change are given in the following table.
        while a word with a parity error is held and for two cycles after, which
        bounds the exemption. The testbench change remains.
      - Not covered
+
+The sharing rule of free miss queue entries (interface, section 7.8;
+specification, sections 3.3 and 7.1), which replaced the rotating replay
+order as the bound on a retried request's wait, was reviewed in the same
+way, from the requirements, the interface and the specification alone. The
+allocation decisions were also run in a small untimed model with 2 to 5
+warps a port and 1 to 3 entries, in which the entries that went to others
+before a request's own never passed 2N - 1 for N warps a port and no state
+was stuck. The faults found are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The bound reads "before 63 entries", but lsu warp 7's request, retried
+       just after warp 7 took the last entry, takes the 64th entry to be
+       given out while lsu warps 8 to 6 and one tex request before each take
+       the 63 before it.
+     - Medium
+     - Interface 7.8 says "after at most 63 entries" and "at most 79 miss
+       requests". The 79 counts 16 entries held at the first mark, one more
+       than can still be unpresented, so it is a bound but not a tight one.
+     - ``+test=retry_fairness`` counts the miss requests ahead of each
+       request from its transfer, at most 79, and fails on the rule it
+       replaced (220 at an MMU latency of 47)
+   * - Q2
+     - A retried request takes entry E after 63 others, E is marked stale by
+       a page invalidation, its fill is written nowhere and wakes the
+       request, and the replay is marked for retry again behind up to 63
+       more. Merging into an entry that is already stale, or at the ECO
+       level a fill removed by a parity clear, does the same.
+     - Medium
+     - Interface 7.8 states the bound within one retried period and names
+       the events that start a new one. Keeping a stale entry with waiters
+       and sending it again, in place of freeing it, would remove the
+       restart, and changes section 7.5.
+     - Not covered
+   * - Q3
+     - A turn holder computed from the parked states alone livelocks: with
+       lsu warps 3 and 5 retried and two entries free, 3 is woken and 5
+       becomes the holder, then 3 is refused at P3 because 5 is the holder
+       and 5 because 3 is marked again. A holder answered by an L0 hit
+       would stay holder with no request.
+     - Medium
+     - A retried bit per port and warp, set by the retry mark and cleared
+       when the request joins an entry or is answered (specification 3.3).
+       The turn holder is computed from these bits.
+     - ``retry_merge_clears`` and ``retry_turn_wake`` scenarios; the
+       pipeline model's stall and parked-or-in-flight invariants
+   * - Q4
+     - Merges and hits wait for the turn. With the queue full, tex holding
+       retried requests and lsu warps 1 to 31 missing one new page P, only
+       one turn holder at a time replays, so each warp merges into P's
+       entry only at its own turn. In a simulation outside the testbench the
+       30 merges took 281 cycles after P's entry was allocated.
+     - Medium
+     - None in this release. Waking every retried warp on each fill and each
+       allocation cut that time to 62 cycles, but the replays filled the L1
+       probe slots and the answered requests of ``retry_fairness`` at an MMU
+       latency of 40 cycles fell from 787 to 529, so it was not taken. Waking
+       only the warps of the filled or allocated page would serve, at the
+       cost of 64 page compares.
+     - Not covered
+   * - Q5
+     - A probe for a VPN in a 2 MB page that enters one cycle before the good
+       fill of another VPN of that page, while a request is retried, is
+       marked for retry and is not woken by the fill, so interface 7.3's
+       outcome ("is woken by the fill ... and hits") does not hold then.
+     - Low
+     - As Q4. The request is answered at its turn.
+     - Not covered
+   * - Q6
+     - A freed entry waits for the turn holder's replay, about ten cycles,
+       and while a request is retried every new miss probes the L1 twice.
+     - Medium
+     - None. Interface 7.8 gives the answered requests of ``retry_fairness``
+       against the rule replaced. No throughput target of the interface
+       covers sustained misses.
+     - ``+test=retry_fairness`` prints the figures
+   * - Q7
+     - Interface 6.1's 9-cycle presentation, 7.10's "a full miss queue" and
+       7.12's list of what a core reset clears were written for the rule
+       replaced.
+     - Low
+     - Done in interface 6.1, 7.10 and 7.12.
+     - ``+test=core_reset``
+   * - Q8
+     - A turn holder refused at the port turn while an entry is free is woken
+       again about every 7 cycles, each time taking an F slot and an L1
+       probe, and at the ECO level reading a stuck parity error again.
+     - Low
+     - None. Waking it again only when the turn changes would save the
+       probes, and the stall bound of the pipeline model would then need
+       the turn change in its argument.
+     - ``retry_turn_wake`` scenario
