@@ -5,7 +5,7 @@
 set -euo pipefail
 
 model_dir=$(cd "$(dirname "$0")" && pwd)
-work_dir=${MODEL_WORK_DIR:-/var/cache/kildare_tlb/model}
+work_dir=${MODEL_WORK_DIR:-$model_dir/../build/model}
 threads=${MODEL_THREADS:-4}
 limit=${MODEL_TIME_LIMIT:-300}
 retry_rule=${MODEL_RETRY_RULE:-RULE_TURNS}
