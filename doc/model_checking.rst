@@ -46,7 +46,7 @@ Configuration            Sizes
 The script generates each checker with rumur (Debian package ``rumur``,
 version 2025.02.02) for ``MODEL_THREADS`` threads (4 by default), compiles it
 with ``cc -O2 -mcx16`` and runs it for at most ``MODEL_TIME_LIMIT`` seconds
-(300 by default) in ``MODEL_WORK_DIR`` (``/var/cache/kildare_tlb/model`` by
+(300 by default) in ``MODEL_WORK_DIR`` (``build/model`` of the repository by
 default). It fails when a configuration reports an error, a deadlock, a cover
 that was never reached or no result in time. It installs nothing and fails
 when rumur, cc, perl or timeout is missing. ``MODEL_RETRY_RULE`` replaces the
@@ -436,10 +436,23 @@ freed entry, a turn holder refused at the port turn is never woken again, and
 the model stops with the entry free, requests retried and no fill
 outstanding. The stall invariant reports it before the liveness pass.
 
-These counterexamples have no scenarios of their own. The sharing rule is
-checked at the pins by ``tests/cases/retry_turn_meets_request.scn`` and the
-testbench's ``merge_storm`` and ``retry_fairness`` tests, which fail on the
-RTL that woke every retried request at a freed entry.
+Each counterexample has a scenario at the pins, with the queue padded to 16
+held entries, which passes on the RTL and fails on a copy of the RTL changed
+to the replaced rule. The scenarios are given in the following table.
+
+========================================= =====================================
+Rule                                      Scenario
+========================================= =====================================
+Every retry mark woken by a freed entry   ``retry_turn_meets_request.scn``
+No turns between the ports                ``retry_port_turns.scn``
+Turn holder woken only when an entry is   ``retry_turn_wake.scn``
+freed
+Retried bit kept after a merge            ``retry_merge_clears.scn``
+========================================= =====================================
+
+The testbench's ``merge_storm`` and ``retry_fairness`` tests also fail on the
+RTL that woke every retried request at a freed entry. The changed copies of
+the RTL are not kept.
 
 8 Decisions
 ===========
