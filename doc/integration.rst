@@ -139,8 +139,10 @@ release 1.1's frozen database (run be-18) and for release 1.0's two
 databases. The be-18 figures come from the whole ``signoff`` record run on
 its final database (SIGNOFF OPEN, open on the gate-level runs of one test
 and on the cell-area goal; ``runs/release_1_1_signoff.rst``, section 5).
-Release 1.1's ECO database has not been routed to the end, so it has no
-figures yet. The be-9 figures come from the whole ``signoff`` run of run
+The be-18 ECO figures come from the record run of release 1.1's ECO
+database, built on be-18's final database, which failed on one setup path
+at SS, slew and one routing rule (``runs/release_1_1_signoff.rst``, section
+9). The be-9 figures come from the whole ``signoff`` run of run
 be-9, a clean ``make signoff`` of commit 72ffffd, and the eco-12 figures
 from the whole ``signoff`` run of trial eco-12, the ECO level's make targets
 with the scripts of commit 3956323 on a copy of be-9's final database; both
@@ -154,6 +156,10 @@ be-18      func     setup +5.3   setup +158.5 setup +222.4
                     hold +19.3   hold +14.5   hold +4.5
 be-18      shift    setup +4,889 setup +4,914 setup +4,928
                     hold +19.3   hold +14.5   hold +4.5
+be-18 ECO  func     setup -51.2  setup +157.5 setup +221.9
+                    hold +17.8   hold +13.1   hold +3.65
+be-18 ECO  shift    setup +4,889 setup +4,914 setup +4,928
+                    hold +17.8   hold +13.1   hold +3.65
 be-9       func     setup +6.1   setup +167.4 setup +239.3
                     hold +24.3   hold +13.4   hold +3.2
 be-9       shift    setup +4,912 setup +4,926 setup +4,935
@@ -300,6 +306,11 @@ unread inputs ``cfg_wdata[31:12]``; the tree has no dummy load. The later
 arrival of ``lsu_rsp_valid`` in be-18 has not been traced. Release 1.1's
 leakage recovery moves cells with 80 ps of setup slack or more to RVT, and
 sign-off found every output within its budget.
+
+The views of be-18's ECO database were written and read back in the same
+way inside the third start of be-18's ``make signoff``, and passed, with
+the bad SPEF failing for its own reason (``runs/release_1_1_signoff.rst``,
+section 9.2).
 
 The slack at each corner and the sign-off result of each database are given in the README and in the run
 records.

@@ -108,6 +108,9 @@ be-18      as above                      detailed  -36.3   -937.8 +1.6   n/a    
                                          route
 be-18      as above                      ECO       +5.3    0.0    +1.9   n/a      0     9,487     52,955   release_1_1_signoff.rst
                                          (swaps)
+be-18      09451f3, ECO level (third     ECO level -51.2   -51.2  +1.8   n/a      1     9,507     53,122   release_1_1_signoff.rst
+           start)                        routed
+place-8    1693277 (sharing rule)        placement +26.1   0.0    n/a    n/a      n/a   8,804     50,238   release_1_1_signoff.rst
 ========== ============================= ========= ======= ====== ====== ======== ===== ========= ======== ===============================
 
 Run be-10 was stopped by hand in synthesis, to start again with the ECO

@@ -11,9 +11,10 @@ high-numbered warps no longer wait without end under sustained miss load
 (interface, section 7.8). At the ECO level, fault code 4 is given only to a
 request that has already been refetched once for a parity error and reads
 one again (specification, section 15). Run be-18 is one ``make signoff`` of
-these sources. This record gives its stages, the one fix that its ECO stage
-needed, the frozen level's sign-off, the state of the ECO level and the
-figures of release 1.1 against release 1.0.
+these sources, started three times. This record gives its stages, the one
+fix that its ECO stage needed, the frozen level's sign-off, the figures of
+release 1.1 against release 1.0, the third start's sign-off of both levels
+and the placement of the sharing rule that came after it.
 
 1 The run
 =========
@@ -256,27 +257,30 @@ The figures of both levels are compared in the following table. Release
 1.0's come from the whole ``signoff`` runs of run be-9 and trial eco-12
 (``runs/signoff.csv`` of release 1.0, written again by be-14) and from the
 clock report of be-15 (``runs/release_1_1_trials.rst``, section 2); release
-1.1's from be-18's record runs and its clock report (section 4).
+1.1's from be-18's record runs and its clock report (section 4). The 1.1
+ECO column comes from the ECO level's record run of the third start, which
+failed (section 9), with its clock spreads and hold buffers from the flow's
+figures of the ECO's final database.
 
 =================================== ============ ============ ============ ============
 Figure                              1.0 frozen   1.1 frozen   1.0 ECO      1.1 ECO
                                     (be-9)       (be-18)      (eco-12)     (be-18)
 =================================== ============ ============ ============ ============
-Setup WNS at SS, func (ps)          +6.1         +5.3         +5.2         n/m
-Hold WNS at FF, func (ps)           +3.2         +4.5         +3.1         n/m
-Hold WNS at SS and TT, func (ps)    +24.3, +13.4 +19.3, +14.5 +24.2, +13.4 n/m
-Port-register skew at SS (ps)       26.1         45.3         26.1         n/m
-Clock slew at TT (ps)               43.0         41.9         43.0         n/m
-Flop arrival spread at SS (ps)      138.0        123.7        138.0        n/m
-Macro group spread at SS (ps)       36.1         72.4         36.1         n/m
-Port-register group spread (ps)     38.7         69.2         38.7         n/m
-Hold buffers                        3,177        1,569        3,177 + 5    n/m
+Setup WNS at SS, func (ps)          +6.1         +5.3         +5.2         -51.2
+Hold WNS at FF, func (ps)           +3.2         +4.5         +3.1         +3.65
+Hold WNS at SS and TT, func (ps)    +24.3, +13.4 +19.3, +14.5 +24.2, +13.4 +17.8, +13.1
+Port-register skew at SS (ps)       26.1         45.3         26.1         46.3
+Clock slew at TT (ps)               43.0         41.9         43.0         41.9
+Flop arrival spread at SS (ps)      138.0        123.7        138.0        125.1
+Macro group spread at SS (ps)       36.1         72.4         36.1         74.0
+Port-register group spread (ps)     38.7         69.2         38.7         68.6
+Hold buffers                        3,177        1,569        3,177 + 5    1,569 + 6
 Dummy loads                         746          0            746          0
-Cells                               53,859       52,955       53,958       n/m
-Cell area (um2)                     9,503.26     9,486.80     9,513.1      9,506.3 est.
-SLVT share                          12.3%        3.4%         12.3%        n/m
-Power at SS on the workload (mW)    66.62        66.03        66.6         n/m
-IR drop, VDD                        0.92%        0.92%        0.92%        n/m
+Cells                               53,859       52,955       53,958       53,122
+Cell area (um2)                     9,503.26     9,486.80     9,513.1      9,507.2
+SLVT share                          12.3%        3.4%         12.3%        3.4%
+Power at SS on the workload (mW)    66.62        66.03        66.6         66.07
+IR drop, VDD                        0.92%        0.92%        0.92%        0.92%
 =================================== ============ ============ ============ ============
 
 The 1.1 tree took the hold buffers from 3,177 to 1,569 and left no dummy
@@ -328,23 +332,160 @@ that this unfinished round had taken.
 8 What failed or was not checked
 ================================
 
-- The ECO level of release 1.1 has no routed database, GDS, views or
-  sign-off run, and its timing after the route is not known; its route was
-  killed (section 7). Its script's estimate before the route was -33.1 ps of setup at SS and -27.7 ps of
-  hold at FF. Its ``[frozen]`` exception list and its cell-area goal were
-  taken from be-18's final database and have not been judged by a
-  sign-off run.
-- Inside be-18, the frozen level's release run failed, as it must while
-  items are open, and its project checks failed on two bad cases. With the
-  bad cases mended, the project checks passed by hand on the same
-  database, but not inside one ``make signoff`` (section 5).
+- The ECO level of release 1.1 failed its record and release runs in the
+  third start, on setup at SS (-51.2 ps on one endpoint), slew at SS (86
+  pins) and one M3 corner-spacing rule (section 9.2). Its script must be
+  changed and the level built again.
+- The first two starts of be-18 are described in sections 1 to 7; in the
+  second the frozen level's project checks failed on two bad cases, which
+  were mended, and every project check then passed inside the third start
+  (section 9.1).
 - The gate-level runs of the ``scenarios`` test fail in signoff's
-  simulation. The probe in section 5 shows the cause; it was read on the
-  synthesized netlist only, and the final netlist's failure was taken to
-  be the same from its identical message.
+  simulation, at both levels. The probe in section 5 shows the cause; it
+  was read on the frozen level's synthesized netlist only, and the other
+  three failures were taken to be the same from their identical messages.
 - The own reset-output check simulates with Verilator, the simulator that
   signoff's gatesim uses; it has not run in a second simulator.
 - The later arrival of ``lsu_rsp_valid`` at the top flop in the hand-off
   views (839.3 ps at SS against 690.8 in release 1.0) has not been traced.
-- The rotating replay order's longest wait (1,101 cycles) is a simulation
-  figure, not a bound.
+- be-18 was built from the RTL of 09451f3, with the rotating replay order,
+  whose longest wait (1,101 cycles) is a simulation figure and not a bound.
+  The sharing rule that bounds it has been placed only (section 10).
+
+9 The third start
+=================
+
+``make signoff ROUTE_CORES=13 ECO_CORES=13`` was started a third time in
+be-18's folder at 14:46 UTC, at commit 09451f3. Between 67ad3c6 and 09451f3
+no input of a frozen stage changed, so the frozen block kept its final
+database, and the run wrote the views, ran every sign-off run and project
+check of the frozen level, and built and signed off the ECO level. Nothing
+else that used much memory ran beside its ECO route.
+
+9.1 Frozen level
+----------------
+
+The record run ended in SIGNOFF OPEN (25 checks passed; open: gatesim and
+goals), with the figures already in ``runs/signoff.csv``. The release run
+ended in SIGNOFF FAIL (26 passed; failed: gatesim and goals), as it must
+while items are open. The 13 project checks of ``PROJECT_CHECKS`` all
+passed, with each bad case failing for its own reason, among them
+``check_reset_outputs`` (every ready and valid output low 1 ps after
+``rst_n`` falls, in both modes) and the two bad cases mended after the
+second start.
+
+9.2 ECO level
+-------------
+
+The ECO level's steps are given in the following table.
+
+==================== ============================================================
+Step                 Result
+==================== ============================================================
+Netlist change       9 spare gates, 251 new cells, 3 hold buffers, 94 frozen
+                     cells removed; 679 nets routed again; estimate -33.1 ps
+                     of setup at SS and -27.7 ps of hold at FF
+Pass 1, round 1      679 nets: 4,496, 577, 387, 257, 239, 224, 201, 201, 176,
+                     157 and 157 router violations in 62 min
+Pass 1, round 2      143 nets with new guides: 1,485, 115, 73, 10, 10, 1, 1, 1
+                     and 1 in 56 min
+Pass 1, round 3      2 nets: 7 and 0 in 4 min
+Timing step 1        Extracted: setup -50.9 ps at SS, hold +1.8 ps at FF.
+                     4 buffers isolate frozen nets from new cells, 4 new
+                     cells resized (``u_lsu.rsp_pa[29]`` from -43.7 to
+                     +23.1 ps), 3 hold buffers at macro address pins; 35
+                     nets routed again
+Pass 2, round 1      35 nets: 257, 6, 4 and 0 in 14 min
+Timing step 2        Extracted: setup -51.2 ps at SS; no new cell changed
+Final stage          Reports, SPEF and GDS; views at SS, TT and FF
+==================== ============================================================
+
+The route took 2 h 24 min on 13 threads, from 15:09 to 17:33 UTC, after
+the frozen level's record run had released the memory lock.
+
+The record run ended in SIGNOFF FAIL, with 24 checks passed:
+
+::
+
+  FAIL  slack        setup/func/SS -0.051153 ns (at least 0),
+        u_core_reset.second_stage$_DFF_PN0_/QN to u_way4k_0.inv_match$_SDFF_PN0_/D;
+        1 of 25490 endpoints miss
+  FAIL  electrical   slew/func/SS 86 pins over; worst eco_parity_37/B2 0.3597 ns (at most 0.32),
+        u_lsu.g_warp[10].u_park_gate.u_icg/ENA 0.3583 ns (the same in shift)
+  FAIL  routing      rules/Corner_Spacing/M3 1: _00363_ and _35225_ at 140.319 18.274 um
+  OPEN  gatesim      22 of 24 items passed (the two tool rows)
+
+The frozen check passed with ``clock_tree`` among the kept items (0
+changes in ports, pins, pin order, outline, placement and clock tree, and
+every listed exception matched), the equivalence check passed on every
+output, register and macro input, and the goals passed, among them the
+cell area of 9,507.2 um2 against the ECO bound of 9,581.7. The other
+figures are the ``kildare_tlb_eco`` rows of ``runs/signoff.csv``: power
+66.07 mW, hold +17.8, +13.1 and +3.65 ps at SS, TT and FF, setup +157.5 ps at
+TT and +221.9 ps at FF.
+
+The failing path runs from the core reset synchronizer through four
+buffers of its tree and the frozen gates ``_71930_``, ``_71936_`` and
+``_71946_`` into the ECO's OR2 on ``spare_4_13``, an RVT OR2x2 of a spare
+row, and then to the register. The OR2 takes 80.3 ps, and its wires 15.7
+ps. The ECO's timing step sizes only the cells that the ECO made, never a
+spare. In a session on a copy of the routed database with its SPEF, the
+spare swapped to other masters gave the following slack at SS on that
+endpoint: OR2x2 LVT -27.7 ps, OR2x2 SLVT -14.4 ps, OR2x4 SLVT -11.2 ps and
+OR2x6 SLVT -0.2 ps. Only the OR2x2 swaps keep the spare's footprint. Of the
+86 pins over the slew limit, 75 are inputs of the ECO's new gates. They sit
+on frozen nets that the refetch mark's multiplexer now also loads, some
+250 um from the ``op_p1`` registers, and the timing step buffers frozen
+nets only on failing setup paths. The corner-spacing violation is not in
+the router's own count, and the route rounds ran without the router's
+checker (``ECO_PARITY_ROUTE_CHECK`` is 0).
+
+The ECO level's release run ended in SIGNOFF FAIL on the same three
+checks and gatesim, with 25 checks passed. Its 8 project checks of
+``ECO_CHECKS`` all passed: the routed floorplan targets held, scan shift
+through the 8 chains of 12,277 flops, SLVT 3.42%, the ECO's cell-area
+growth of 0.215% over the frozen database (its bad case at 1.719% failed),
+every ready and valid output low 1 ps after ``rst_n`` falls in both modes,
+and the views read back at SS, TT and FF (their bad SPEF failed for its
+own reason). The routed picture ``runs/kildare_tlb_eco_route.png`` marks
+the 9 spare gates that the ECO used and its 261 new cells.
+
+9.3 Time and memory
+-------------------
+
+The third start took 3 h 24 min 58 s, from 14:46 to 18:11 UTC, with a
+largest resident size of 32.0 GB (``/usr/bin/time``), the ECO route
+session's. The memory in use on the machine, sampled every 20 seconds,
+peaked at 35.8 GB at 17:07 UTC, when a CI run and testbench builds ran
+beside the route's second round. Before the start, ``signoff run --only
+gatesim`` ran on the frozen level's netlists and on the ECO level's
+synthesized netlist (14:40 to 14:45 UTC) to try the ``tool:`` rows again,
+and the ``scenarios`` items failed in the same way on both.
+
+10 The sharing rule at placement (trial place-8)
+================================================
+
+The sharing rule of free miss queue entries (interface, section 7.8)
+replaces the rotating replay order as the bound on a retried request's
+wait, after be-18. It adds 75 flops: a retried bit for each port and warp,
+a rotation point of 5 bits for each port and the admit register, less the
+wake register that it drops (specification, section 7.1). ``make place``
+and ``make report`` of commit 1693277, in the flow of be-18, gave the
+figures in the following table, beside be-18's own placement read by the
+same ``make report``.
+
+================================== ============ ==========================
+Figure                             be-18        place-8 (sharing rule)
+================================== ============ ==========================
+Synthesized cells                  48,425       50,097
+Placed cells, taps aside           48,460       50,238
+Placed cell area (um2)             8,638.8      8,803.5
+Utilization                        57.33%       58.02%
+Setup WNS at SS, placement (ps)    +3.9         +26.1
+Setup WNS at FF, placement (ps)    +195.9       +216.1
+================================== ============ ==========================
+
+The rule costs 1,672 cells and 164.7 um2 at placement, about 1.9% of the
+cell area, and its allocation decision, formed at P2 and registered, adds
+no failing path at placement. The setup figures are placement estimates
+with ideal clocks, and the rest of the flow was not run on this RTL.
