@@ -434,7 +434,8 @@ spare swapped to other masters gave the following slack at SS on that
 endpoint: OR2x2 LVT -27.7 ps, OR2x2 SLVT -14.4 ps, OR2x4 SLVT -11.2 ps and
 OR2x6 SLVT -0.2 ps. Only the OR2x2 swaps keep the spare's footprint. With
 the frozen OA211 ``_71946_`` on the path swapped to SLVT as well, the slack
-was +25.7 ps, and with the AND5 ``_71936_`` too +41.4 ps. A copy of the ECO
+was +25.7 ps, and with the AND5 ``_71936_`` too +41.4 ps (SS only; hold at
+FF was not read in that session). A copy of the ECO
 database with the first two swaps passed signoff's frozen check (``signoff
 run --only frozen`` on a configuration that names the copy), so Vt swaps of
 frozen cells and used spares, which keep every footprint and wire, are
