@@ -210,15 +210,27 @@ that name a routed net; the others lie between fixed or held wires, which
 the router cannot move. After a round with such violations,
 ``eco_reroute.tcl`` gives every signal net named in them new guides, and
 the next round routes those nets, up to ``ECO_PARITY_ROUTE_ROUNDS`` (5)
-rounds of ``ECO_PARITY_ROUTE_END_ITERATION`` (10) passes. The incremental
-global route runs in a session of its own, since after a detailed route in
-the same session its guides missed the nets' pins (DRT-0218).
-``eco_timing.tcl`` then isolates frozen nets on failing paths from the new
-cells they feed and sizes and hold-buffers the new cells on the extracted
-database, and the nets of new, resized or moved cells are routed in a
-further pass of rounds, up to ``ECO_PARITY_TIMING_STEPS`` (2) timing steps.
-``eco_finish.tcl`` places the fill, checks that every net is routed and
-writes ``5_route.odb``. Each session starts with ``eco_session.tcl``.
+rounds of ``ECO_PARITY_ROUTE_END_ITERATION`` (10) passes. With
+``ECO_PARITY_ROUTE_CHECK`` (1), a round that the router leaves clean is
+also checked by the router's checker, in a session of its own with every
+net ordinary, in boxes along the rows of the routed nets' guide bins, and
+its violations that name a routed net decide the next round. The
+incremental global route runs in a session of its own, since after a
+detailed route in the same session its guides missed the nets' pins
+(DRT-0218). ``eco_timing.tcl`` then isolates frozen nets on failing paths
+from the new cells they feed, sizes the new cells, repairs the nets over
+the slew limit where new cells drive them (another master of the driver's
+function) or load them from a frozen driver (a new buffer ahead of those
+loads), and hold-buffers the new cells on the extracted database, and the
+nets of new, resized or moved cells are routed in a further pass of rounds,
+up to ``ECO_PARITY_TIMING_STEPS`` (2) timing steps. ``eco_setup.tcl`` then
+swaps cells on the worst paths of endpoints below the setup margin at SS
+to SLVT, one at a time and kept only where the endpoint gains with hold
+and slew no worse: new gates, the spares that took new gates and frozen
+gates alike, since a swap keeps the footprint and every wire and the
+frozen database check allows it. ``eco_finish.tcl`` places the fill,
+checks that every net is routed and writes ``5_route.odb``. Each session
+starts with ``eco_session.tcl``.
 
 The router does not judge corner spacing and end-of-line rules against
 special wires, so when every neighbour was held (trials eco-5 to eco-8) a

@@ -158,6 +158,9 @@ export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/scripts/final_report_post.tcl
 # 1,187 to 20 in eight passes and to 15 in sixteen, held from the eleventh.
 export ECO_PARITY_ROUTE_END_ITERATION = 10
 
-# 1: the router's checker on each round's database decides the next round
-# (flow/scripts/eco_route.tcl); 0: the router's own violations do.
-export ECO_PARITY_ROUTE_CHECK = 0
+# 1: a round that the router leaves clean is also checked by the router's
+# checker, in boxes around the routed nets, and its violations on routed
+# nets decide the next round (flow/scripts/eco_route.tcl); 0: the router's
+# own violations alone decide. On be-18 the router's count was 0 and
+# sign-off found one M3 corner spacing, which the checker reports.
+export ECO_PARITY_ROUTE_CHECK = 1

@@ -659,6 +659,221 @@ proc eco::isolate {setup_margin cell} {
   return $made
 }
 
+# Pins over their max slew limit, from the checker's report: a list of
+# {pin limit slew}. The count must match the timer's own count of
+# violations, or the report was not read whole and the step stops.
+proc eco::slew_violations {} {
+  set file $::env(OBJECTS_DIR)/eco_slew_violations.txt
+  sta::redirect_file_begin $file
+  report_check_types -max_slew -violators -digits 3
+  sta::redirect_file_end
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set found {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line all pin limit slew]} {
+      lappend found [list $pin $limit $slew]
+    } elseif {[string match *VIOLATED* $line]} {
+      error "eco: slew report line not read: $line"
+    }
+  }
+  if {[llength $found] != [sta::max_slew_violation_count]} {
+    error "eco: [llength $found] slew violations read, the timer counts [sta::max_slew_violation_count]"
+  }
+  return $found
+}
+
+# Slew violations on the given net, as a count of its pins in the list.
+proc eco::net_slew_count {name} {
+  set count 0
+  foreach entry [eco::slew_violations] {
+    set iterm [sta::sta_to_db_pin [get_pins [lindex $entry 0]]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq $name} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# The new gates load frozen nets, and some of them lie far from the frozen
+# driver: on be-18's ECO database 86 pins at SS were over the 320 ps limit,
+# on six nets. Three were enables of park clock gates that also fed one new
+# gate about 90 um away, one a flop's output with 22 new loads, and two the
+# outputs of new NAND3x1 gates with 32 new loads each. Each net with a pin
+# over its limit is repaired where the ECO can act:
+#  - driven by a new cell: the cell takes the master of its function that
+#    leaves fewest violations on the net, the smallest of those;
+#  - driven by a frozen cell or a spare and loading new cells: those loads
+#    go behind one new buffer of the given master, placed among its pins.
+# A net with neither is reported and left. Returns the cells changed.
+proc eco::repair_slew {cell} {
+  variable block
+  variable report
+  set nets [dict create]
+  foreach entry [eco::slew_violations] {
+    set iterm [sta::sta_to_db_pin [get_pins [lindex $entry 0]]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    dict set nets [[$iterm getNet] getName] 1
+  }
+  set functions [eco::functions]
+  set changed {}
+  set buffers {}
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    set driver [eco::driver $net]
+    set before [eco::net_slew_count $name]
+    if {$driver ne "" && [eco::is_new [[$driver getInst] getName]]} {
+      set inst [$driver getInst]
+      set instance [get_cells [$inst getName]]
+      set old [[$inst getMaster] getName]
+      set best $old
+      set best_count $before
+      set best_area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+      foreach master [dict get $functions [eco::function $old]] {
+        if {$master eq $old} continue
+        replace_cell $instance $master
+        set count [eco::net_slew_count $name]
+        set db_master [[ord::get_db] findMaster $master]
+        set area [expr {[$db_master getWidth] * [$db_master getHeight]}]
+        if {$count < $best_count || ($count == $best_count && $count < $before && $area < $best_area)} {
+          set best $master
+          set best_count $count
+          set best_area $area
+        }
+      }
+      replace_cell $instance $best
+      if {$best ne $old} {
+        lappend changed [$inst getName]
+        puts "eco: slew on $name, [$inst getName] $old -> $best, $before -> $best_count pins over the limit"
+        puts $report "slew resized  [$inst getName]  $old  $best"
+      } else {
+        puts "eco: slew on $name, no master of [$inst getName] does better than $before pins"
+      }
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [eco::is_new [[$iterm getInst] getName]]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 0} {
+      puts "eco: slew on $name, $before pins over the limit, frozen driver and no new load: left"
+      puts $report "slew left  $name  $before pins"
+      continue
+    }
+    set output [eco::gate $cell [list A $net]]
+    set buffer [[eco::driver $output] getInst]
+    foreach iterm $loads {
+      eco::connect $iterm $output
+    }
+    eco::settle [list $buffer]
+    lappend buffers $buffer
+    lappend changed [$buffer getName]
+    puts "eco: slew on $name, buffer [$buffer getName] ahead of [llength $loads] new cells, $before pins over the limit before"
+    puts $report "slew buffer  [$buffer getName]  $name  [llength $loads] loads"
+  }
+  puts "eco: [llength $changed] cells changed for slew, [sta::max_slew_violation_count] pins over the limit"
+  return $changed
+}
+
+# ---------------------------------------------------------------- setup by Vt swaps
+# R, L and SL flavours of a cell share one footprint, so a swap keeps every
+# wire and needs no route, and the frozen database check allows it. The
+# ECO's gates on spares keep the spare's flavour (spare_4_13's OR2 in RVT
+# on be-18's path to u_way4k_0.inv_match, -51.2 ps at SS), and eco::size
+# only resizes the gates that the ECO made. On the worst path of each
+# endpoint below setup_margin at SS, combinational cells of any origin
+# (new, spare or frozen; no clock cell and no register) go to SL one at a
+# time, slowest stage first, and a swap stays only if the endpoint gains,
+# hold at the cell's outputs stays at hold_margin or above its own, and the
+# slew violations do not grow. dont_touch is lifted for a spare's swap
+# alone. Returns the swaps as {cell old new}.
+proc eco::swap_cells {path} {
+  set cells {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+      set instance [get_cells -of_objects $pin]
+      set inst [sta::sta_to_db_inst $instance]
+      set master [$inst getMaster]
+      set clock 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set clock 1
+        }
+      }
+      if {!$clock && ![$master isSequential] && ![regexp {^ICG} [$master getName]]
+          && [regexp {_ASAP7_75t_(R|L)$} [$master getName]]} {
+        lappend cells [list $instance [expr {$arrival - $previous}]]
+      }
+    }
+    set previous $arrival
+  }
+  return [lsort -real -decreasing -index 1 $cells]
+}
+
+proc eco::swap_setup {setup_margin hold_margin} {
+  variable report
+  set slew_violations [sta::max_slew_violation_count]
+  set swapped {}
+  set tried [dict create]
+  set stuck [dict create]
+  while {1} {
+    set path ""
+    foreach candidate [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $setup_margin] {
+      if {![dict exists $stuck [get_full_name [get_property $candidate endpoint]]]} {
+        set path $candidate
+        break
+      }
+    }
+    if {$path eq ""} break
+    set endpoint [get_property $path endpoint]
+    set gained 0
+    foreach cell [eco::swap_cells $path] {
+      set instance [lindex $cell 0]
+      set inst [sta::sta_to_db_inst $instance]
+      set name [$inst getName]
+      if {[dict exists $tried $name]} continue
+      dict set tried $name 1
+      set old [[$inst getMaster] getName]
+      set new "[regsub {_ASAP7_75t_(R|L)$} $old {}]_ASAP7_75t_SL"
+      set touch [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      set setup_before [get_property $endpoint slack_max]
+      set hold_before [eco::hold_at $instance]
+      replace_cell $instance $new
+      set setup_after [get_property $endpoint slack_max]
+      set hold_after [eco::hold_at $instance]
+      set hold_kept [expr {$hold_after eq "INF" || $hold_after >= $hold_margin
+                           || ($hold_before ne "INF" && $hold_after >= $hold_before)}]
+      if {$setup_after > $setup_before + 0.1 && $hold_kept
+          && [sta::max_slew_violation_count] <= $slew_violations} {
+        $inst setDoNotTouch $touch
+        lappend swapped [list $name $old $new]
+        puts [format "eco: %s %s -> %s, %s %.1f -> %.1f ps" $name $old $new \
+          [get_full_name $endpoint] $setup_before $setup_after]
+        puts $report "setup swap  $name  $old  $new"
+        set gained 1
+        break
+      }
+      replace_cell $instance $old
+      $inst setDoNotTouch $touch
+    }
+    if {!$gained} {
+      dict set stuck [get_full_name $endpoint] 1
+      puts [format "eco: no swap left on the path to %s, %.1f ps" [get_full_name $endpoint] \
+        [get_property $endpoint slack_max]]
+    }
+  }
+  puts "eco: [llength $swapped] cells swapped to SL, [dict size $stuck] endpoints left short"
+  return $swapped
+}
+
 # Each hold endpoint at FF below hold_margin whose worst path passes a new
 # cell gets a buffer ahead of that cell's input on the path, one a round,
 # with the script refresh run after each round. The buffers are made as the

@@ -14,7 +14,9 @@
 # eco_timing.tcl then isolates, sizes and hold-buffers the new cells on the
 # extracted database; if it changed a cell, the next pass routes the nets
 # of that change in the same rounds, up to TIMING_STEPS timing steps.
-# eco_finish.tcl writes 5_route.odb from the last routed database.
+# eco_setup.tcl then swaps cells on failing setup paths of the last routed
+# database to SL, which keeps every wire, and eco_finish.tcl writes
+# 5_route.odb from its result.
 set -euo pipefail
 
 results=$1
@@ -57,4 +59,6 @@ while true; do
   current=5_6_eco_timing_$pass
   pass=$((pass + 1))
 done
-step eco_finish "$current" 5_5_eco_finish
+step eco_setup "$current" 5_6_eco_setup
+echo "eco_route.sh: setup step swapped $(cat "$results/5_6_eco_setup.swapped") cells"
+step eco_finish 5_6_eco_setup 5_5_eco_finish

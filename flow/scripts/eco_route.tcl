@@ -285,105 +285,133 @@ orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
 # ---------------------------------------------------------------- check
 # The router holds some rules (corner spacing, end-of-line keep-out) only
 # between shapes of ordinary nets, so against the held wires it reported 0
-# where the layout broke 110 of them on be-9's copy, a short among them.
-# With ECO_PARITY_ROUTE_CHECK = 1 the router's checker runs on the written
-# database, in a session of its own with every net ordinary, over the bins
-# of the routed nets' guides (with their 5 um margin) and 2 um around them,
-# and its violations decide the next round. On be-9's copy it found 308
-# violations on 251 nets after the first round, and over the whole die it
-# took 31 GB and was stopped by the kernel, so it is off: the router's own
-# count and report decide the next round.
-set next $::env(REPORTS_DIR)/$::env(ECO_OUT)_violations.rpt
-if {!$::env(ECO_PARITY_ROUTE_CHECK)} {
-  set violations $router
-  set drc $::env(REPORTS_DIR)/$::env(ECO_OUT)_drc.rpt
-  if {[file exists $drc]} {
-    # Only a violation that names a routed net is the route's: the router
-    # cannot move a fixed or a held net, and counts some violations between
-    # them (trial eco-11).
-    set file [open $drc]
-    set text [read $file]
-    close $file
-    set out [open $next w]
-    set violations 0
-    set others 0
-    foreach marker [regexp -all -inline {violation type:[^\n]*\n[^\n]*\n[^\n]*\n?} $text] {
-      set ours 0
-      foreach source [regexp -all -inline {(?:net|iterm):\S+} [lindex [split $marker \n] 1]] {
-        regexp {^(net|iterm):(.+)$} $source all kind name
-        set name [string map {\\ ""} $name]
-        if {$kind eq "iterm"} {
-          set slash [string last / $name]
-          set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-          if {$inst eq "NULL"} continue
-          set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-          if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-          set name [string map {\\ ""} [[$iterm getNet] getName]]
-        }
-        if {[dict exists $eco_routed $name]} {
-          set ours 1
-        }
-      }
-      if {$ours} {
-        puts -nonewline $out $marker
-        incr violations
-      } else {
-        incr others
-      }
+# where the layout broke 110 of them on be-9's copy, a short among them, and
+# 0 on be-18's last round where sign-off found one M3 corner spacing
+# (_00363_ and _35225_). Only a violation that names a routed net is the
+# route's: the router cannot move a fixed or a held net, and counts some
+# violations between them (trial eco-11).
+proc eco_ours {marker} {
+  global block eco_routed
+  foreach source [regexp -all -inline {(?:net|iterm):\S+} [lindex [split $marker \n] 1]] {
+    regexp {^(net|iterm):(.+)$} $source all kind name
+    set name [string map {\\ ""} $name]
+    if {$kind eq "iterm"} {
+      set slash [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} continue
+      set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set name [string map {\\ ""} [[$iterm getNet] getName]]
     }
-    close $out
-    puts "eco: $::env(ECO_OUT), $violations router violations name a routed net, $others do not"
-    puts $report "$::env(ECO_OUT) router violations without a routed net  $others"
-  } elseif {$router == 0} {
-    close [open $next w]
-  } else {
-    error "eco: the router counted $router violations and wrote no report"
+    if {[dict exists $eco_routed $name]} {
+      return 1
+    }
   }
+  return 0
+}
+
+# The route's violations in a report: writes them to file next and
+# returns {ours others}.
+proc eco_filter {report next} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set out [open $next w]
+  set ours 0
+  set others 0
+  set markers [regexp -all -inline {violation type:[^\n]*\n[^\n]*\n[^\n]*\n?} $text]
+  if {[llength $markers] != [regexp -all -line {^violation type:} $text]} {
+    error "eco: $report holds violations that were not read"
+  }
+  foreach marker $markers {
+    if {[eco_ours $marker]} {
+      puts -nonewline $out $marker
+      incr ours
+    } else {
+      incr others
+    }
+  }
+  close $out
+  return [list $ours $others]
+}
+
+set next $::env(REPORTS_DIR)/$::env(ECO_OUT)_violations.rpt
+set drc $::env(REPORTS_DIR)/$::env(ECO_OUT)_drc.rpt
+if {[file exists $drc]} {
+  lassign [eco_filter $drc $next] violations others
+  puts "eco: $::env(ECO_OUT), $violations router violations name a routed net, $others do not"
+  puts $report "$::env(ECO_OUT) router violations without a routed net  $others"
+} elseif {$router == 0} {
+  close [open $next w]
+  set violations 0
 } else {
-  set x1 ""
+  error "eco: the router counted $router violations and wrote no report"
+}
+
+# With ECO_PARITY_ROUTE_CHECK = 1, a round that the router leaves clean is
+# checked by the router's checker, in a session of its own with every net
+# ordinary. Over the whole die the checker took 31 GB on be-9's copy and
+# was stopped by the kernel; on be-18's ECO database a 40 um square took
+# 9.3 GB and 34 s and a 5 um square 1.4 GB and 5 s. So it checks boxes: the
+# routed nets' guide bins (10 um, with their 5 um margin) merged along each
+# row of bins, each grown by 2 um. Its violations that name a routed net
+# decide the next round; on be-18's database it also reported 111 others
+# in one 40 um square, on frozen wires that sign-off passed.
+if {$::env(ECO_PARITY_ROUTE_CHECK) && $violations == 0} {
+  set rows [dict create]
   foreach key [dict keys $eco_region] {
     lassign [split $key ,] x y
-    if {$x1 eq ""} {
-      lassign [list $x $y $x $y] x1 y1 x2 y2
-    } else {
-      set x1 [expr {min($x1, $x)}]
-      set y1 [expr {min($y1, $y)}]
-      set x2 [expr {max($x2, $x)}]
-      set y2 [expr {max($y2, $y)}]
+    dict lappend rows $y $x
+  }
+  set boxes {}
+  set die [$block getDieArea]
+  set grow [expr {2 * $dbu}]
+  dict for {y xs} $rows {
+    set xs [lsort -integer -unique $xs]
+    set first [lindex $xs 0]
+    set last $first
+    foreach x [concat [lrange $xs 1 end] [list ""]] {
+      if {$x ne "" && $x == $last + 1} {
+        set last $x
+        continue
+      }
+      lappend boxes [list [expr {max([$die xMin], $first * $bin - $grow)}] \
+                          [expr {max([$die yMin], $y * $bin - $grow)}] \
+                          [expr {min([$die xMax], ($last + 1) * $bin + $grow)}] \
+                          [expr {min([$die yMax], ($y + 1) * $bin + $grow)}]]
+      set first $x
+      set last $x
     }
   }
-  if {$x1 ne ""} {
-    set x1 [expr {$x1 * $bin}]
-    set y1 [expr {$y1 * $bin}]
-    set x2 [expr {($x2 + 1) * $bin}]
-    set y2 [expr {($y2 + 1) * $bin}]
+  set script $::env(OBJECTS_DIR)/$::env(ECO_OUT)_check.tcl
+  set file [open $script w]
+  puts $file "read_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb"
+  set parts {}
+  set index 0
+  foreach box $boxes {
+    incr index
+    set part $::env(REPORTS_DIR)/$::env(ECO_OUT)_check_$index.rpt
+    file delete $part
+    lappend parts $part
+    puts $file "drt::check_drc -box {$box} -output_file $part"
   }
-  set check $next
-  file delete $check
-  if {$x1 ne ""} {
-    set die [$block getDieArea]
-    set grow [expr {2 * $dbu}]
-    set x1 [expr {max([$die xMin], $x1 - $grow)}]
-    set y1 [expr {max([$die yMin], $y1 - $grow)}]
-    set x2 [expr {min([$die xMax], $x2 + $grow)}]
-    set y2 [expr {min([$die yMax], $y2 + $grow)}]
-    set script $::env(OBJECTS_DIR)/$::env(ECO_OUT)_check.tcl
-    set file [open $script w]
-    puts $file "read_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb"
-    puts $file "drt::check_drc -box {$x1 $y1 $x2 $y2} -output_file $check"
-    close $file
-    exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit $script >@ stdout 2>@ stderr
-    if {![file exists $check]} {
-      error "eco: the router's checker wrote no report"
+  close $file
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit $script >@ stdout 2>@ stderr
+  set all $::env(REPORTS_DIR)/$::env(ECO_OUT)_check.rpt
+  set out [open $all w]
+  foreach part $parts {
+    if {![file exists $part]} {
+      error "eco: the router's checker wrote no report $part"
     }
-    set file [open $check]
-    set violations [regexp -all -line {^violation type:} [read $file]]
+    set file [open $part]
+    puts -nonewline $out [read $file]
     close $file
-  } else {
-    set file [open $check w]
-    close $file
-    set violations 0
+    file delete $part
   }
+  close $out
+  lassign [eco_filter $all $next] violations others
+  puts "eco: $::env(ECO_OUT), the checker in [llength $boxes] boxes: $violations violations name a routed net, $others do not"
+  puts $report "$::env(ECO_OUT) checker violations on routed nets, others  $violations $others"
 }
 puts "eco: $::env(ECO_OUT), $violations violations decide the next round"
 puts $report "$::env(ECO_OUT) violations for the next round  $violations"

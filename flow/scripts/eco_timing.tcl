@@ -2,8 +2,10 @@
 # eco_timing.tcl  Timing of the parity ECO's new cells on the extracted database
 # ----------------------------------------------------------------------------
 # Reads the routed ECO_IN.odb, extracts it, isolates frozen nets on failing
-# paths from the new cells they feed (eco::isolate), and sizes and
-# hold-buffers the new cells again with the frozen flow's ECO margins. Placement estimates
+# paths from the new cells they feed (eco::isolate), sizes the new cells
+# again with the frozen flow's ECO margins, repairs the nets over their slew
+# limit where new cells drive or load them (eco::repair_slew), and
+# hold-buffers the new cells. Placement estimates
 # read the parity fault's path 115 ps better than the extracted database on
 # be-9's copy (+49.7 against -65.8 ps at SS). Only new cells move in
 # legalisation, and the nets of new, resized or moved cells get new guides.
@@ -28,8 +30,9 @@ foreach inst [$block getInsts] {
 }
 set isolated [eco::isolate $::env(ECO_SETUP_MARGIN) BUFx2_ASAP7_75t_SL]
 set resized [eco::size $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)]
+set slewed [eco::repair_slew BUFx4f_ASAP7_75t_SL]
 set buffers [concat $isolated [eco::hold_buffers $::env(ECO_HOLD_MARGIN) $::env(HOLD_BUF_CELL) 4 {}]]
-set changed [expr {[llength $resized] + [llength $buffers]}]
+set changed [expr {[llength $resized] + [llength $slewed] + [llength $buffers]}]
 if {$changed} {
   eco::legalise
   set nets [dict create]
@@ -46,8 +49,8 @@ if {$changed} {
     }
   }
   set nets [eco::changed_nets $net_pins $nets]
-  puts "eco: [llength $resized] cells resized and [llength $buffers] buffers on the extracted database, [dict size $nets] nets routed again"
-  puts $report "extracted timing: resized [llength $resized], buffers [llength $buffers], nets routed again [dict size $nets]"
+  puts "eco: [llength $resized] cells resized, [llength $slewed] changed for slew and [llength $buffers] buffers on the extracted database, [dict size $nets] nets routed again"
+  puts $report "extracted timing: resized [llength $resized], slew [llength $slewed], buffers [llength $buffers], nets routed again [dict size $nets]"
   eco::reroute $nets
 } else {
   puts "eco: no new cell changed on the extracted database"
