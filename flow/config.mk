@@ -114,8 +114,8 @@ export DETAILED_ROUTE_END_ITERATION = 16
 
 # ---------------------------------------------------------------- eco
 # Timing repair on the routed and extracted database: Vt swaps for setup,
-# which keep every wire, then, only where hold is missed, hold buffers routed
-# incrementally. On run be-4 the swaps took setup at SS from -22.0 to +5.2 ps
+# then swaps to a slower flavour for hold, both of which keep every wire,
+# then, only where hold is still missed, hold buffers routed incrementally. On run be-4 the swaps took setup at SS from -22.0 to +5.2 ps
 # with 40 cells. On be-5 the hold step's route did not come clean: its first
 # pass alone reworked the whole design.
 export ECO_REPAIR       = 1

@@ -331,6 +331,99 @@ if {$share > $::env(ECO_SLVT_SHARE)} {
 }
 figures::report "eco setup"
 
+# ---------------------------------------------------------------- hold by Vt swaps
+# A slower flavour keeps the footprint and every wire as well. In be-19 the
+# routed design missed hold at FF by 0.6 ps on one scan input
+# (u_lsu.g_warp[2].filter_vpn_q[1]/SI), and the hold buffers that followed
+# sent the router over the whole design: 2,488, 2,454, 3,947 and 3,907
+# violations in its first four passes, when it was stopped. So, ahead of any
+# buffer, the cells on the worst path of each endpoint below the hold
+# margin at FF go one flavour slower (SL to L, L to R), the launching
+# register included and clock cells, clock gates and dont_touch cells
+# aside, one at a time from the path's start. A swap stays only if the
+# endpoint gains, the setup slack at the cell's pins at SS stays at the
+# setup margin or at its own, and the slew violations do not grow. The
+# SPEF is read again after each swap, since a swap leaves the delays of
+# the nets it touched wrong in this session. Only an endpoint still below
+# the gate then calls for buffers and the route below.
+proc eco::hold_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+    set instance [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $instance]
+    if {[$inst isDoNotTouch] || [eco::clock_cell $inst]} continue
+    if {[regexp {_ASAP7_75t_(SL|L)$} [[$inst getMaster] getName]]} {
+      lappend cells $instance
+    }
+  }
+  return $cells
+}
+
+proc eco::hold_endpoint_slack {endpoint} {
+  set worst INF
+  foreach path [find_timing_paths -path_delay min -scenes fast -to $endpoint -group_path_count 1 \
+      -endpoint_path_count 1] {
+    set worst [get_property $path slack]
+  }
+  return $worst
+}
+
+set hold_swaps {}
+set tried [dict create]
+set stuck [dict create]
+while {1} {
+  set path ""
+  foreach candidate [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN)] {
+    if {![dict exists $stuck [get_full_name [get_property $candidate endpoint]]]} {
+      set path $candidate
+      break
+    }
+  }
+  if {$path eq ""} break
+  set endpoint [get_property $path endpoint]
+  set gained 0
+  foreach instance [eco::hold_cells $path] {
+    set name [get_full_name $instance]
+    if {[dict exists $tried $name]} continue
+    dict set tried $name 1
+    set inst [sta::sta_to_db_inst $instance]
+    set old [[$inst getMaster] getName]
+    if {[regexp {_ASAP7_75t_SL$} $old]} {
+      set new [regsub {_SL$} $old _L]
+    } else {
+      set new [regsub {_L$} $old _R]
+    }
+    set hold_before [eco::hold_endpoint_slack $endpoint]
+    set setup_before [eco::min_setup_slack $instance]
+    set slews [sta::max_slew_violation_count]
+    replace_cell $instance $new
+    eco::load_spef $spef
+    set hold_after [eco::hold_endpoint_slack $endpoint]
+    set setup_after [eco::min_setup_slack $instance]
+    set setup_kept [expr {$setup_after eq "INF" || $setup_after >= $::env(ECO_SETUP_MARGIN)
+                          || ($setup_before ne "INF" && $setup_after >= $setup_before)}]
+    if {$hold_after > $hold_before + 0.1 && $setup_kept && [sta::max_slew_violation_count] <= $slews} {
+      lappend hold_swaps [list $name $old $new]
+      puts [format "eco: %s %s -> %s, %s hold %.1f -> %.1f ps" $name $old $new \
+        [get_full_name $endpoint] $hold_before $hold_after]
+      set gained 1
+      break
+    }
+    replace_cell $instance $old
+    eco::load_spef $spef
+  }
+  if {!$gained} {
+    dict set stuck [get_full_name $endpoint] 1
+    puts [format "eco: no slower flavour left on the path to %s, hold %.1f ps" \
+      [get_full_name $endpoint] [eco::hold_endpoint_slack $endpoint]]
+  }
+}
+puts "eco: [llength $hold_swaps] cells swapped to a slower flavour for hold, [dict size $stuck] endpoints left below the margin"
+figures::report "eco hold swaps"
+
 # ---------------------------------------------------------------- without hold misses
 # The Vt swaps change no wire. Hold buffers need the router, whose first
 # pass covers the whole design however few nets changed (26 minutes and
