@@ -144,9 +144,11 @@ export ECO_POWER_L_PS   = 80
 export ECO_POWER_ROUNDS = 3
 export ECO_POWER_SLEW_PS = 150
 
-# The router's passes after an ECO, which touches few nets. In run be-4 the
-# first routing needed eight passes, the last three on nine violations.
-export ECO_ROUTE_END_ITERATION = 6
+# The router's passes after the hold buffers. Its first pass covers the whole
+# design however few nets changed: in be-19 the first four passes ended at
+# 2,488, 2,454, 3,947 and 3,907 violations, so the limit is the router's own
+# default, and the route runs until it is clean.
+export ECO_ROUTE_END_ITERATION = 64
 
 # ---------------------------------------------------------------- final
 export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/scripts/final_report_pre.tcl
