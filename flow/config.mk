@@ -144,10 +144,10 @@ export ECO_POWER_L_PS   = 80
 export ECO_POWER_ROUNDS = 3
 export ECO_POWER_SLEW_PS = 150
 
-# The router's passes after the hold buffers. Its first pass covers the whole
-# design however few nets changed: in be-19 the first four passes ended at
-# 2,488, 2,454, 3,947 and 3,907 violations, so the limit is the router's own
-# default, and the route runs until it is clean.
+# The router's passes after hold buffers. Its first pass covers the whole
+# design however few nets changed: in be-19's first ECO stage the first four
+# passes ended at 2,488, 2,454, 3,947 and 3,907 violations, so the limit is
+# the router's own default, and the route runs until it is clean.
 export ECO_ROUTE_END_ITERATION = 64
 
 # ---------------------------------------------------------------- final

@@ -340,7 +340,11 @@ figures::report "eco setup"
 # buffer, the cells on the worst path of each endpoint below the hold
 # margin at FF go one flavour slower (SL to L, L to R), the launching
 # register included and clock cells, clock gates and dont_touch cells
-# aside, one at a time from the path's start. A swap stays only if the
+# aside, one at a time from the path's start, and then the capturing
+# register, whose hold time grows with a slower flavour. On be-19's miss,
+# a path from the port through two RVT buffers, the capturing register as
+# RVT gave +2.5 ps at FF against -0.6, with the flow SDC's 10 ps more on
+# the scan inputs' hold than sign-off's. A swap stays only if the
 # endpoint gains, the setup slack at the cell's pins at SS stays at the
 # setup margin or at its own, and the slew violations do not grow. The
 # SPEF is read again after each swap, since a swap leaves the delays of
@@ -385,7 +389,15 @@ while {1} {
   if {$path eq ""} break
   set endpoint [get_property $path endpoint]
   set gained 0
-  foreach instance [eco::hold_cells $path] {
+  set candidates [eco::hold_cells $path]
+  if {![get_property $endpoint is_port]} {
+    set capture [get_cells -of_objects $endpoint]
+    set inst [sta::sta_to_db_inst $capture]
+    if {![$inst isDoNotTouch] && [regexp {_ASAP7_75t_(SL|L)$} [[$inst getMaster] getName]]} {
+      lappend candidates $capture
+    }
+  }
+  foreach instance $candidates {
     set name [get_full_name $instance]
     if {[dict exists $tried $name]} continue
     dict set tried $name 1
