@@ -111,6 +111,15 @@ be-18      as above                      ECO       +5.3    0.0    +1.9   n/a    
 be-18      09451f3, ECO level (third     ECO level -51.2   -51.2  +1.8   n/a      1     9,507     53,122   release_1_1_signoff.rst
            start)                        routed
 place-8    1693277 (sharing rule)        placement +26.1   0.0    n/a    n/a      n/a   8,804     50,238   release_1_1_signoff.rst
+be-19      make final of ed0a8f6, then   placement +26.1   0.0    n/a    n/a      n/a   8,804     50,238   sharing_rule_run.rst
+           of a582285 from the ECO stage
+be-19      as above                      tree      -7.9    -9.7   +7.8   n/a      n/a   9,629     54,513   sharing_rule_run.rst
+be-19      as above                      global    +17.1   0.0    +11.0  0        n/a   9,687     55,136   sharing_rule_run.rst
+                                         route
+be-19      as above                      detailed  -12.2   -17.3  -0.6   n/a      0     9,687     55,136   sharing_rule_run.rst
+                                         route
+be-19      as above                      ECO       +5.1    0.0    +2.5   n/a      0     9,687     55,136   sharing_rule_run.rst
+                                         (swaps)
 ========== ============================= ========= ======= ====== ====== ======== ===== ========= ======== ===============================
 
 Run be-10 was stopped by hand in synthesis, to start again with the ECO
@@ -186,11 +195,11 @@ global route, or the flow's extraction after detailed routing. DRC is the
 router's count of violations. Area and cells then include the clock tree
 and the hold buffers. Run cts-0 gives its figures before repair. The
 sign-off figures of each routed run are in its record. signoff.csv holds
-those of be-18's frozen database (rows ``kildare_tlb``), written by
-``signoff run signoff/kildare_tlb.toml --record`` from a clone of 60fc3e8,
-which ended in SIGNOFF OPEN (``release_1_1_signoff.rst``, section 5), and
-those of release 1.0's ECO level, trial eco-12 (rows ``kildare_tlb_eco``),
-written by ``signoff run signoff/kildare_tlb_eco.toml --record`` on its
-database, which ended in SIGNOFF PASS (``eco_runs.rst``, section 5.1);
-release 1.1's ECO level has no record run yet. n/r: not recorded (be-7's
+those of be-19's frozen database (rows ``kildare_tlb``), written by
+``signoff run signoff/kildare_tlb.toml --record`` inside ``make
+signoff_frozen`` at a582285, which ended in SIGNOFF OPEN
+(``sharing_rule_run.rst``, section 4), and those of be-18's ECO level
+(rows ``kildare_tlb_eco``), written by its failing record run at 09451f3
+(``release_1_1_signoff.rst``, section 9.2); the ECO level of be-19 is not
+built yet. n/r: not recorded (be-7's
 routed TNS was lost with its machine; 3 endpoints failed).

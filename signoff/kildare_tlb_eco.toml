@@ -87,26 +87,31 @@ reason = "held from the rise of the core's acknowledge level until the next acce
 # except are the frozen gates that eco_parity.tcl left without a load and
 # removed, as it lists them in 5_4_eco_frozen.toml in the ECO's results. The
 # refetch mark replaces the input logic of the 64 park_force_l1 registers.
-# The list is renewed with each frozen run; these 94 cells are those of run
-# be-18's final database.
+# The list is renewed with each frozen run; these 136 cells are those of run
+# be-19's final database.
 [frozen]
 start  = "build/kildare_tlb/results/asap7/kildare_tlb/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_76990_", "_76989_", "_76988_", "_76987_", "_76986_", "_76869_", "_76683_", "_76682_",
-          "_76681_", "_76253_", "_76250_", "_76249_", "_76248_", "_76247_", "_76246_", "_76245_",
-          "_76244_", "_76243_", "_76242_", "_76241_", "_76240_", "_76239_", "_76238_", "_76235_",
-          "_76234_", "_76233_", "_76211_", "_76208_", "_76207_", "_76206_", "_76205_", "_76204_",
-          "_76203_", "_76202_", "_76200_", "_76199_", "_76198_", "_76197_", "_76196_", "_76194_",
-          "_76193_", "_76192_", "_76191_", "_76179_", "_76177_", "_76176_", "_76175_", "_76174_",
-          "_76173_", "_76172_", "_76170_", "_74812_", "_74811_", "_74810_", "_74808_", "_74807_",
-          "_74780_", "_74779_", "_74778_", "_74777_", "_74775_", "_74572_", "_74521_", "_74520_",
-          "_74519_", "_74518_", "_74517_", "_74516_", "_74515_", "_74500_", "_74456_", "_74428_",
-          "_74427_", "_74426_", "_74425_", "_74424_", "_74423_", "_74422_", "_74421_", "_74420_",
-          "_74417_", "_74414_", "_74413_", "_74412_", "_74411_", "_73245_", "_73244_", "_73242_",
-          "_73213_", "load_slew12085", "load_slew12086", "fanout10512", "place9539", "place9540"]
+except = ["_82291_", "_82290_", "_82289_", "_82288_", "_82287_", "_82286_", "_82285_", "_82283_",
+          "_82282_", "_82281_", "_82280_", "_82279_", "_82278_", "_82118_", "_82117_", "_81474_",
+          "_81473_", "_81467_", "_81466_", "_81465_", "_81045_", "_81044_", "_81042_", "_81041_",
+          "_81040_", "_81039_", "_81038_", "_81037_", "_81036_", "_81035_", "_81034_", "_81033_",
+          "_81032_", "_81031_", "_81030_", "_81029_", "_81026_", "_81025_", "_81002_", "_81001_",
+          "_80998_", "_80997_", "_80996_", "_80995_", "_80994_", "_80993_", "_80992_", "_80991_",
+          "_80990_", "_80989_", "_80988_", "_80986_", "_80985_", "_80984_", "_80983_", "_80982_",
+          "_80963_", "_80962_", "_80959_", "_80958_", "_80957_", "_80956_", "_80955_", "_80954_",
+          "_80953_", "_80952_", "_80951_", "_80950_", "_80949_", "_80948_", "_80947_", "_80946_",
+          "_80945_", "_80944_", "_79529_", "_79528_", "_79527_", "_79526_", "_79525_", "_79524_",
+          "_79522_", "_79521_", "_79520_", "_79519_", "_79518_", "_79517_", "_79496_", "_79495_",
+          "_79493_", "_79492_", "_79491_", "_79490_", "_79489_", "_79488_", "_79487_", "_79486_",
+          "_79485_", "_79484_", "_79482_", "_79481_", "_79324_", "_79323_", "_79253_", "_79229_",
+          "_79228_", "_79227_", "_79226_", "_79179_", "_79178_", "_79149_", "_79148_", "_79147_",
+          "_79145_", "_79144_", "wire12040", "_79143_", "_79142_", "_79139_", "_79135_", "_79134_",
+          "_79133_", "_79131_", "_79130_", "_79129_", "_79128_", "_79127_", "load_slew12041", "fanout10437",
+          "place9384", "hold11061", "_77962_", "_77961_", "_77929_", "_77928_", "place8335", "_77926_"]
 reason = "gates of the frozen logic that the ECO left without a load, removed and not moved"
 
 # ---------------------------------------------------------------- cell area
 [[goal]]
-figure = "cell_area_um2"                       # 1.01 x 9,486.80 um2, the frozen block's in run be-18
-max    = 9581.66
+figure = "cell_area_um2"                       # 1.01 x 9,686.91 um2, the frozen block's in run be-19
+max    = 9783.77

@@ -523,8 +523,9 @@ proc eco::hold_at {instance} {
   return $worst
 }
 
-# New cells of a path, with the delay of their stage, slowest first.
-proc eco::new_on_path {path} {
+# Cells of a path that the given command accepts, with the delay of their
+# stage, slowest first.
+proc eco::path_stages {path accept} {
   set cells {}
   set previous ""
   foreach point [get_property $path points] {
@@ -532,13 +533,22 @@ proc eco::new_on_path {path} {
     set arrival [get_property $point arrival]
     if {$previous ne "" && [get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
       set instance [get_cells -of_objects $pin]
-      if {[eco::is_new [[sta::sta_to_db_inst $instance] getName]]} {
+      if {[{*}$accept $instance]} {
         lappend cells [list $instance [expr {$arrival - $previous}]]
       }
     }
     set previous $arrival
   }
   return [lsort -real -decreasing -index 1 $cells]
+}
+
+proc eco::is_new_instance {instance} {
+  return [eco::is_new [[sta::sta_to_db_inst $instance] getName]]
+}
+
+# New cells of a path, with the delay of their stage, slowest first.
+proc eco::new_on_path {path} {
+  return [eco::path_stages $path eco::is_new_instance]
 }
 
 # Each new cell on the worst path of an endpoint below setup_margin at SS
@@ -790,30 +800,20 @@ proc eco::repair_slew {cell} {
 # hold at the cell's outputs stays at hold_margin or above its own, and the
 # slew violations do not grow. dont_touch is lifted for a spare's swap
 # alone. Returns the swaps as {cell old new}.
-proc eco::swap_cells {path} {
-  set cells {}
-  set previous ""
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    set arrival [get_property $point arrival]
-    if {$previous ne "" && [get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
-      set instance [get_cells -of_objects $pin]
-      set inst [sta::sta_to_db_inst $instance]
-      set master [$inst getMaster]
-      set clock 0
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-          set clock 1
-        }
-      }
-      if {!$clock && ![$master isSequential] && ![regexp {^ICG} [$master getName]]
-          && [regexp {_ASAP7_75t_(R|L)$} [$master getName]]} {
-        lappend cells [list $instance [expr {$arrival - $previous}]]
-      }
+proc eco::swappable {instance} {
+  set inst [sta::sta_to_db_inst $instance]
+  set master [$inst getMaster]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 0
     }
-    set previous $arrival
   }
-  return [lsort -real -decreasing -index 1 $cells]
+  return [expr {![$master isSequential] && ![regexp {^ICG} [$master getName]]
+                && [regexp {_ASAP7_75t_(R|L)$} [$master getName]]}]
+}
+
+proc eco::swap_cells {path} {
+  return [eco::path_stages $path eco::swappable]
 }
 
 proc eco::swap_setup {setup_margin hold_margin} {
