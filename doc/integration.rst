@@ -104,9 +104,9 @@ tolerance above the block's.
 The block is closed against the external delays in the following table, in
 ``func`` mode at SS, TT and FF. The delays count from the mean clock arrival
 over all registers of ``clk`` (or ``cfg_clk``), as the register nearest that
-mean sees it. The port registers do not all lie at that mean. In run be-18
-those of ``clk`` lie up to 45.3 ps from it at SS, 27.1 ps at TT and 23.1 ps at
-FF, and those of ``cfg_clk`` up to 4.3, 4.5 and 4.8 ps. An input must be stable at most the stated delay after that
+mean sees it. The port registers do not all lie at that mean. In run be-20
+those of ``clk`` lie up to 32.3 ps from it at SS, 23.4 ps at TT and 22.1 ps at
+FF, and those of ``cfg_clk`` up to 2.4, 3.9 and 4.4 ps. An input must be stable at most the stated delay after that
 clock edge, and an output is valid at least the stated delay before the next
 one. Inputs are taken as driven by a ``BUFx2_ASAP7_75t_R`` and outputs
 as loaded with 5 fF.
@@ -135,31 +135,27 @@ since it reaches only the first flop of scan chain 0, a ``cfg_clk`` flop.
 --------------------------
 
 The block's slack in both modes is given in the following table for
-release 1.1's frozen database (run be-18) and for release 1.0's two
-databases. The be-18 figures come from the whole ``signoff`` record run on
-its final database (SIGNOFF OPEN, open on the gate-level runs of one test
-and on the cell-area goal; ``runs/release_1_1_signoff.rst``, section 5).
-The be-18 ECO figures come from the record run of release 1.1's ECO
-database, built on be-18's final database, which failed on one setup path
-at SS, slew and one routing rule (``runs/release_1_1_signoff.rst``, section
-9). The be-9 figures come from the whole ``signoff`` run of run
-be-9, a clean ``make signoff`` of commit 72ffffd, and the eco-12 figures
-from the whole ``signoff`` run of trial eco-12, the ECO level's make targets
-with the scripts of commit 3956323 on a copy of be-9's final database; both
-ended in SIGNOFF PASS (``runs/eco_runs.rst``, section 5.1). Paths through
-the macros rest on their typical-only views and are estimates.
+release 1.1's frozen database (run be-20) and for release 1.0's two
+databases. The be-20 figures come from the whole ``signoff`` record run of
+``make signoff`` at 6ebefb3 on its frozen database (SIGNOFF OPEN, open on
+the gate-level runs of one test and on the cell-area goal;
+``runs/release_1_1_layout.rst``). be-20 did not build release 1.1's ECO
+level; its last figures, from be-18's ECO database before the sharing
+rule, are in ``runs/release_1_1_signoff.rst``, section 9. The be-9
+figures come from the whole ``signoff`` run of run be-9, a clean ``make
+signoff`` of commit 72ffffd, and the eco-12 figures from the whole
+``signoff`` run of trial eco-12, the ECO level's make targets with the
+scripts of commit 3956323 on a copy of be-9's final database; both ended in
+SIGNOFF PASS (``runs/eco_runs.rst``, section 5.1). Paths through the
+macros rest on their typical-only views and are estimates.
 
 ========== ======== ============ ============ ============
 Database   Mode     SS           TT           FF
 ========== ======== ============ ============ ============
-be-18      func     setup +5.3   setup +158.5 setup +222.4
-                    hold +19.3   hold +14.5   hold +4.5
-be-18      shift    setup +4,889 setup +4,914 setup +4,928
-                    hold +19.3   hold +14.5   hold +4.5
-be-18 ECO  func     setup -51.2  setup +157.5 setup +221.9
-                    hold +17.8   hold +13.1   hold +3.65
-be-18 ECO  shift    setup +4,889 setup +4,914 setup +4,928
-                    hold +17.8   hold +13.1   hold +3.65
+be-20      func     setup +6.4   setup +163.9 setup +237.9
+                    hold +17.2   hold +13.5   hold +9.3
+be-20      shift    setup +4,884 setup +4,910 setup +4,926
+                    hold +17.2   hold +13.5   hold +9.3
 be-9       func     setup +6.1   setup +167.4 setup +239.3
                     hold +24.3   hold +13.4   hold +3.2
 be-9       shift    setup +4,912 setup +4,926 setup +4,935
@@ -171,9 +167,10 @@ eco-12     shift    setup +4,912 setup +4,926 setup +4,935
 ========== ======== ============ ============ ============
 
 All figures are in ps. The mean clock arrival of ``clk`` over its
-registers, from which the port budgets count, is 421.5 ps at SS, 311.8 ps
-at TT and 252.8 ps at FF in be-18, and that of ``cfg_clk`` 169.5, 122.6 and
-96.8 ps (be-9: 418.9, 308.9 and 249.1 ps, and 170.3, 123.0 and 96.9 ps).
+registers, from which the port budgets count, is 435.6 ps at SS, 323.7 ps
+at TT and 264.8 ps at FF in be-20's frozen database, and that of
+``cfg_clk`` 170.4, 123.1 and 97.1 ps (be-9: 418.9, 308.9 and 249.1 ps, and
+170.3, 123.0 and 96.9 ps).
 
 7 Hand-off views
 ================
@@ -280,37 +277,40 @@ The 883 drivers without parasitics have no load. They are 747 dummy loads and
 ``lsu_req_valid`` from a copy of the SPEF and passes only when the check fails
 on that driver alone, which it did on run be-4.
 
-The views of release 1.1's frozen database (run be-18) were written by
-``make views`` inside be-18's ``make signoff`` and read back by ``make
-check_views`` and ``make check_views_bad`` by hand on the same files, where
-the bad SPEF made the check fail for that reason alone. Those of release
+The views of release 1.1's frozen database (run be-20) were written by
+``make views`` inside be-20's ``make signoff`` and read back there by ``make
+check_views`` and ``make check_views_bad``, where the bad SPEF made the check
+fail for that reason alone. Those of release
 1.0 (be-9 and trial eco-12) are given beside them. The results are given in
 the following table.
 
 =============================================== ================= ================= =================
-Result                                          be-18             be-9              eco-12
+Result                                          be-20             be-9              eco-12
 =============================================== ================= ================= =================
 LEF and model pins matched, on the pin order    yes, at SS, TT,   yes, at SS, TT,   yes, at SS, TT,
 (478 signal pins)                               FF                FF                FF
 Top linked, every block pin connected           yes               yes               yes
 Paths from a top flop into ``lsu_req_valid``    found             found             found
 and from ``lsu_rsp_valid`` to one
-``lsu_rsp_valid`` arrival at the top flop, SS,  839.3, 631.1,     690.8, 510.5,     690.8, 510.5,
-TT, FF (ps)                                     512.6             409.3             409.3
-Drivers without parasitics (all without load)   134               883               870
+``lsu_rsp_valid`` arrival at the top flop, SS,  831.0, 617.1,     690.8, 510.5,     690.8, 510.5,
+TT, FF (ps)                                     498.3             409.3             409.3
+Drivers without parasitics (all without load)   136               883               870
 Loaded drivers without parasitics, both modes   0                 0                 0
 =============================================== ================= ================= =================
 
-The 134 drivers without parasitics in be-18 are the spare cells and the
-unread inputs ``cfg_wdata[31:12]``; the tree has no dummy load. The later
-arrival of ``lsu_rsp_valid`` in be-18 has not been traced. Release 1.1's
+The 136 drivers without parasitics in be-20 are the spare cells, the
+unread inputs ``cfg_wdata[31:12]`` and two leaf buffers of the clock tree
+that drive nothing (README, section 1). The later arrival of
+``lsu_rsp_valid`` in release 1.1 (839.3 ps at SS in run be-18) has not been
+traced. Release 1.1's
 leakage recovery moves cells with 80 ps of setup slack or more to RVT, and
 sign-off found every output within its budget.
 
-The views of be-18's ECO database were written and read back in the same
-way inside the third start of be-18's ``make signoff``, and passed, with
-the bad SPEF failing for its own reason (``runs/release_1_1_signoff.rst``,
-section 9.2).
+The views of release 1.1's ECO database were last written and read back
+on be-18's ECO database, inside the third start of be-18's ``make
+signoff``, and passed, with the bad SPEF failing for its own reason
+(``runs/release_1_1_signoff.rst``, section 9.2). be-20 did not build the
+ECO level.
 
 The slack at each corner and the sign-off result of each database are given in the README and in the run
 records.

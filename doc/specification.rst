@@ -719,8 +719,8 @@ mean at SS gets a buffer of its own: an early group behind one more buffer on
 its leaf, a late group on a copy of its leaf buffer one level up the tree,
 delayed by further buffers until it lies within 15 ps. That holds on the
 tree stage's estimated wires (26.0 ps over all port registers in run be-18).
-On the routed database the port registers lie up to 45.3 ps from the mean at
-SS, and section 13.3 budgets that offset.
+On the routed database of run be-20 the port registers lie up to 32.3 ps
+from the mean at SS, and section 13.3 budgets that offset.
 
 Clock slew at the flops is held to the sign-off limit of 60 ps at TT. The tree
 builder bounds a leaf cluster's diameter, but places the leaf buffers of a
@@ -773,9 +773,10 @@ an incremental route and new estimates:
 - a buffer left without a load is removed.
 
 Port registers, and any gate or leaf that clocks one, are left to the
-port-register step that follows. On a copy of run be-19's tree database this
-took the flop arrival spread at global route from 178.0 to 67.1 ps, and that
-of the routed and extracted database from 151.6 to 86.6 ps (trial clk-2).
+port-register step that follows. In run be-20 this took the flop arrival
+spread at global route from 178.0 to 67.1 ps, and the routed and extracted
+database spreads over 87.2 ps at SS (151.6 ps in run be-19, built without
+this step).
 
 13 Budgets
 ==========
@@ -859,11 +860,12 @@ The timing budgets of the interfaces follow from the period, the 30 ps setup
 uncertainty, the 5% derate and the flop figures of the LVT scan flop at SS
 (80 ps clock-to-output at 20 ps clock slew and 4 fF, 25 ps setup). The port
 budgets count from the mean clock arrival over all registers of the clock.
-The port registers of ``clk`` lie up to 45.3 ps from that mean at SS in run
-be-18 (27.1 ps at TT, 23.1 ps at FF), and those of ``cfg_clk`` up to 4.8 ps.
+The port registers of ``clk`` lie up to 32.3 ps from that mean at SS in run
+be-20 (23.4 ps at TT, 22.1 ps at FF), and those of ``cfg_clk`` up to 4.4 ps.
 The available time is (period - external delay - uncertainty) / 1.05, from
-which the setup or the clock-to-output and that offset (46 ps for ``clk``, 5
-ps for ``cfg_clk``) are subtracted, as the following table shows.
+which the setup or the clock-to-output and an offset of 46 ps for ``clk``
+(45.3 ps in run be-18) and 5 ps for ``cfg_clk`` are subtracted, as the
+following table shows.
 
 ======================================= ========= ======== =========== =============
 Path                                    Period    External Available    Logic and wire

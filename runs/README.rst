@@ -126,6 +126,16 @@ clk-2      as above                      detailed  -6.4    -10.4  +1.0   n/a    
                                          route
 clk-2      as above                      ECO       +5.7    0.0    +9.5   n/a      0     9,694     55,246   clock_spread.rst
                                          (swaps)
+be-20      clean make signoff of 6ebefb3 tree      -7.9    -9.7   +7.8   n/a      n/a   9,629     54,513   release_1_1_layout.rst
+be-20      as above                      global    +17.9   0.0    +11.0  0        n/a   9,694     55,246   release_1_1_layout.rst
+                                         route
+be-20      as above                      detailed  -5.0    -8.9   +0.7   n/a      0     9,694     55,246   release_1_1_layout.rst
+                                         route
+be-20      as above                      ECO       +6.4    0.0    +9.3   n/a      0     9,694     55,246   release_1_1_layout.rst
+                                         (swaps)
+be-20      as above, ECO level           ECO level n/a     n/a    n/a    n/a      n/a   n/a       n/a      release_1_1_layout.rst
+                                         route,
+                                         stopped
 ========== ============================= ========= ======= ====== ====== ======== ===== ========= ======== ===============================
 
 Run be-10 was stopped by hand in synthesis, to start again with the ECO
@@ -201,11 +211,11 @@ global route, or the flow's extraction after detailed routing. DRC is the
 router's count of violations. Area and cells then include the clock tree
 and the hold buffers. Run cts-0 gives its figures before repair. The
 sign-off figures of each routed run are in its record. signoff.csv holds
-those of be-19's frozen database (rows ``kildare_tlb``), written by
-``signoff run signoff/kildare_tlb.toml --record`` inside ``make
-signoff_frozen`` at a582285, which ended in SIGNOFF OPEN
-(``sharing_rule_run.rst``, section 4), and those of be-18's ECO level
+those of be-20's frozen database (rows ``kildare_tlb``), written by
+``signoff run signoff/kildare_tlb.toml --record`` inside be-20's ``make
+signoff`` at 6ebefb3, which ended in SIGNOFF OPEN
+(``release_1_1_layout.rst``, section 4), and those of be-18's ECO level
 (rows ``kildare_tlb_eco``), written by its failing record run at 09451f3
-(``release_1_1_signoff.rst``, section 9.2); the ECO level of be-19 is not
-built yet. n/r: not recorded (be-7's
+(``release_1_1_signoff.rst``, section 9.2); the ECO level of the sharing
+rule's RTL is not built yet. n/r: not recorded (be-7's
 routed TNS was lost with its machine; 3 endpoints failed).

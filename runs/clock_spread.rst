@@ -14,10 +14,11 @@ changed between the two runs. This record gives:
   and the trials of it on be-19's databases;
 - the clock slew of be-19.
 
-The new layout of the open repairs, built with this balance, is still to
-be run; its figures will stand beside these in its own record. A trial of
-the balance on a copy of be-19's databases, routed to its final stage,
-read a spread of 86.6 ps (section 4.2).
+A trial of the balance on a copy of be-19's databases, routed to its final
+stage, read a spread of 86.6 ps (section 4.2). Run be-20 then built the
+layout with the balance from an empty build folder and read 87.2 ps; its
+figures stand beside be-18's and be-19's in ``release_1_1_layout.rst``,
+section 3.
 
 1 The figures
 =============
@@ -325,10 +326,10 @@ balance of section 4 does not judge slew. The slew was not mended.
 6 What was not done
 ===================
 
-- No layout has yet been built from an empty build folder with the
-  balance. Trials clk-1 and clk-2 ran on copies of be-19's databases, and
-  clk-2's routed database had only the four sign-off checks of section
-  4.3.
+- Trials clk-1 and clk-2 ran on copies of be-19's databases, and clk-2's
+  routed database had only the four sign-off checks of section 4.3. The
+  layout from an empty build folder with the balance is run be-20
+  (``release_1_1_layout.rst``).
 - The balance has no test of its own beyond these trials, and a wrong
   move would show only in the clock figures and in sign-off's timing and
   clock checks of a layout.

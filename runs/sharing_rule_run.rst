@@ -320,9 +320,13 @@ without an access point (the scan enables of
 ``u_tex.g_warp[31].filter_vpn_q[33]`` and ``u_way4k_0.ppn[17]``), and then
 read 8,196 violations after
 its first pass (21 min) and 4,156 after its second (19 min), at 29.9 GB.
-be-18's first round had read 4,496 and 577 in passes of about 6 min. At
-that pace the level's route would have ended after this session's time,
-so it was stopped at 03:32 UTC in the third pass, to free the machine for
-the routed trial of the clock balance (``runs/clock_spread.rst``). Why its
-passes took more than three times as long as be-18's was not traced.
+It was stopped at 03:32 UTC in the third pass, to free the machine for
+the routed trial of the clock balance (``runs/clock_spread.rst``).
+
+The router's log of be-18's first round, read again, gives passes of
+19 and 20 min (4,496 and 577 violations) and 80 min for the round, so
+be-19's passes were as long as be-18's; the figure of about 6 min that
+this section first gave was wrong. The two starts that the pins without
+an access point cost (about 10 and 40 min of passes) made be-19's round
+the longer one.
 

@@ -4,19 +4,19 @@ kildare_tlb,bench_l0_hit_latency_cycles,3
 kildare_tlb,bench_l0_hit_rate,0.947
 kildare_tlb,bench_l1_hit_latency_cycles,6
 kildare_tlb,bench_l1_probes_per_cycle,1
-kildare_tlb,cell_area_um2,9686.91
+kildare_tlb,cell_area_um2,9693.67
 kildare_tlb,core_area_um2,23914.8
 kildare_tlb,die_area_um2,24869
 kildare_tlb,excepted_endpoints,5906
 kildare_tlb,exceptions,14
-kildare_tlb,hold_slack_ns,0.010173
+kildare_tlb,hold_slack_ns,0.009254
 kildare_tlb,max_delays_ns,11.0667
 kildare_tlb,period_ns,1.06667
-kildare_tlb,power_mw,66.1189
-kildare_tlb,setup_slack_ns,0.005058
+kildare_tlb,power_mw,66.034
+kildare_tlb,setup_slack_ns,0.006368
 kildare_tlb,synth_cells,50083
 kildare_tlb,timed_endpoints,51661
-kildare_tlb,wire_length_um,574541
+kildare_tlb,wire_length_um,574304
 kildare_tlb_eco,bench_hit_translations_per_cycle,2
 kildare_tlb_eco,bench_l0_hit_latency_cycles,3
 kildare_tlb_eco,bench_l0_hit_rate,0.947
