@@ -136,6 +136,9 @@ be-20      as above                      ECO       +6.4    0.0    +9.3   n/a    
 be-20      as above, ECO level           ECO level n/a     n/a    n/a    n/a      n/a   n/a       n/a      release_1_1_layout.rst
                                          route,
                                          stopped
+be-20      make signoff_eco of 6ebefb3   ECO level n/a     n/a    n/a    n/a      2,944 9,712     n/a      release_1_1_layout.rst
+           by hand on be-20's frozen     round 1
+           database
 ========== ============================= ========= ======= ====== ====== ======== ===== ========= ======== ===============================
 
 Run be-10 was stopped by hand in synthesis, to start again with the ECO

@@ -13,7 +13,7 @@ database. The record gives:
 - the clock figures of be-18, be-19 and be-20 side by side, and the cause
   of be-19's rise;
 - the frozen level's sign-off;
-- the ECO level, which was not built;
+- the ECO level, which was not built, and its route followed further;
 - what failed or was not checked.
 
 1 The run
@@ -234,16 +234,47 @@ without a preferred access point, all of them macro pins, and neither of
 the two scan-enable pins on which be-19's and be-20's routes stopped. Pin
 access before the route therefore does not foretell those stops.
 
+5.1 The ECO route followed further
+----------------------------------
+
 ``make signoff_eco ECO_CORES=13`` was started again by hand in the same
-folder at 09:56 UTC, with nothing else of size running, to follow the
-first route round further. It cannot end before the time that this run
-has, and its course is given here once it stops.
+folder at 09:56 UTC at 6ebefb3, with nothing else of size running, to
+follow the route further. It could not have ended in the time that the run
+had; it was stopped by hand at 11:47 UTC. Its netlist change gave the same
+figures as above (737 nets, 12 hold buffers, +0.19%).
+
+================== ============================================================
+Step               Result
+================== ============================================================
+Round 1, 737 nets  The router stopped once on the same scan-enable pin and
+beside 38,309      started again with its net routed; it did not stop on
+fixed              ``u_way4k_0.ppn[17]``'s, as be-19's did. Then 7,096,
+                   3,391, 3,246 and, after ten passes, 2,944 violations
+                   (be-18: 4,496, 577 and, after ten, 157), 59 min for the
+                   ten passes at up to 31.8 GB
+Round 2, 1,789     The 1,659 nets named in round 1's violations got new
+nets beside 52,869 guides. The first pass read 15,929 violations (21 min),
+fixed              and the route was stopped
+================== ============================================================
+
+Round 1's last violations were 1,619 shorts, 905 end-of-line keep-outs
+and 420 others, on M2 (972), M4 (820), M6 (512) and the rest. 1,034 of
+them lie in one window, x 100 to 120 um and y 0 to 40 um, among the
+texture port's park-gate enables and park clocks. That window holds 142
+of the change's 273 new cells. be-18's change put 128 of its 254 new
+cells in the same window, and the standard-cell area of the window after
+the change is about the same in both (436 um2 in be-20, 455 um2 in be-18,
+of 800 um2). Why be-20's route leaves ten times as many violations there,
+and why round 2 diverges, was not traced. Until it is, the ECO level's
+route on this RTL's layout is not expected to converge in its five rounds.
 
 6 What failed or was not checked
 ================================
 
 - The ECO level was not built, so release 1.1 has no signed-off ECO
-  database (section 5).
+  database. Its route on be-20's database did not converge where it was
+  followed: 2,944 violations after round 1, 15,929 after round 2's first
+  pass (section 5.1).
 - The frozen level is SIGNOFF OPEN on the cell-area goal (9,693.67 um2
   against 9,400) and on the gate-level ``scenarios`` runs, whose fault lies
   in signoff's netlist simulation (``signoff/pending``).
@@ -254,5 +285,5 @@ has, and its course is given here once it stops.
   ``u_way4k_2.parity_error``), and the frozen ECO stage left two scan-input
   hold endpoints below its 10 ps margin (+9.25 ps at FF in sign-off).
 - The two idle leaf buffers of section 3 are not removed.
-- The pin-access probe of section 5 ran by hand with a script outside the
-  tree.
+- The pin-access probe of section 5 and the counts of new cells and cell
+  area in section 5.1's window ran by hand with scripts outside the tree.
