@@ -448,6 +448,10 @@ ECO_SPARE_REACH ?= 30
 ECO_PARITY_ROUTE_ROUNDS  ?= 5
 ECO_PARITY_TIMING_STEPS  ?= 2
 
+# 1: the first round routes every signal net again on its guides, beside
+# no fixed or held wire; 0: it routes the changed nets alone.
+ECO_PARITY_ROUTE_WHOLE   ?= 1
+
 ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(CONFIG) DONT_USE_CELLS='$(DONT_USE)'
 
@@ -482,6 +486,7 @@ eco_parity:
 	  run RUN_SCRIPT=flow/scripts/eco_parity.tcl RUN_LOG_NAME_STEM=5_4_eco_parity
 	mkdir -p $(dir $(MEMORY_LOCK))
 	flock $(MEMORY_LOCK) flow/scripts/eco_route.sh $(ECO_RESULTS) $(ECO_PARITY_ROUTE_ROUNDS) $(ECO_PARITY_TIMING_STEPS) \
+	  $(ECO_PARITY_ROUTE_WHOLE) \
 	  $(ECO_ORFS) WORK_HOME=$(ECO_WORK) NUM_CORES=$(ECO_CORES) run
 
 # The final stage's reports, netlist, SPEF and GDS of the ECO database.

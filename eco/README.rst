@@ -194,52 +194,61 @@ the first (``eco::reroute``); before this, the 102 new nets of be-9's copy
 had no guides and stayed unrouted.
 
 ``flow/scripts/eco_route.sh`` then routes in rounds, each step a session of
-its own. A round (``eco_route.tcl``) routes the signal nets without a wire.
-Every signal net with a wire shape within 1 um of their guides is fixed:
-its wire is written out in DEF (``write_def``), read back with the routing
-type FIXED (``eco_fixed_def.py``, ``read_def -floorplan_initialize``), and
-put back as it was after the route. The router judges every rule between a
-fixed wire and a routed one, and never moves a fixed wire. Every other
-signal net is held: its wire is detached, its guides are dropped, its
-instance pins are disconnected and the net is made special, with its shapes
-within 5 um of the routed nets' guides standing as special wires, and its
-pins and wires are connected again afterwards. When the router stops on a
-pin without an access point (DRT-1231), the net of that pin loses its wires
-too and the router runs again. A round's count is the router's violations
-that name a routed net; the others lie between fixed or held wires, which
-the router cannot move. After a round with such violations,
-``eco_reroute.tcl`` gives every signal net named in them new guides, and
-the next round routes those nets, up to ``ECO_PARITY_ROUTE_ROUNDS`` (5)
-rounds of ``ECO_PARITY_ROUTE_END_ITERATION`` (10) passes. With
-``ECO_PARITY_ROUTE_CHECK`` (1), a round that the router leaves clean is
-also checked by the router's checker, in a session of its own with every
-net ordinary, in boxes along the rows of the routed nets' guide bins, and
-its violations that name a routed net decide the next round. The
-incremental global route runs in a session of its own, since after a
-detailed route in the same session its guides missed the nets' pins
-(DRT-0218). ``eco_timing.tcl`` then isolates frozen nets on failing paths
-from the new cells they feed, sizes the new cells, repairs the nets over
-the slew limit where new cells drive them (another master of the driver's
-function) or load them from a frozen driver (a new buffer ahead of those
-loads), and hold-buffers the new cells on the extracted database, and the
-nets of new, resized or moved cells are routed in a further pass of rounds,
-up to ``ECO_PARITY_TIMING_STEPS`` (2) timing steps. ``eco_setup.tcl`` then
-swaps cells on the worst paths of endpoints below the setup margin at SS
-to SLVT, one at a time and kept only where the endpoint gains with hold
-and slew no worse: new gates, the spares that took new gates and frozen
-gates alike, since a swap keeps the footprint and every wire and the
-frozen database check allows it. ``eco_finish.tcl`` places the fill,
-checks that every net is routed and writes ``5_route.odb``. Each session
-starts with ``eco_session.tcl``.
+its own. The first round (``eco_route.tcl`` with ``ECO_ROUTE_ALL`` = 1,
+``ECO_PARITY_ROUTE_WHOLE`` in the Makefile) routes the whole design again:
+every signal net loses its wire and keeps its guides, those of the frozen
+global route or, for a changed net, of the incremental one, and the router
+runs the route stage's ``DETAILED_ROUTE_END_ITERATION`` (16) passes with no
+wire fixed or held. Every later round routes the signal nets without a
+wire, and every net with a wire shape within ``ECO_PARITY_ROUTE_RIP``
+(2 um) of their guides loses its wire and is routed with them on its own
+guides. Every signal net with a wire shape within 1 um of the routed
+nets' guides is fixed: its wire is written out in DEF (``write_def``),
+read back with the routing type FIXED (``eco_fixed_def.py``,
+``read_def -floorplan_initialize``), and put back as it was after the
+route. The router judges every rule between a fixed wire and a routed one,
+and never moves a fixed wire. Every other signal net is held: its wire is
+detached, its guides are dropped, its instance pins are disconnected and
+the net is made special, with its shapes within 5 um of the routed nets'
+guides standing as special wires, and its pins and wires are connected
+again afterwards. When the router stops on a pin without an access point
+(DRT-1231), the net of that pin loses its wires too and the router runs
+again.
 
-The router does not judge corner spacing and end-of-line rules against
-special wires, so when every neighbour was held (trials eco-5 to eco-8) a
-round could end with 0 router violations where the layout broke them
-(``runs/eco_runs.rst``, section 3.3). With ``ECO_PARITY_ROUTE_CHECK`` = 1
-the router's checker, run on each round's written database in a session of
-its own, decides the next round instead; it is off, since on be-9's copy it
-named as many nets as the round had routed and over the whole die took
-31 GB.
+A round's count is the router's violations that name a routed net; the
+others lie between fixed or held wires, which the router cannot move.
+After a round with such violations, ``eco_reroute.tcl`` gives every signal
+net named in them new guides, and the next round routes those nets, up to
+``ECO_PARITY_ROUTE_ROUNDS`` (5) rounds, each after the first of
+``ECO_PARITY_ROUTE_END_ITERATION`` (10) passes. The router does not judge
+corner spacing and end-of-line rules against special wires, so with
+``ECO_PARITY_ROUTE_CHECK`` (1) a later round that the router leaves clean
+is also checked by the router's checker, in a session of its own with
+every net ordinary, in boxes along the rows of the routed nets' guide bins.
+Only its violations between a routed net and a held one decide the next
+round, since the checker also reports corner spacing, spacing and
+end-of-line keep-out on wires that the router passed where nothing is held
+(five on the route stage's result of the flow's small example design).
+The incremental global route runs in a session of its own, since after a
+detailed route in the same session its guides missed the nets' pins
+(DRT-0218).
+
+``eco_timing.tcl`` then isolates frozen nets on failing paths from the new
+cells they feed, sizes the new cells, repairs the nets over the slew limit
+where new cells drive them (another master of the driver's function) or
+load them from a frozen driver (a new buffer ahead of those loads), and
+hold-buffers the new cells on the extracted database, and the nets of new,
+resized or moved cells are routed in a further pass of rounds, up to
+``ECO_PARITY_TIMING_STEPS`` (2) timing steps. ``eco_setup.tcl`` then swaps
+cells on the worst paths of endpoints below the setup margin at SS to
+SLVT, and after that cells on the worst paths of endpoints below the hold
+margin at FF one flavour slower, one at a time and kept only where the
+endpoint gains with the other check and slew no worse: new gates, the
+spares that took new gates and frozen gates alike, since a swap keeps the
+footprint and every wire and the frozen database check allows it. The
+hold swaps serve the frozen paths, whose wires the first round drew
+again. ``eco_finish.tcl`` places the fill, checks that every net is routed
+and writes ``5_route.odb``. Each session starts with ``eco_session.tcl``.
 
 State on the frozen databases of runs be-9 and be-18
 ----------------------------------------------------

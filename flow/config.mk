@@ -155,10 +155,16 @@ export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/scripts/final_report_pre.tcl
 export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/scripts/final_report_post.tcl
 
 # ---------------------------------------------------------------- parity eco
-# The router's passes in each round of the parity ECO's route, which routes
-# the changed nets alone. On be-9's copy the first round's count fell from
-# 1,187 to 20 in eight passes and to 15 in sixteen, held from the eleventh.
+# The router's passes in each round of the parity ECO's route after the
+# first, which route the changed nets and their neighbours. On be-9's copy
+# the first round's count fell from 1,187 to 20 in eight passes and to 15 in
+# sixteen, held from the eleventh. The first round routes the whole design
+# with the route stage's passes (Makefile, ECO_PARITY_ROUTE_WHOLE).
 export ECO_PARITY_ROUTE_END_ITERATION = 10
+
+# Distance in um from a routed net's guides within which a neighbour's wire
+# is routed again in those rounds; 0 fixes every neighbour.
+export ECO_PARITY_ROUTE_RIP = 2
 
 # 1: a round that the router leaves clean is also checked by the router's
 # checker, in boxes around the routed nets, and its violations on routed

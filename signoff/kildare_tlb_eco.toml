@@ -87,8 +87,8 @@ reason = "held from the rise of the core's acknowledge level until the next acce
 # except are the frozen gates that eco_parity.tcl left without a load and
 # removed, as it lists them in 5_4_eco_frozen.toml in the ECO's results. The
 # refetch mark replaces the input logic of the 64 park_force_l1 registers.
-# The list is renewed with each frozen run; these 136 cells are those of run
-# be-19's final database.
+# The list is renewed with each frozen run; these 136 cells are those of
+# runs be-19's and be-20's final databases.
 [frozen]
 start  = "build/kildare_tlb/results/asap7/kildare_tlb/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -113,5 +113,5 @@ reason = "gates of the frozen logic that the ECO left without a load, removed an
 
 # ---------------------------------------------------------------- cell area
 [[goal]]
-figure = "cell_area_um2"                       # 1.01 x 9,686.91 um2, the frozen block's in run be-19
-max    = 9783.77
+figure = "cell_area_um2"                       # 1.01 x 9,693.67 um2, the frozen block's in run be-20
+max    = 9790.60

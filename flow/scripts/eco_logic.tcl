@@ -874,6 +874,125 @@ proc eco::swap_setup {setup_margin hold_margin} {
   return $swapped
 }
 
+# ---------------------------------------------------------------- hold by Vt swaps
+# After a whole route every frozen path has new wires, and the hold buffers
+# below serve only paths through new cells. Each endpoint at FF below
+# hold_margin therefore has the cells of its worst path, then its capturing
+# register, go one flavour slower (SL to L, L to R), one at a time, clock
+# cells and dont_touch cells aside. A swap stays only if the endpoint gains,
+# the setup slack at the cell's pins at SS stays at setup_margin or at its
+# own, and the slew violations do not grow. The SPEF is read again after
+# each swap, since a swap leaves the delays of the nets it touched wrong in
+# the session. Returns the cells swapped.
+proc eco::slower {instance} {
+  set inst [sta::sta_to_db_inst $instance]
+  set master [[$inst getMaster] getName]
+  if {[$inst isDoNotTouch] || ![regexp {_ASAP7_75t_(SL|L)$} $master]} {
+    return ""
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return ""
+    }
+  }
+  if {[regexp {^ICG} $master]} {
+    return ""
+  }
+  if {[regexp {_SL$} $master]} {
+    return [regsub {_SL$} $master _L]
+  }
+  return [regsub {_L$} $master _R]
+}
+
+proc eco::setup_at {instance} {
+  set worst INF
+  foreach pin [get_pins -of_objects $instance] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc eco::endpoint_hold {endpoint} {
+  set worst INF
+  foreach path [find_timing_paths -path_delay min -scenes fast -to $endpoint -group_path_count 1 \
+      -endpoint_path_count 1] {
+    set worst [get_property $path slack]
+  }
+  return $worst
+}
+
+proc eco::swap_hold {setup_margin hold_margin spef} {
+  variable report
+  set swapped {}
+  set tried [dict create]
+  set stuck [dict create]
+  while {1} {
+    set path ""
+    foreach candidate [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $hold_margin] {
+      if {![dict exists $stuck [get_full_name [get_property $candidate endpoint]]]} {
+        set path $candidate
+        break
+      }
+    }
+    if {$path eq ""} break
+    set endpoint [get_property $path endpoint]
+    set candidates {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+        lappend candidates [get_cells -of_objects $pin]
+      }
+    }
+    if {![get_property $endpoint is_port]} {
+      lappend candidates [get_cells -of_objects $endpoint]
+    }
+    set gained 0
+    foreach instance $candidates {
+      set name [get_full_name $instance]
+      set new [eco::slower $instance]
+      if {$new eq "" || [dict exists $tried $name]} continue
+      dict set tried $name 1
+      set inst [sta::sta_to_db_inst $instance]
+      set old [[$inst getMaster] getName]
+      set hold_before [eco::endpoint_hold $endpoint]
+      set setup_before [eco::setup_at $instance]
+      set slews [sta::max_slew_violation_count]
+      replace_cell $instance $new
+      foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+      }
+      set hold_after [eco::endpoint_hold $endpoint]
+      set setup_after [eco::setup_at $instance]
+      set setup_kept [expr {$setup_after eq "INF" || $setup_after >= $setup_margin
+                            || ($setup_before ne "INF" && $setup_after >= $setup_before)}]
+      if {$hold_after > $hold_before + 0.1 && $setup_kept && [sta::max_slew_violation_count] <= $slews} {
+        lappend swapped [list $name $old $new]
+        puts [format "eco: %s %s -> %s, %s hold %.1f -> %.1f ps" $name $old $new \
+          [get_full_name $endpoint] $hold_before $hold_after]
+        puts $report "hold swap  $name  $old  $new"
+        set gained 1
+        break
+      }
+      replace_cell $instance $old
+      foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+      }
+    }
+    if {!$gained} {
+      dict set stuck [get_full_name $endpoint] 1
+      puts [format "eco: no slower flavour left on the path to %s, hold %.1f ps" \
+        [get_full_name $endpoint] [eco::endpoint_hold $endpoint]]
+    }
+  }
+  puts "eco: [llength $swapped] cells swapped to a slower flavour for hold, [dict size $stuck] endpoints left below the margin"
+  return $swapped
+}
+
 # Each hold endpoint at FF below hold_margin whose worst path passes a new
 # cell gets a buffer ahead of that cell's input on the path, one a round,
 # with the script refresh run after each round. The buffers are made as the

@@ -2,12 +2,14 @@
 # ----------------------------------------------------------------------------
 # eco_route.sh  Route rounds, timing step and result of the parity ECO
 # ----------------------------------------------------------------------------
-# Usage: eco_route.sh RESULTS_DIR ROUNDS TIMING_STEPS COMMAND...
+# Usage: eco_route.sh RESULTS_DIR ROUNDS TIMING_STEPS WHOLE COMMAND...
 # COMMAND runs one flow script in the ECO's work folder; RUN_SCRIPT and
 # RUN_LOG_NAME_STEM are appended to it, and ECO_IN, ECO_OUT and ECO_DRC are
 # passed in the environment. Each step is a session of its own.
 #
-# Pass 1 routes the nets of eco_parity.tcl's result in rounds: after a
+# Pass 1 routes the nets of eco_parity.tcl's result in rounds, the first of
+# them, with WHOLE = 1, a route of every signal net on its guides
+# (ECO_ROUTE_ALL in eco_route.tcl). After a
 # round with violations (the router's, or its checker's with
 # ECO_PARITY_ROUTE_CHECK = 1), the nets named in them get new guides
 # (eco_reroute.tcl) and the next round routes them, up to ROUNDS rounds.
@@ -22,11 +24,13 @@ set -euo pipefail
 results=$1
 rounds=$2
 steps=$3
-shift 3
+whole=$4
+shift 4
 command=("$@")
 
+all=0
 step() {
-  ECO_IN=$2 ECO_OUT=$3 ECO_DRC=${4:-} "${command[@]}" \
+  ECO_IN=$2 ECO_OUT=$3 ECO_DRC=${4:-} ECO_ROUTE_ALL=$all "${command[@]}" \
     RUN_SCRIPT=flow/scripts/$1.tcl RUN_LOG_NAME_STEM=$3
 }
 
@@ -36,7 +40,11 @@ while true; do
   round=1
   while true; do
     out=5_5_eco_route_${pass}_${round}
+    if [ "$pass" = 1 ] && [ "$round" = 1 ]; then
+      all=$whole
+    fi
     step eco_route "$current" "$out"
+    all=0
     current=$out
     violations=$(cat "$results/$out.violations")
     echo "eco_route.sh: pass $pass round $round, $violations violations"
