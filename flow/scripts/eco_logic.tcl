@@ -512,15 +512,23 @@ proc eco::functions {} {
   return $functions
 }
 
-proc eco::hold_at {instance} {
+proc eco::worst_slack {pins property} {
   set worst INF
-  foreach pin [get_pins -of_objects $instance -filter "direction == output"] {
-    set slack [get_property $pin slack_min]
+  foreach pin $pins {
+    set slack [get_property $pin $property]
     if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} {
       set worst $slack
     }
   }
   return $worst
+}
+
+proc eco::hold_at {instance} {
+  return [eco::worst_slack [get_pins -of_objects $instance -filter "direction == output"] slack_min]
+}
+
+proc eco::setup_at {instance} {
+  return [eco::worst_slack [get_pins -of_objects $instance] slack_max]
 }
 
 # Cells of a path that the given command accepts, with the delay of their
@@ -816,6 +824,17 @@ proc eco::swap_cells {path} {
   return [eco::path_stages $path eco::swappable]
 }
 
+# The worst path of an endpoint below the margin that is not in stuck.
+proc eco::next_path {delay scene margin stuck} {
+  foreach candidate [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $margin] {
+    if {![dict exists $stuck [get_full_name [get_property $candidate endpoint]]]} {
+      return $candidate
+    }
+  }
+  return ""
+}
+
 proc eco::swap_setup {setup_margin hold_margin} {
   variable report
   set slew_violations [sta::max_slew_violation_count]
@@ -823,14 +842,7 @@ proc eco::swap_setup {setup_margin hold_margin} {
   set tried [dict create]
   set stuck [dict create]
   while {1} {
-    set path ""
-    foreach candidate [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
-        -endpoint_path_count 1 -slack_max $setup_margin] {
-      if {![dict exists $stuck [get_full_name [get_property $candidate endpoint]]]} {
-        set path $candidate
-        break
-      }
-    }
+    set path [eco::next_path max slow $setup_margin $stuck]
     if {$path eq ""} break
     set endpoint [get_property $path endpoint]
     set gained 0
@@ -905,17 +917,6 @@ proc eco::slower {instance} {
   return [regsub {_L$} $master _R]
 }
 
-proc eco::setup_at {instance} {
-  set worst INF
-  foreach pin [get_pins -of_objects $instance] {
-    set slack [get_property $pin slack_max]
-    if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
 proc eco::endpoint_hold {endpoint} {
   set worst INF
   foreach path [find_timing_paths -path_delay min -scenes fast -to $endpoint -group_path_count 1 \
@@ -931,14 +932,7 @@ proc eco::swap_hold {setup_margin hold_margin spef} {
   set tried [dict create]
   set stuck [dict create]
   while {1} {
-    set path ""
-    foreach candidate [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
-        -endpoint_path_count 1 -slack_max $hold_margin] {
-      if {![dict exists $stuck [get_full_name [get_property $candidate endpoint]]]} {
-        set path $candidate
-        break
-      }
-    }
+    set path [eco::next_path min fast $hold_margin $stuck]
     if {$path eq ""} break
     set endpoint [get_property $path endpoint]
     set candidates {}
