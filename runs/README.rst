@@ -139,6 +139,13 @@ be-20      as above, ECO level           ECO level n/a     n/a    n/a    n/a    
 be-20      make signoff_eco of 6ebefb3   ECO level n/a     n/a    n/a    n/a      2,944 9,712     n/a      release_1_1_layout.rst
            by hand on be-20's frozen     round 1
            database
+be-21      make final of 61b214a, clean  tree      -7.9    -9.7   +7.8   n/a      n/a   9,629     54,513   eco_whole_route.rst
+be-21      as above                      global    +17.9   0.0    +11.0  0        n/a   9,694     55,246   eco_whole_route.rst
+                                         route
+be-21      as above                      detailed  -6.4    -10.4  +1.0   n/a      0     9,694     55,246   eco_whole_route.rst
+                                         route
+be-21      as above                      ECO       +5.7    0.0    +9.5   n/a      0     9,694     55,246   eco_whole_route.rst
+                                         (swaps)
 ========== ============================= ========= ======= ====== ====== ======== ===== ========= ======== ===============================
 
 Run be-10 was stopped by hand in synthesis, to start again with the ECO
