@@ -146,6 +146,11 @@ be-21      as above                      detailed  -6.4    -10.4  +1.0   n/a    
                                          route
 be-21      as above                      ECO       +5.7    0.0    +9.5   n/a      0     9,694     55,246   eco_whole_route.rst
                                          (swaps)
+be-21      make eco_parity of a9a7cfe,   ECO level n/a     n/a    n/a    n/a      3     9,712     n/a      eco_whole_route.rst
+           by hand on be-21's frozen     whole
+           database                      route,
+                                         stopped
+                                         in pass 8
 ========== ============================= ========= ======= ====== ====== ======== ===== ========= ======== ===============================
 
 Run be-10 was stopped by hand in synthesis, to start again with the ECO

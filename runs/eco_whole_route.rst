@@ -139,14 +139,43 @@ went from 63 to 0 violations in four passes, and the later-round mode routed
 ================================
 
 The first round began at 01:36 UTC with 56,193 nets routed on their guides
-on 15 threads. Its first pass ended at 02:04 UTC with 28,506 violations
-(the frozen route's first pass: 27,454), at 26.8 GB.
+on 15 threads, and converged as the frozen route had on the same placement
+less the change. The router's counts after each pass are compared with
+be-21's frozen route in the following table.
+
+===================== ================================== ==================================
+Pass                  ECO level, whole first round       Frozen route (be-21)
+===================== ================================== ==================================
+1 to 4                28,506, 5,023, 3,875, 148          27,454, 4,501, 3,579, 226
+5 to 8                15, 5, 5, and 3 at 80% of pass 8   18, 2, 2, 0
+Time to the point     2 h 7 min (to 03:43 UTC)           2 h 9 min (whole route)
+Memory in use         up to 29.7 GB (machine)            23.9 GB peak (router)
+===================== ================================== ==================================
+
+Its first pass ended at 02:04 UTC, its fourth at about 03:20. The run was
+stopped by hand at 03:43 UTC, 80% into the eighth pass with 3 violations,
+so that this record could land within the session. Against be-20's first
+round with fixed neighbours (2,944 after ten passes, 1,034 of them in the
+window of section 4), the whole route came within 5 violations of clean in
+six passes. The round's end, the timing steps, the later rounds with their
+neighbours, the setup and hold swaps, the GDS, the views and both sign-off
+runs of the ECO level did not run.
 
 7 What failed or was not checked
 ================================
 
 - No sign-off run was made of either level of be-21. Its frozen level's
   figures are the flow's.
+- The ECO level's route was stopped before its first round ended, so
+  neither the clean end of the whole route nor the later rounds with
+  neighbours (``ECO_PARITY_ROUTE_RIP``) nor the hold swaps
+  (``eco::swap_hold``) have run on this design. The later-round mode and
+  the hold swaps ran only on the example design, where no cell had a
+  slower flavour, so no hold swap was made there.
+- The frozen block took 3 h 22 min here and the ECO level's first round
+  more than 2 h, so one clean ``make signoff`` of both levels, with the
+  timing steps, GDS, views and four sign-off runs after them, does not fit
+  into one session of this machine unless the build folder is kept.
 - The comparison with be-18's layout beneath the change (section 4) was
   not made.
 - The window probe and its figures ran by hand, outside the tree.
