@@ -7,6 +7,15 @@
 # narrow and centred on a rail of its own net, so the other net's stacks at
 # the neighbouring rails stay clear of it. Over the macros it is broken around
 # the other net's stacks, and VIA89 joins it to its own net's M9 straps.
+#
+# The macro grid's stacks land on the fakeram M4 pins, off the rail rows, so
+# a stack of the strap's own net can overlap one edge of the strap or end just
+# short of it. Merged, such a pad leaves a jog of a few nm (M8.L.1, minimum
+# edge length 40 nm); apart, a gap under 40 nm (M8.S.1) or under 120 nm beside
+# the pad's 188 nm edge (M8.S.6). The strap is therefore also broken around
+# every own-net pad that it does not wholly cover and that lies within the
+# clearance of it. Each gap keeps 120 nm (M8.S.6, an edge of 120 to 500 nm)
+# from the pad. The rules are those of the flow's ASAP7 KLayout deck.
 
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
@@ -18,11 +27,12 @@ set via89 [$tech findVia VIA89]
 set width   [expr {round(0.240 * $dbu)}]
 set pitch   [expr {round(10.8 * $dbu)}]
 set row     [expr {round(0.270 * $dbu)}]
-set clear   [expr {round(0.060 * $dbu)}]
+set clear   [expr {round(0.120 * $dbu)}]
 set cut     [expr {round(0.114 * $dbu)}]
 
 # ---------------------------------------------------------------- existing supply shapes
-# Per net: M9 straps, and the bounding boxes of vias that touch M8.
+# Per net: M9 straps, and the M8 shapes of the grid so far: the bounding boxes
+# of vias that touch M8 and pdngen's M8 patches beside them (DRCFILL).
 proc via_layers {box} {
   if {[$box getTechVia] ne "NULL"} {
     set via [$box getTechVia]
@@ -44,6 +54,8 @@ foreach name {VDD VSS} {
         }
       } elseif {[[$box getTechLayer] getName] eq "M9"} {
         lappend straps($name) $rect
+      } elseif {[[$box getTechLayer] getName] eq "M8"} {
+        lappend pads($name) $rect
       }
     }
   }
@@ -71,11 +83,18 @@ foreach {name first} [list VSS [expr {$vss_rail + 20 * $row}] VDD [expr {$vss_ra
     set low  [expr {$y - $width / 2}]
     set high [expr {$y + $width / 2}]
 
-    # gaps around the other net's pads
+    # gaps around the other net's pads, and around own-net pads that the
+    # strap does not wholly cover
     set gaps {}
     foreach rect $pads($other) {
       lassign $rect x1 y1 x2 y2
       if {$y2 + $clear > $low && $y1 - $clear < $high} {
+        lappend gaps [list [expr {$x1 - $clear}] [expr {$x2 + $clear}]]
+      }
+    }
+    foreach rect $pads($name) {
+      lassign $rect x1 y1 x2 y2
+      if {$y2 + $clear > $low && $y1 - $clear < $high && ($y1 < $low || $y2 > $high)} {
         lappend gaps [list [expr {$x1 - $clear}] [expr {$x2 + $clear}]]
       }
     }
