@@ -231,9 +231,10 @@ clock_report:
 SIGNOFF_WORK   := build/kildare_tlb
 PROJECT_CHECKS ?= check_floorplan check_floorplan_bad check_routed check_scan check_scan_bad \
                   check_x check_x_bad check_vt check_vt_bad check_reset_outputs \
-                  check_reset_outputs_bad check_views check_views_bad
+                  check_reset_outputs_bad check_views check_views_bad check_supply_drc \
+                  check_supply_drc_bad
 ECO_CHECKS     ?= check_routed check_scan check_vt check_eco_area check_eco_area_bad \
-                  check_reset_outputs check_views check_views_bad
+                  check_reset_outputs check_views check_views_bad check_supply_drc
 
 # The ECO's route sessions peak near 29.5 GB (trial eco-12) and a whole
 # sign-off run near 15 GB (on run be-15's database), and with both side by
@@ -326,6 +327,22 @@ check_floorplan_bad:
 	    PIN_ORDER_FILE=$(CURDIR)/tests/cases/pins_swapped.pins > $(WORK)/check_floorplan_bad.log 2>&1; \
 	  then false; fi
 	grep "^MISS  south edge order" $(WORK)/check_floorplan_bad.log
+
+# The flow's ASAP7 deck on V7, M8, V8 and M9 over the whole die, since the
+# sign-off's drc reads some windows of it: on the final GDS, and on the
+# floorplan's supply grid before a GDS exists.
+check_supply_drc:
+	signoff/scripts/supply_drc.sh $(RESULTS)/6_final.gds $(WORK)/checks/supply_drc
+
+check_supply_drc_floorplan:
+	signoff/scripts/supply_drc.sh $(RESULTS)/2_floorplan.odb $(WORK)/checks/supply_drc_floorplan
+
+check_supply_drc_bad:
+	@mkdir -p $(WORK)/checks
+	if signoff/scripts/supply_drc.sh tests/cases/supply_m8_jog.txt $(WORK)/checks/supply_drc_bad \
+	    > $(WORK)/checks/supply_drc_bad.log 2>&1; then false; fi
+	grep "^MISS  M8.L.1 " $(WORK)/checks/supply_drc_bad.log
+	grep "^MISS  M8.S.1 " $(WORK)/checks/supply_drc_bad.log
 
 # ---------------------------------------------------------------- own checks
 # What signoff does not judge: scan shift through every chain, unknown control
@@ -516,6 +533,8 @@ test:
 	$(MAKE) place
 	$(MAKE) check_floorplan
 	$(MAKE) check_floorplan_bad
+	$(MAKE) check_supply_drc_floorplan
+	$(MAKE) check_supply_drc_bad
 	signoff run signoff/kildare_tlb.toml --early $(RESULTS)/3_place.odb --out build/ci/early
 	@while [ ! -f build/ci/eco_early.rc ]; do sleep 10; done
 	cat build/ci/eco_early.log

@@ -695,7 +695,13 @@ repeat every 8 um, so that straps of both nets cross even the narrowest macro
 through or beside an M8 strap, so the M8 straps are drawn after it, each over
 a rail of its own net, and joined to that net's M9 straps by VIA89 cuts. Stacked vias two cuts wide join each M9 strap
 to every rail of its net that it crosses, and to the macros' M4 supply pins
-beneath it. Every M9 strap is brought out as a supply pin, and these pins are
+beneath it. Those over the macros lie off the rail rows, so an M8 strap is
+broken, 120 nm clear, around every stack pad of the other net near it and
+around every stack pad of its own net that it does not wholly cover; a
+segment that crosses no M9 strap of its net is left out. The flow's ASAP7
+KLayout deck judges the grid's layers V7 to M9 over the whole die, apart
+from three rules that pdngen's own stack vias break at every crossing
+(``make check_supply_drc``). Every M9 strap is brought out as a supply pin, and these pins are
 the feed points. No signal is routed above M7.
 
 12 Clock tree
