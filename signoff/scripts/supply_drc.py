@@ -56,8 +56,7 @@ if source.endswith(".gds"):
     gds.read(source)
     if gds.top_cells() == [] or len(gds.top_cells()) != 1:
         fail(f"{source} has {len(gds.top_cells())} top cells, not one")
-    if abs(gds.dbu - layout.dbu) > 1e-12:
-        fail(f"{source} has a database unit of {gds.dbu} um, not {layout.dbu}")
+    layout.dbu = gds.dbu
     cell = gds.top_cells()[0]
     for name, (number, datatype) in LAYERS.items():
         index = gds.find_layer(number, datatype)
