@@ -258,6 +258,7 @@ signoff:
 	$(MAKE) -k -j2 --output-sync=target signoff_frozen signoff_eco
 
 signoff_frozen:
+	mkdir -p build/signoff
 	$(MAKE) views WORK=$(SIGNOFF_WORK)
 	status=0; \
 	$(SIGNOFF_RUN) signoff/kildare_tlb.toml --out build/signoff/full || status=1; \
@@ -269,6 +270,7 @@ signoff_frozen:
 	exit $$status
 
 signoff_eco:
+	mkdir -p build/signoff
 	$(MAKE) eco_synth
 	$(MAKE) eco_parity
 	$(MAKE) eco_gds
