@@ -104,7 +104,7 @@ tolerance above the block's.
 The block is closed against the external delays in the following table, in
 ``func`` mode at SS, TT and FF. The delays count from the mean clock arrival
 over all registers of ``clk`` (or ``cfg_clk``), as the register nearest that
-mean sees it. The port registers do not all lie at that mean. In run be-20
+mean sees it. The port registers do not all lie at that mean. In run be-22
 those of ``clk`` lie up to 32.3 ps from it at SS, 23.4 ps at TT and 22.1 ps at
 FF, and those of ``cfg_clk`` up to 2.4, 3.9 and 4.4 ps. An input must be stable at most the stated delay after that
 clock edge, and an output is valid at least the stated delay before the next
@@ -135,12 +135,12 @@ since it reaches only the first flop of scan chain 0, a ``cfg_clk`` flop.
 --------------------------
 
 The block's slack in both modes is given in the following table for
-release 1.1's frozen database (run be-20) and for release 1.0's two
-databases. The be-20 figures come from the whole ``signoff`` record run of
-``make signoff`` at 6ebefb3 on its frozen database (SIGNOFF OPEN, open on
-the gate-level runs of one test and on the cell-area goal;
-``runs/release_1_1_layout.rst``). be-20 did not build release 1.1's ECO
-level; its last figures, from be-18's ECO database before the sharing
+release 1.1's frozen database (run be-22, with the mended M8 straps of the
+power grid) and for release 1.0's two databases. The be-22 figures come
+from the whole ``signoff`` record run at 516ac24 on its frozen database
+(SIGNOFF OPEN, open on the gate-level runs of one test and on the
+cell-area goal; ``runs/supply_grid_drc.rst``). be-22 did not build release
+1.1's ECO level; its last figures, from be-18's ECO database before the sharing
 rule, are in ``runs/release_1_1_signoff.rst``, section 9. The be-9
 figures come from the whole ``signoff`` run of run be-9, a clean ``make
 signoff`` of commit 72ffffd, and the eco-12 figures from the whole
@@ -152,10 +152,10 @@ macros rest on their typical-only views and are estimates.
 ========== ======== ============ ============ ============
 Database   Mode     SS           TT           FF
 ========== ======== ============ ============ ============
-be-20      func     setup +6.4   setup +163.9 setup +237.9
-                    hold +17.2   hold +13.5   hold +9.3
-be-20      shift    setup +4,884 setup +4,910 setup +4,926
-                    hold +17.2   hold +13.5   hold +9.3
+be-22      func     setup +6.4   setup +164.0 setup +238.7
+                    hold +17.2   hold +13.4   hold +9.2
+be-22      shift    setup +4,884 setup +4,910 setup +4,926
+                    hold +17.2   hold +13.4   hold +9.2
 be-9       func     setup +6.1   setup +167.4 setup +239.3
                     hold +24.3   hold +13.4   hold +3.2
 be-9       shift    setup +4,912 setup +4,926 setup +4,935
@@ -167,8 +167,8 @@ eco-12     shift    setup +4,912 setup +4,926 setup +4,935
 ========== ======== ============ ============ ============
 
 All figures are in ps. The mean clock arrival of ``clk`` over its
-registers, from which the port budgets count, is 435.6 ps at SS, 323.7 ps
-at TT and 264.8 ps at FF in be-20's frozen database, and that of
+registers, from which the port budgets count, is 435.5 ps at SS, 323.6 ps
+at TT and 264.8 ps at FF in be-22's frozen database, and that of
 ``cfg_clk`` 170.4, 123.1 and 97.1 ps (be-9: 418.9, 308.9 and 249.1 ps, and
 170.3, 123.0 and 96.9 ps).
 
@@ -277,15 +277,16 @@ The 883 drivers without parasitics have no load. They are 747 dummy loads and
 ``lsu_req_valid`` from a copy of the SPEF and passes only when the check fails
 on that driver alone, which it did on run be-4.
 
-The views of release 1.1's frozen database (run be-20) were written by
-``make views`` inside be-20's ``make signoff`` and read back there by ``make
-check_views`` and ``make check_views_bad``, where the bad SPEF made the check
-fail for that reason alone. Those of release
+The views of release 1.1's frozen database (run be-22) were written by
+``make views`` inside be-22's ``make signoff_frozen`` and read back there by
+``make check_views`` and ``make check_views_bad``, where the bad SPEF made
+the check fail for that reason alone. Every result in the be-22 column
+equals be-20's. Those of release
 1.0 (be-9 and trial eco-12) are given beside them. The results are given in
 the following table.
 
 =============================================== ================= ================= =================
-Result                                          be-20             be-9              eco-12
+Result                                          be-22             be-9              eco-12
 =============================================== ================= ================= =================
 LEF and model pins matched, on the pin order    yes, at SS, TT,   yes, at SS, TT,   yes, at SS, TT,
 (478 signal pins)                               FF                FF                FF
@@ -298,7 +299,7 @@ Drivers without parasitics (all without load)   136               883           
 Loaded drivers without parasitics, both modes   0                 0                 0
 =============================================== ================= ================= =================
 
-The 136 drivers without parasitics in be-20 are the spare cells, the
+The 136 drivers without parasitics in be-22 are the spare cells, the
 unread inputs ``cfg_wdata[31:12]`` and two leaf buffers of the clock tree
 that drive nothing (README, section 1). The later arrival of
 ``lsu_rsp_valid`` in release 1.1 (839.3 ps at SS in run be-18) has not been
@@ -309,8 +310,8 @@ sign-off found every output within its budget.
 The views of release 1.1's ECO database were last written and read back
 on be-18's ECO database, inside the third start of be-18's ``make
 signoff``, and passed, with the bad SPEF failing for its own reason
-(``runs/release_1_1_signoff.rst``, section 9.2). be-20 did not build the
-ECO level.
+(``runs/release_1_1_signoff.rst``, section 9.2). be-20 and be-22 did not
+build the ECO level.
 
 The slack at each corner and the sign-off result of each database are given in the README and in the run
 records.

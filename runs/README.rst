@@ -151,6 +151,14 @@ be-21      make eco_parity of a9a7cfe,   ECO level n/a     n/a    n/a    n/a    
            database                      route,
                                          stopped
                                          in pass 8
+be-22      make final of fab819a (M8     tree      -7.9    -9.7   +7.8   n/a      n/a   9,629     54,513   supply_grid_drc.rst
+           straps mended), clean
+be-22      as above                      global    +17.9   0.0    +11.0  0        n/a   9,694     55,246   supply_grid_drc.rst
+                                         route
+be-22      as above                      detailed  -5.0    -8.9   +0.6   n/a      0     9,694     55,246   supply_grid_drc.rst
+                                         route
+be-22      as above                      ECO       +6.4    0.0    +9.2   n/a      0     9,694     55,246   supply_grid_drc.rst
+                                         (swaps)
 ========== ============================= ========= ======= ====== ====== ======== ===== ========= ======== ===============================
 
 Run be-10 was stopped by hand in synthesis, to start again with the ECO
@@ -226,10 +234,11 @@ global route, or the flow's extraction after detailed routing. DRC is the
 router's count of violations. Area and cells then include the clock tree
 and the hold buffers. Run cts-0 gives its figures before repair. The
 sign-off figures of each routed run are in its record. signoff.csv holds
-those of be-20's frozen database (rows ``kildare_tlb``), written by
-``signoff run signoff/kildare_tlb.toml --record`` inside be-20's ``make
-signoff`` at 6ebefb3, which ended in SIGNOFF OPEN
-(``release_1_1_layout.rst``, section 4), and those of be-18's ECO level
+those of be-22's frozen database (rows ``kildare_tlb``), written by
+``signoff run signoff/kildare_tlb.toml --record`` at 516ac24, started by
+hand after be-22's ``make signoff_frozen`` had stopped on the missing
+lock folder, which ended in SIGNOFF OPEN (``supply_grid_drc.rst``,
+section 5), and those of be-18's ECO level
 (rows ``kildare_tlb_eco``), written by its failing record run at 09451f3
 (``release_1_1_signoff.rst``, section 9.2); the ECO level of the sharing
 rule's RTL is not built yet. n/r: not recorded (be-7's

@@ -9,11 +9,11 @@ kildare_tlb,core_area_um2,23914.8
 kildare_tlb,die_area_um2,24869
 kildare_tlb,excepted_endpoints,5906
 kildare_tlb,exceptions,14
-kildare_tlb,hold_slack_ns,0.009254
+kildare_tlb,hold_slack_ns,0.009215
 kildare_tlb,max_delays_ns,11.0667
 kildare_tlb,period_ns,1.06667
-kildare_tlb,power_mw,66.034
-kildare_tlb,setup_slack_ns,0.006368
+kildare_tlb,power_mw,66.0339
+kildare_tlb,setup_slack_ns,0.00637
 kildare_tlb,synth_cells,50083
 kildare_tlb,timed_endpoints,51661
 kildare_tlb,wire_length_um,574304
