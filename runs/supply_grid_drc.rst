@@ -183,13 +183,37 @@ that ``check_supply_drc`` leaves out. The drop did not change with the
 shorter M8 straps. ``runs/signoff.csv`` holds the record run's figures of
 the frozen level.
 
-6 What was not done
+6 A probe of the routed layers
+==============================
+
+To look for other faults outside the sign-off's windows, the flow's deck
+ran by hand (outside the tree) on every shape of M2 to M9 and V2 to V8 of
+be-22's final GDS, flattened into one cell, over the whole die (7 min 16 s).
+Every marker lies in a rule that the sign-off's drc counts as one that
+stock blocks break too:
+
+============== ======== ============== ========
+Rule           Markers  Rule           Markers
+============== ======== ============== ========
+V2.M3.AUX.2    17,266   V5.M6.AUX.2    38,081
+M4.S.3         48       V7.M8.AUX.2    20,702
+M4.S.4         40       M8.W.2         19,808
+M4.S.5         8,252    M8.S.8         1,450
+M5.S.5         1,732
+============== ======== ============== ========
+
+A second run with M1 and V1 as well had not ended after more than an hour,
+in M1's rules, and was stopped; the cells' layers, M1 and V1 were read only
+in the sign-off's windows.
+
+7 What was not done
 ===================
 
 - The ECO level was not built on be-22's database, so release 1.1 is not
   signed off at either level. Every ECO database built before fab819a
   (be-18's last) carries the old grid's faults.
-- The deck's rules below V7 (cells, M1 to M7 and their vias) are judged
-  only in the sign-off's 56 windows.
+- The deck's rules below V7 are judged only in the sign-off's 56 windows;
+  M2 to M7 and V2 to V6 were read over the whole die once, by the probe of
+  section 6, and the cells' layers, M1 and V1 not at all.
 - The shorter M8 straps were judged by the sign-off's static drop only;
   no other measure of the grid was taken.
