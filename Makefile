@@ -463,12 +463,15 @@ ECO_CORES       ?= 14
 ECO_SPARE_REACH ?= 30
 
 # Route rounds of each pass of the ECO's route, and timing steps on its
-# extracted database between passes (flow/scripts/eco_route.sh).
+# extracted database between passes (flow/scripts/eco_route.sh). Each
+# timing step's changes cost a whole route (1 h 40 min on 14 threads in
+# run be-23), so there is one; the setup and hold swaps after the last
+# pass change no wire.
 ECO_PARITY_ROUTE_ROUNDS  ?= 5
-ECO_PARITY_TIMING_STEPS  ?= 2
+ECO_PARITY_TIMING_STEPS  ?= 1
 
-# 1: the first round routes every signal net again on its guides, beside
-# no fixed or held wire; 0: it routes the changed nets alone.
+# 1: the first round of each pass routes every signal net again on its
+# guides, beside no fixed or held wire; 0: it routes the changed nets alone.
 ECO_PARITY_ROUTE_WHOLE   ?= 1
 
 ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \

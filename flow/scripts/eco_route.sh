@@ -7,15 +7,19 @@
 # RUN_LOG_NAME_STEM are appended to it, and ECO_IN, ECO_OUT and ECO_DRC are
 # passed in the environment. Each step is a session of its own.
 #
-# Pass 1 routes the nets of eco_parity.tcl's result in rounds, the first of
+# Each pass routes the nets of the last result in rounds, the first of
 # them, with WHOLE = 1, a route of every signal net on its guides
-# (ECO_ROUTE_ALL in eco_route.tcl). After a
-# round with violations (the router's, or its checker's with
-# ECO_PARITY_ROUTE_CHECK = 1), the nets named in them get new guides
-# (eco_reroute.tcl) and the next round routes them, up to ROUNDS rounds.
+# (ECO_ROUTE_ALL in eco_route.tcl). In run be-23, on be-22's frozen
+# database, a round of the timing step's 53 nets with their neighbours
+# within 2 um (19,287 nets routed beside 35,682 fixed) read 36,739
+# violations after its first pass, against 28,285 for the whole first
+# round, so every pass starts with a whole route. After a round with
+# violations (the router's, or its checker's with ECO_PARITY_ROUTE_CHECK =
+# 1), the nets named in them get new guides (eco_reroute.tcl) and the next
+# round routes them, up to ROUNDS rounds.
 # eco_timing.tcl then isolates, sizes and hold-buffers the new cells on the
-# extracted database; if it changed a cell, the next pass routes the nets
-# of that change in the same rounds, up to TIMING_STEPS timing steps.
+# extracted database and repairs slew around them; if it changed a cell,
+# the next pass routes again, up to TIMING_STEPS timing steps.
 # eco_setup.tcl then swaps cells on failing setup paths of the last routed
 # database to SL, which keeps every wire, and eco_finish.tcl writes
 # 5_route.odb from its result.
@@ -40,7 +44,7 @@ while true; do
   round=1
   while true; do
     out=5_5_eco_route_${pass}_${round}
-    if [ "$pass" = 1 ] && [ "$round" = 1 ]; then
+    if [ "$round" = 1 ]; then
       all=$whole
     fi
     step eco_route "$current" "$out"
