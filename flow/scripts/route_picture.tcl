@@ -121,7 +121,9 @@ if {$eco_report ne ""} {
     if {$inst eq "NULL"} {
       error "route_picture: spare $name of $eco_report is not in the database"
     }
-    if {[[$inst getMaster] getName] ne $master} {
+    # The ECO's setup and hold swaps may change a used spare's flavour.
+    set flavourless {_ASAP7_75t_(R|L|SL)$}
+    if {[regsub $flavourless [[$inst getMaster] getName] {}] ne [regsub $flavourless $master {}]} {
       error "route_picture: spare $name is [[$inst getMaster] getName] in the database, not $master"
     }
     if {[dict exists $spares $name]} {
