@@ -139,9 +139,11 @@ release 1.1's frozen database (run be-22, with the mended M8 straps of the
 power grid) and for release 1.0's two databases. The be-22 figures come
 from the whole ``signoff`` record run at 516ac24 on its frozen database
 (SIGNOFF OPEN, open on the gate-level runs of one test and on the
-cell-area goal; ``runs/supply_grid_drc.rst``). be-22 did not build release
-1.1's ECO level; its last figures, from be-18's ECO database before the sharing
-rule, are in ``runs/release_1_1_signoff.rst``, section 9. The be-9
+cell-area goal; ``runs/supply_grid_drc.rst``), and be-22's record run at
+fa6b1fa in run be-23 gave the same. The be-23 ECO figures come from the
+whole ``signoff`` record run of release 1.1's ECO level, built in run be-23
+on be-22's frozen database, which ended in SIGNOFF FAIL on setup at SS
+(``runs/eco_level_signoff.rst``). The be-9
 figures come from the whole ``signoff`` run of run be-9, a clean ``make
 signoff`` of commit 72ffffd, and the eco-12 figures from the whole
 ``signoff`` run of trial eco-12, the ECO level's make targets with the
@@ -156,6 +158,10 @@ be-22      func     setup +6.4   setup +164.0 setup +238.7
                     hold +17.2   hold +13.4   hold +9.2
 be-22      shift    setup +4,884 setup +4,910 setup +4,926
                     hold +17.2   hold +13.4   hold +9.2
+be-23 ECO  func     setup -22.0  setup +165.3 setup +238.1
+                    hold +20.8   hold +11.5   hold +9.8
+be-23 ECO  shift    setup +4,884 setup +4,910 setup +4,926
+                    hold +20.8   hold +11.5   hold +9.8
 be-9       func     setup +6.1   setup +167.4 setup +239.3
                     hold +24.3   hold +13.4   hold +3.2
 be-9       shift    setup +4,912 setup +4,926 setup +4,935
@@ -307,11 +313,11 @@ traced. Release 1.1's
 leakage recovery moves cells with 80 ps of setup slack or more to RVT, and
 sign-off found every output within its budget.
 
-The views of release 1.1's ECO database were last written and read back
-on be-18's ECO database, inside the third start of be-18's ``make
-signoff``, and passed, with the bad SPEF failing for its own reason
-(``runs/release_1_1_signoff.rst``, section 9.2). be-20 and be-22 did not
-build the ECO level.
+The views of release 1.1's ECO database (run be-23) were written by
+``make write_views WORK=build/kildare_tlb_eco`` and read back by ``make
+check_views`` and ``make check_views_bad``, which passed, the bad SPEF
+failing for its own reason; their results were not tabulated here
+(``runs/eco_level_signoff.rst``). That database misses setup at SS.
 
 The slack at each corner and the sign-off result of each database are given in the README and in the run
 records.

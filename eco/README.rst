@@ -193,14 +193,16 @@ that the edits created is made again while it runs and takes the pins of
 the first (``eco::reroute``); before this, the 102 new nets of be-9's copy
 had no guides and stayed unrouted.
 
-``flow/scripts/eco_route.sh`` then routes in rounds, each step a session of
-its own. The first round (``eco_route.tcl`` with ``ECO_ROUTE_ALL`` = 1,
-``ECO_PARITY_ROUTE_WHOLE`` in the Makefile) routes the whole design again:
-every signal net loses its wire and keeps its guides, those of the frozen
-global route or, for a changed net, of the incremental one, and the router
-runs the route stage's ``DETAILED_ROUTE_END_ITERATION`` (16) passes with no
-wire fixed or held. Every later round routes the signal nets without a
-wire, and every net with a wire shape within ``ECO_PARITY_ROUTE_RIP``
+``flow/scripts/eco_route.sh`` then routes in passes of rounds, each step a
+session of its own. The first round of each pass (``eco_route.tcl`` with
+``ECO_ROUTE_ALL`` = 1, ``ECO_PARITY_ROUTE_WHOLE`` in the Makefile) routes
+the whole design again: every signal net loses its wire and keeps its
+guides, those of the frozen global route or, for a changed net, of the
+incremental one, and the router runs the route stage's
+``DETAILED_ROUTE_END_ITERATION`` (16) passes with no wire fixed or held.
+A round of the changed nets beside fixed neighbours did not converge on
+this RTL's layout (``runs/eco_level_signoff.rst``, section 4). Every later
+round routes the signal nets without a wire, and every net with a wire shape within ``ECO_PARITY_ROUTE_RIP``
 (2 um) of their guides loses its wire and is routed with them on its own
 guides. Every signal net with a wire shape within 1 um of the routed
 nets' guides is fixed: its wire is written out in DEF (``write_def``),
@@ -237,9 +239,9 @@ detailed route in the same session its guides missed the nets' pins
 cells they feed, sizes the new cells, repairs the nets over the slew limit
 where new cells drive them (another master of the driver's function) or
 load them from a frozen driver (a new buffer ahead of those loads), and
-hold-buffers the new cells on the extracted database, and the nets of new,
-resized or moved cells are routed in a further pass of rounds, up to
-``ECO_PARITY_TIMING_STEPS`` (2) timing steps. ``eco_setup.tcl`` then swaps
+hold-buffers the new cells on the extracted database, and a further pass
+of rounds routes the result, up to ``ECO_PARITY_TIMING_STEPS`` (1) timing
+steps. ``eco_setup.tcl`` then swaps
 cells on the worst paths of endpoints below the setup margin at SS to
 SLVT, and after that cells on the worst paths of endpoints below the hold
 margin at FF one flavour slower, one at a time and kept only where the
@@ -249,6 +251,20 @@ footprint and every wire and the frozen database check allows it. The
 hold swaps serve the frozen paths, whose wires the first round drew
 again. ``eco_finish.tcl`` places the fill, checks that every net is routed
 and writes ``5_route.odb``. Each session starts with ``eco_session.tcl``.
+
+State on be-22's frozen database (run be-23)
+--------------------------------------------
+
+The targets of ad6d8b1 built the ECO level on be-22's frozen database, this
+RTL with the mended power grid (``runs/eco_level_signoff.rst``): 136
+frozen cells removed (the ``[frozen]`` list), 8 spare gates, 261 new
+cells and 12 hold buffers, then 19 more cells in the timing step (6
+isolation buffers, 13 slew buffers). Both passes of the route, each a whole route, ended with 0
+violations. After the setup and hold swaps the record run passed every
+check but two: gatesim (its ``tool:`` rows) and slack, with setup at SS
+-22.04 ps on ``u_miss_queue.event_fill[0]`` and ``[1]``, which the setup
+swaps could not mend (``signoff/pending``). Cell area 9,714.22 um2
+(+0.21%), hold +9.75 ps, power 66.08 mW.
 
 State on the frozen databases of runs be-9 and be-18
 ----------------------------------------------------

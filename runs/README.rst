@@ -159,6 +159,18 @@ be-22      as above                      detailed  -5.0    -8.9   +0.6   n/a    
                                          route
 be-22      as above                      ECO       +6.4    0.0    +9.2   n/a      0     9,694     55,246   supply_grid_drc.rst
                                          (swaps)
+be-23      make signoff of fa6b1fa in    ECO level -115.5  -3,239 +9.2   n/a      0     9,712     55,383   eco_level_signoff.rst
+           be-22's folder, on be-22's    pass 1
+           frozen database               (whole)
+be-23      as above, pass 2 with         ECO level n/a     n/a    n/a    n/a      n/a   9,714     55,402   eco_level_signoff.rst
+           neighbours fixed (36,739      pass 2,
+           violations after its first    stopped
+           pass)
+be-23      pass 2 by hand at ad6d8b1     ECO level -112.7  -1,917 +9.0   n/a      0     9,714     55,402   eco_level_signoff.rst
+                                         pass 2
+                                         (whole)
+be-23      as above                      ECO level -22.0   -42.9  +9.8   n/a      0     9,714     55,402   eco_level_signoff.rst
+                                         (swaps)
 ========== ============================= ========= ======= ====== ====== ======== ===== ========= ======== ===============================
 
 Run be-10 was stopped by hand in synthesis, to start again with the ECO
@@ -234,12 +246,10 @@ global route, or the flow's extraction after detailed routing. DRC is the
 router's count of violations. Area and cells then include the clock tree
 and the hold buffers. Run cts-0 gives its figures before repair. The
 sign-off figures of each routed run are in its record. signoff.csv holds
-those of be-22's frozen database (rows ``kildare_tlb``), written by
-``signoff run signoff/kildare_tlb.toml --record`` at 516ac24, started by
-hand after be-22's ``make signoff_frozen`` had stopped on the missing
-lock folder, which ended in SIGNOFF OPEN (``supply_grid_drc.rst``,
-section 5), and those of be-18's ECO level
-(rows ``kildare_tlb_eco``), written by its failing record run at 09451f3
-(``release_1_1_signoff.rst``, section 9.2); the ECO level of the sharing
-rule's RTL is not built yet. n/r: not recorded (be-7's
+those of be-22's frozen database (rows ``kildare_tlb``), written by its
+record run at 516ac24 (SIGNOFF OPEN, ``supply_grid_drc.rst``, section 5)
+and written again unchanged by be-23's at fa6b1fa, and those of be-23's
+ECO level (rows ``kildare_tlb_eco``), written by its record run at
+ad6d8b1, which ended in SIGNOFF FAIL on setup at SS
+(``eco_level_signoff.rst``, section 6). n/r: not recorded (be-7's
 routed TNS was lost with its machine; 3 endpoints failed).

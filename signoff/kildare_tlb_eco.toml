@@ -88,7 +88,7 @@ reason = "held from the rise of the core's acknowledge level until the next acce
 # removed, as it lists them in 5_4_eco_frozen.toml in the ECO's results. The
 # refetch mark replaces the input logic of the 64 park_force_l1 registers.
 # The list is renewed with each frozen run; these 136 cells are those of
-# runs be-19's and be-20's final databases.
+# runs be-19's, be-20's and be-22's final databases.
 [frozen]
 start  = "build/kildare_tlb/results/asap7/kildare_tlb/base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -113,5 +113,5 @@ reason = "gates of the frozen logic that the ECO left without a load, removed an
 
 # ---------------------------------------------------------------- cell area
 [[goal]]
-figure = "cell_area_um2"                       # 1.01 x 9,693.67 um2, the frozen block's in run be-20
+figure = "cell_area_um2"                       # 1.01 x 9,693.67 um2, the frozen block's in runs be-20 and be-22
 max    = 9790.60
